@@ -1,0 +1,195 @@
+Antlia-WSCHED design review
+===========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below gives its failing case, its
+severity, the fix that went into the plan or the reason for none, and the
+testbench run or layout run that covers it. Runs named ``+test=...`` are runs
+of ``wsched_tb``. A second review of the plan added the findings R12 to R16.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The head load needed a second read of the 1R instruction-buffer macro.
+       A warp's op at p+1 sits only in word (w,1), so full rate needed two
+       reads a cycle and issue fell to 0.5 a cycle.
+     - high
+     - The intake keeps the register fields of both slots in flops; the macro
+       is read once, for the issued op.
+     - ``+test=workload`` (``FIGURE lane_gops`` at 27.2 or more)
+   * - R2
+     - An exit inside a convergence region hung the warp: lanes 16 to 31
+       branch away and exit, lanes 0 to 15 arrive and wait, and arrival never
+       equals participation.
+     - high
+     - Exited lanes are kept per warp; a barrier releases when every
+       participant still active has arrived; an exit re-checks the barriers
+       with waiting lanes.
+     - ``+test=diverge``, exits inside a barrier region in both orders
+   * - R3
+     - Pipeline holds broke the 8-cycle select-to-issue cap: four resolutions
+       in a row each held S0 to S5 a cycle, and an alarm froze ops for about
+       15 cycles.
+     - high
+     - No stage holds. Resolutions and launches are passes started at S0; the
+       alarm blocks picks and cancels uncommitted ops.
+     - ``+test=alarm`` (resolution burst, launch burst, 20-cycle alarm)
+   * - R4
+     - Barrier ops and exits reserved a pipe credit that never came back, so
+       four exits drained pipe 0.
+     - high
+     - Only ops that issue south take a credit.
+     - ``+test=credits``
+   * - R5
+     - Each branch cost a hold and a search pass, so a loop of seven plain ops
+       and a branch ran at 21.8 G lane-ops/s.
+     - medium
+     - The resolution pass carries the search and the PC write, so a branch
+       costs one extra slot.
+     - ``+test=workload`` and ``+test=branch_loop``
+   * - R6
+     - Greedy-then-oldest fell back to oldest-first, because the last picked
+       warp is always in flight in the next cycle.
+     - medium
+     - The greedy warp keeps priority while in flight and loses it only on
+       another stall.
+     - ``+test=pick_order``, against the reference model cycle by cycle
+   * - R7
+     - The SRAM read and three search levels did not fit S2 at SS.
+     - high
+     - Seven stages: read and one level, then two levels a stage, lane mask,
+       commit.
+     - placed timing at SS, PC macro outputs to the search registers
+   * - R8
+     - Warp context A held the 48-bit code base and the 32-bit launch mask in
+       one 64-bit word.
+     - low
+     - Context A holds the code base; the launch mask goes to the active-lane
+       flops.
+     - ``+test=pick_order``, launch with all-ones base and mask
+   * - R9
+     - Clearing releases in their own cycle did not fit the 640 ps input
+       budget.
+     - medium
+     - Every input is registered at the edge; releases apply the next cycle.
+     - placed timing at SS from every input port
+   * - R10
+     - With a synchronous internal reset the handshake outputs stayed active
+       up to two edges into reset, and a launch taken there was erased.
+     - medium
+     - Handshake outputs are ANDed at the port with the asynchronously
+       asserted reset of their domain.
+     - ``+test=resets``, assertion sweep over a cycle with valid inputs high
+   * - R11
+     - A core reset alone in mid-traffic let credits, releases and responses
+       from running neighbours corrupt the new state.
+     - medium
+     - The core-domain neighbours share the core reset; the integration rules
+       say so and the bench's neighbour models follow it.
+     - ``+test=resets``, core reset in mid-traffic and a launch right after
+   * - S1
+     - A launch and a resolution in one cycle competed for S0.
+     - low
+     - S0 takes the resolution pass first; the slice holds one accepted
+       launch.
+     - ``+test=alarm``, launch and resolution bursts together
+   * - S2
+     - A warp slot could be reused while a late release was still coming.
+     - low
+     - A slot is free only when its lanes have exited, its entries are
+       released, no branch is pending and no fetch is outstanding.
+     - ``+test=diverge``, retirement and relaunch
+   * - S3
+     - A cancelled head could be lost if its slot were freed at pick.
+     - low
+     - A slot is freed at commit, so a cancelled op stays the head.
+     - ``+test=scoreboard``, cancelled predecessor
+   * - S4
+     - Alarm-to-stop had no start point.
+     - low
+     - It counts from the sensor edge that launches the alarm.
+     - ``+test=alarm``
+   * - S5
+     - Cutting VSS over the sensor with VDD would leave its VSS pins open.
+     - low
+     - Only the VDD straps are cut out over the sensor.
+     - grid and IR checks of the routed block
+   * - S6
+     - The clock entry point and tree cells were open.
+     - low
+     - The clock enters at the middle of the south edge with LVT or SLVT
+       tree buffers.
+     - insertion and skew script on the routed block
+   * - S7
+     - Scan could toggle the sensor's configuration.
+     - low
+     - ``test_mode`` holds the sensor's configuration pins at 0.
+     - ``+test=ring`` and the scan shift simulation
+   * - S8
+     - A clock gate could keep a bank from seeing reset.
+     - low
+     - Clock-gate enables include the reset.
+     - ``+test=resets``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - A barrier release started a search pass while an op of the warp was in
+       flight. The pass read PCs before the op's write, refetched that op, and
+       the next op never ran.
+     - high
+     - From the pick of a barrier op until the end of its bank operation the
+       warp takes no op pick, and its search pass starts only once nothing of
+       the warp is in flight.
+     - ``+test=diverge``, release while other lanes run
+   * - R13
+     - The barrier-busy test at S0 missed ops already in the pipeline, so two
+       arrivals of one half met at the single-port macro and one was lost.
+     - high
+     - A barrier op reserves its bank at the pick, and the bank stays
+       reserved until the operation ends or the op is cancelled.
+     - ``+test=diverge`` and ``+test=credits``, barrier ops of one half in
+       consecutive cycles
+   * - R14
+     - Flushes let a warp have three or more fetches outstanding, beyond any
+       front end sized for two a warp.
+     - medium
+     - A flushed slot stays stale until its response arrives, so a warp never
+       has more than two requests outstanding; the front end holds 64.
+     - ``+test=branch_loop``, whose front end flags a 65th request
+   * - R15
+     - A later op could overwrite a register that an earlier op had yet to
+       read in its operand collector.
+     - medium
+     - None in the slice, which cannot see when sources are read. The
+       integration rules require the collectors to read an op's sources
+       before any later op of the warp slot writes back.
+     - integration check at the shader core
+   * - R16
+     - Two VDDS bumps cannot both stand above the sensor on a 40 um bump
+       pitch.
+     - medium
+     - Two neighbouring bump sites next to the sensor are given to VDDS, with
+       its upper straps run to both, and removed from the VDD and VSS
+       sources.
+     - grid and IR checks of the routed block
