@@ -263,15 +263,20 @@ Launch
 ------
 
 ``launch_ready`` is high when the slice holds no accepted launch, a warp slot
-is free and the core is out of reset. It never depends on ``launch_valid``. A
-launch is accepted at an edge where both are high. It takes the lowest
-numbered free slot, which becomes the youngest warp in age order. The code
-base is written into warp context A. A launch pass then starts (see Passes),
-and at its commit the launched lanes become active with PC 0, every other lane
-of the slot is inactive, no lane waits, no barrier is set up, and fetch starts
-at PC 0. ``launch_ready`` falls at the edge after the accepting edge and can
-rise again one edge after the launch pass starts. A launch offered while no
-slot is free simply waits, and nothing is recorded.
+is free and the core is out of reset. It never depends on ``launch_valid``
+within a cycle. A launch is accepted at an edge a where both are high.
+``launch_ready`` is low in cycle a, so the front end can hold
+``launch_valid`` high and never has a second launch taken by mistake; this is
+the one input that reaches a register through a gate, the AND of
+``launch_valid`` with ``launch_ready``. In cycle a the slice takes the lowest
+numbered free slot, which becomes live and the youngest warp in age order at
+edge a+1, and writes the code base into warp context A. The launch is held
+from edge a+1 until its launch pass starts in S0, which is in cycle a+1 at the
+earliest (see Passes). ``launch_ready`` rises again in the cycle after the
+pass starts, if a slot is still free. At the launch pass's commit the launched
+lanes become active with PC 0, every other lane of the slot is inactive, no
+lane waits, no barrier is set up, and fetch starts at PC 0. A launch offered
+while no slot is free simply waits, and nothing is recorded.
 
 A slot is free when every lane has exited, every scoreboard entry of the warp
 is released, no branch is pending, no fetch request is outstanding, and no op,
@@ -287,8 +292,9 @@ outstanding but a flush discarded it) or *full*. Requests of one warp alternate
 between its two slots, and the front end answers them in order, so every
 response goes to the warp's oldest outstanding slot.
 
-The slice requests an op for a warp when the warp is live, fetch is started
-for it, and its next slot in request order is empty. Among such warps a
+Fetch for a warp starts at its launch pass's commit and stops at the commit
+of the exit that leaves it no active lane. The slice requests an op for a warp
+when fetch is started for it and its next slot in request order is empty. Among such warps a
 round-robin arbiter picks one a cycle, starting from the warp after the last
 one picked. The request appears on ``fetch_`` two edges after the cycle of the
 arbitration, with ``fetch_addr`` equal to the code base plus 16 times the
@@ -370,6 +376,11 @@ its lanes' PCs are written, its instruction-buffer slot is freed, a branch
 becomes pending, and barrier setup, arrive and exit go to the barrier unit.
 The sustained rate is one op a cycle while seven or more warps are eligible.
 
+While ``iss_valid`` is low, ``iss_op``, ``iss_mask``, ``iss_pc`` and
+``iss_warp`` hold the last issued op, and while ``fetch_valid`` is low,
+``fetch_warp`` and ``fetch_addr`` hold the last request. After reset they are
+0.
+
 Credits
 -------
 
@@ -392,8 +403,9 @@ The pass reads the pending branch, sets each lane of the branch that is in
 PC plus one, finds the lowest PC of the runnable lanes, writes the new PCs and
 flushes the buffer at its commit, edge r+7. Bits of ``br_taken`` outside the
 branch's lanes are ignored. A resolution for a warp with no pending branch is
-ignored and sets error bit 1. The branch unit sends at most one resolution a
-cycle, so a resolution never waits.
+ignored and sets error bit 1, and so is a second resolution that arrives while
+the warp's resolution pass is in flight. The branch unit sends at most one
+resolution a cycle, so a resolution never waits.
 
 Barriers
 --------
@@ -409,6 +421,8 @@ arrival mask, held in the barrier macro of its half of the warps (warps 0 to
 - Barrier b *releases* when every participating lane that is still active
   has arrived. Its waiting lanes become runnable and both masks clear. An
   arrive at a barrier that was never set up releases at once.
+- A setup of a barrier that has waiting lanes is a program error. The
+  barrier starts afresh, and the lanes that waited there stay waiting.
 - *Exit* clears the issued lanes' active bits, then re-checks, in ascending
   order, each barrier of the warp with waiting lanes, and releases those that
   now match.
@@ -655,6 +669,9 @@ Where requests meet
      - status 1 at once; nothing is written
    * - launch pass and resolution in one cycle
      - the resolution pass takes S0; the launch pass starts next cycle
+   * - credit return in the cycle of a pick or cancel on that pipe
+     - judged against the count after the pick and the cancels, so a return
+       that meets a pick at full count is taken
    * - fetch arbitration in the cycle of a flush of that warp
      - the request goes out and its slot is stale
 
