@@ -322,7 +322,7 @@ the old lowest PC plus one.
 Scoreboard
 ----------
 
-Each warp has ``SB_ENTRIES`` destination entries (6 in this build). When an op
+Each warp has ``SB_ENTRIES`` destination entries (4 in this build). When an op
 that writes a register is picked, the lowest free entry is reserved for its
 ``dst``. The head check compares the head's valid sources and its destination
 with the warp's valid entries and keeps a *dependence mask* of the entries
