@@ -1,0 +1,1527 @@
+// Warp scheduler testbench
+
+`timescale 1ns / 1ps
+
+module wsched_tb;
+
+  import wsched_model_pkg::*;
+  import wsched_tb_pkg::*;
+
+  // ---- run settings ----
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.176;
+  real ring_period_ns = 5.0;
+  bit model_only = 0;
+  longint cycle_limit = 60000;
+
+  // ---- ports ----
+  logic clk = 0;
+  logic rst_n = 1;
+  logic ring_clk = 0;
+  logic ring_rst_n = 1;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [8:0] scan_in = 0;
+  logic [8:0] scan_out;
+  logic dec_valid;
+  logic [4:0] dec_warp;
+  logic [127:0] dec_op;
+  logic dec_ready;
+  logic launch_valid;
+  logic [47:0] launch_base;
+  logic [31:0] launch_mask;
+  logic launch_ready;
+  logic fetch_valid;
+  logic [4:0] fetch_warp;
+  logic [47:0] fetch_addr;
+  logic iss_valid;
+  logic [127:0] iss_op;
+  logic [31:0] iss_mask;
+  logic [31:0] iss_pc;
+  logic [4:0] iss_warp;
+  logic [5:0] credit_return;
+  logic [1:0] wb_valid;
+  logic [4:0] wb_warp0;
+  logic [4:0] wb_warp1;
+  logic [7:0] wb_reg0;
+  logic [7:0] wb_reg1;
+  logic br_valid;
+  logic [4:0] br_warp;
+  logic [31:0] br_taken;
+  logic [31:0] br_target;
+  logic [7:0] ring_in_data;
+  logic ring_in_frame;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+
+  wsched dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dec_valid(dec_valid),
+    .dec_warp(dec_warp),
+    .dec_op(dec_op),
+    .dec_ready(dec_ready),
+    .launch_valid(launch_valid),
+    .launch_base(launch_base),
+    .launch_mask(launch_mask),
+    .launch_ready(launch_ready),
+    .fetch_valid(fetch_valid),
+    .fetch_warp(fetch_warp),
+    .fetch_addr(fetch_addr),
+    .iss_valid(iss_valid),
+    .iss_op(iss_op),
+    .iss_mask(iss_mask),
+    .iss_pc(iss_pc),
+    .iss_warp(iss_warp),
+    .credit_return(credit_return),
+    .wb_valid(wb_valid),
+    .wb_warp0(wb_warp0),
+    .wb_warp1(wb_warp1),
+    .wb_reg0(wb_reg0),
+    .wb_reg1(wb_reg1),
+    .br_valid(br_valid),
+    .br_warp(br_warp),
+    .br_taken(br_taken),
+    .br_target(br_target),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  // ---- what the neighbours observe ----
+  // With +model_only the neighbours answer the model instead of the RTL,
+  // which checks the model and the stimulus while no RTL is at hand.
+  logic seen_fetch_valid;
+  logic [4:0] seen_fetch_warp;
+  logic [47:0] seen_fetch_addr;
+  logic seen_iss_valid;
+  logic [127:0] seen_iss_op;
+  logic [31:0] seen_iss_mask;
+  logic [4:0] seen_iss_warp;
+  logic seen_launch_ready;
+  logic predicted_fetch_valid = 0;
+  logic [4:0] predicted_fetch_warp = 0;
+  logic [47:0] predicted_fetch_addr = 0;
+  logic predicted_iss_valid = 0;
+  logic [127:0] predicted_iss_op = 0;
+  logic [31:0] predicted_iss_mask = 0;
+  logic [4:0] predicted_iss_warp = 0;
+  logic predicted_launch_ready = 0;
+
+  assign seen_fetch_valid = model_only ? predicted_fetch_valid : fetch_valid;
+  assign seen_fetch_warp = model_only ? predicted_fetch_warp : fetch_warp;
+  assign seen_fetch_addr = model_only ? predicted_fetch_addr : fetch_addr;
+  assign seen_iss_valid = model_only ? predicted_iss_valid : iss_valid;
+  assign seen_iss_op = model_only ? predicted_iss_op : iss_op;
+  assign seen_iss_mask = model_only ? predicted_iss_mask : iss_mask;
+  assign seen_iss_warp = model_only ? predicted_iss_warp : iss_warp;
+  assign seen_launch_ready = model_only ? predicted_launch_ready : launch_ready;
+
+  // ---- neighbours ----
+  logic front_dec_valid;
+  logic [5:0] collector_credit;
+  logic [1:0] writeback_valid;
+  logic branch_valid;
+  logic force_valids = 0;
+  logic force_ring_frame = 0;
+  logic agent_frame;
+
+  wsched_front_end u_front_end (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fetch_valid(seen_fetch_valid),
+    .fetch_warp(seen_fetch_warp),
+    .fetch_addr(seen_fetch_addr),
+    .dec_valid(front_dec_valid),
+    .dec_warp(dec_warp),
+    .dec_op(dec_op)
+  );
+
+  wsched_collectors u_collectors (
+    .clk(clk),
+    .rst_n(rst_n),
+    .iss_valid(seen_iss_valid),
+    .iss_op(seen_iss_op),
+    .credit_return(collector_credit)
+  );
+
+  wsched_writeback u_writeback (
+    .clk(clk),
+    .rst_n(rst_n),
+    .iss_valid(seen_iss_valid),
+    .iss_warp(seen_iss_warp),
+    .iss_op(seen_iss_op),
+    .wb_valid(writeback_valid),
+    .wb_warp0(wb_warp0),
+    .wb_warp1(wb_warp1),
+    .wb_reg0(wb_reg0),
+    .wb_reg1(wb_reg1)
+  );
+
+  wsched_branch_unit u_branch_unit (
+    .clk(clk),
+    .rst_n(rst_n),
+    .iss_valid(seen_iss_valid),
+    .iss_warp(seen_iss_warp),
+    .iss_mask(seen_iss_mask),
+    .iss_op(seen_iss_op),
+    .br_valid(branch_valid),
+    .br_warp(br_warp),
+    .br_taken(br_taken),
+    .br_target(br_target)
+  );
+
+  wsched_ring_agent u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(agent_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  // the reset sweep holds every valid high
+  logic launcher_valid = 0;
+  assign dec_valid = front_dec_valid | force_valids;
+  assign credit_return = collector_credit | {6{force_valids}};
+  assign wb_valid = writeback_valid | {2{force_valids}};
+  assign br_valid = branch_valid | force_valids;
+  assign launch_valid = launcher_valid | force_valids;
+  assign ring_in_frame = agent_frame | force_ring_frame;
+
+  // ---- clocks ----
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    model_only = $test$plusargs("model_only");
+    void'($urandom(seed));
+    model = new();
+    model.trace = $test$plusargs("trace");
+  end
+
+  // both resets fall just after time 0, so that the synchronizers see an edge
+  initial begin
+    #0.2;
+    rst_n = 0;
+    ring_rst_n = 0;
+  end
+
+  // clk can be stopped low to keep the core from answering the ring
+  bit clk_stopped = 0;
+  initial begin
+    #0.3;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped || clk)
+        clk = ~clk;
+    end
+  end
+
+  initial begin
+    #1.1;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ---- launcher ----
+  typedef struct {
+    bit [47:0] base;
+    bit [31:0] mask;
+  } launch_t;
+
+  launch_t launch_queue[$];
+  int launches_accepted = 0;
+
+  initial begin
+    launch_base = 0;
+    launch_mask = 0;
+  end
+
+  // launch_valid may stay high: launch_ready is low in the cycle after an accept
+  always @(posedge clk) begin
+    if (launcher_valid && seen_launch_ready === 1'b1) begin
+      void'(launch_queue.pop_front());
+      launches_accepted++;
+    end
+    if (launch_queue.size() > 0) begin
+      launcher_valid <= 1;
+      launch_base <= launch_queue[0].base;
+      launch_mask <= launch_queue[0].mask;
+    end else begin
+      launcher_valid <= 0;
+    end
+  end
+
+  task automatic launch(bit [47:0] base, bit [31:0] mask = 32'hFFFF_FFFF);
+    launch_t item;
+    item.base = base;
+    item.mask = mask;
+    launch_queue.push_back(item);
+  endtask
+
+  // ---- core reset as the slice sees it ----
+  logic core_sync_first;
+  logic core_sync;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_sync_first <= 0;
+      core_sync <= 0;
+    end else begin
+      core_sync_first <= 1;
+      core_sync <= core_sync_first;
+    end
+  end
+
+  // ---- model, comparison and figures ----
+  bit checking = 0;
+  int mismatches = 0;
+  bit [5:0] launched_droop = 0;
+  bit launched_alarm = 0;
+  bit [9:0] launched_temp = 0;
+  int select_to_issue_max = 0;
+  int alarm_to_stop_max = 0;
+  longint alarm_edge = -1;
+  longint alarm_last_issue = -1;
+  int alarms_seen = 0;
+  longint issues = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_lanes = 0;
+  longint window_issues = 0;
+
+  function automatic void mismatch(string text);
+    mismatches++;
+    fail($sformatf("cycle %0d: %s", model.cycle, text));
+  endfunction
+
+  function automatic void compare_outputs();
+    bit sync = core_sync;
+    issue_t expected_issue = model.issue_out;
+    fetch_t expected_fetch = model.fetch_out;
+    if (dec_ready !== (model.dec_ready_reg & sync))
+      mismatch($sformatf("dec_ready %b, expected %b", dec_ready, model.dec_ready_reg & sync));
+    if (launch_ready !== (model.launch_ready_reg & sync))
+      mismatch($sformatf("launch_ready %b, expected %b", launch_ready, model.launch_ready_reg & sync));
+    if (fetch_valid !== (expected_fetch.valid & sync))
+      mismatch($sformatf("fetch_valid %b (warp %0d addr %h), expected %b (warp %0d addr %h)", fetch_valid,
+                         fetch_warp, fetch_addr, expected_fetch.valid & sync, expected_fetch.warp, expected_fetch.addr));
+    if (iss_valid !== (expected_issue.valid & sync))
+      mismatch($sformatf("iss_valid %b (warp %0d pc %0d), expected %b (warp %0d pc %0d)", iss_valid, iss_warp, iss_pc,
+                         expected_issue.valid & sync, expected_issue.warp, expected_issue.pc));
+    if (!sync)
+      return;
+
+    // data outputs hold their last transfer, so they are compared in every cycle
+    if (fetch_warp !== expected_fetch.warp || fetch_addr !== expected_fetch.addr)
+      mismatch($sformatf("fetch warp %0d addr %h, expected warp %0d addr %h (valid %b)", fetch_warp, fetch_addr,
+                         expected_fetch.warp, expected_fetch.addr, fetch_valid));
+    if (iss_warp !== expected_issue.warp || iss_pc !== expected_issue.pc || iss_mask !== expected_issue.mask ||
+        iss_op !== expected_issue.op)
+      mismatch($sformatf("issue warp %0d pc %0d mask %h op %h, expected warp %0d pc %0d mask %h op %h (valid %b)",
+                         iss_warp, iss_pc, iss_mask, iss_op, expected_issue.warp, expected_issue.pc,
+                         expected_issue.mask, expected_issue.op, iss_valid));
+    else if (iss_valid === 1'b1 && expected_issue.valid &&
+             model.cycle - (expected_issue.pick_cycle + 1) > select_to_issue_max)
+      select_to_issue_max = model.cycle - (expected_issue.pick_cycle + 1);
+  endfunction
+
+  always @(posedge clk) begin
+    pins_t pins;
+    bit issued;
+    bit [31:0] issued_mask;
+    issued = model_only ? predicted_iss_valid : (iss_valid === 1'b1);
+    issued_mask = model_only ? predicted_iss_mask : iss_mask;
+
+    // compare the cycle that ends at this edge
+    if (checking && !model_only)
+      compare_outputs();
+    if (model.protocol_error) begin
+      fail($sformatf("testbench broke the port protocol: %s", model.protocol_message));
+      model.protocol_error = 0;
+    end
+
+    // measure
+    if (issued) begin
+      issues++;
+      if (model.cycle >= window_start && model.cycle < window_end) begin
+        window_issues++;
+        window_lanes += lane_count(issued_mask);
+      end
+      if (alarm_edge >= 0)
+        alarm_last_issue = model.cycle;
+    end
+
+    if (!issued && model.trace && model.cycle >= window_start && model.cycle < window_end)
+      $display("bubble in cycle %0d", model.cycle);
+
+    // values a register takes while a ring read crosses
+    if (ring_watch) begin
+      bit [31:0] value;
+      void'(model.read_register(ring_address, value));
+      ring_values[value] = 1;
+    end
+
+    // step the model with the pins sampled here
+    pins = '0;
+    pins.dec_valid = dec_valid;
+    pins.dec_warp = dec_warp;
+    pins.dec_op = dec_op;
+    pins.launch_valid = launch_valid;
+    pins.launch_base = launch_base;
+    pins.launch_mask = launch_mask;
+    pins.credit_return = credit_return;
+    pins.wb_valid = wb_valid;
+    pins.wb_warp0 = wb_warp0;
+    pins.wb_warp1 = wb_warp1;
+    pins.wb_reg0 = wb_reg0;
+    pins.wb_reg1 = wb_reg1;
+    pins.br_valid = br_valid;
+    pins.br_warp = br_warp;
+    pins.br_taken = br_taken;
+    pins.br_target = br_target;
+    pins.droop = launched_droop;
+    pins.alarm = launched_alarm;
+    pins.temp = launched_temp;
+    model.clock(pins, !core_sync);
+
+    // sensor outputs launched at this edge
+    if (sensor_bench_pkg::alarm && !launched_alarm) begin
+      alarm_edge = model.cycle;
+      alarm_last_issue = -1;
+      alarms_seen++;
+    end
+    if (!sensor_bench_pkg::alarm && launched_alarm && alarm_edge >= 0)
+      close_alarm();
+    launched_droop = sensor_bench_pkg::droop_code;
+    launched_alarm = sensor_bench_pkg::alarm;
+    launched_temp = sensor_bench_pkg::temp_code;
+
+    // predictions for the neighbours in model-only runs
+    predicted_fetch_valid <= model.fetch_out.valid & core_sync_next();
+    predicted_fetch_warp <= model.fetch_out.warp;
+    predicted_fetch_addr <= model.fetch_out.addr;
+    predicted_iss_valid <= model.issue_out.valid & core_sync_next();
+    predicted_iss_op <= model.issue_out.op;
+    predicted_iss_mask <= model.issue_out.mask;
+    predicted_iss_warp <= model.issue_out.warp;
+    predicted_launch_ready <= model.launch_ready_reg & core_sync_next();
+
+    if (model.cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still going at cycle %0d", model.cycle));
+      finish_run();
+    end
+  end
+
+  function automatic bit core_sync_next();
+    return rst_n && core_sync_first;
+  endfunction
+
+  function automatic void close_alarm();
+    int stop;
+    if (alarm_last_issue >= alarm_edge)
+      stop = alarm_last_issue + 1 - alarm_edge;
+    else
+      stop = 0;
+    if (stop > alarm_to_stop_max)
+      alarm_to_stop_max = stop;
+    $display("alarm launched at edge %0d: last issue at edge %0d, stop after %0d cycles", alarm_edge,
+             alarm_last_issue, stop);
+    alarm_edge = -1;
+  endfunction
+
+  // handshake outputs fall with the reset pin
+  always @(negedge rst_n) begin
+    #0.001;
+    if (checking && !model_only &&
+        (dec_ready !== 1'b0 || launch_ready !== 1'b0 || iss_valid !== 1'b0 || fetch_valid !== 1'b0))
+      fail($sformatf("handshake outputs did not fall with rst_n: dec_ready %b launch_ready %b iss_valid %b fetch_valid %b",
+                     dec_ready, launch_ready, iss_valid, fetch_valid));
+  end
+
+  // ---- sequencing helpers ----
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return model.idle() && launch_queue.size() == 0 && !launcher_valid && u_ring.idle() &&
+           u_collectors.pending_count() == 0 && u_writeback.waiting_releases.size() == 0 &&
+           u_branch_unit.waiting_resolutions.size() == 0 && u_front_end.outstanding.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!quiet())
+      fail($sformatf("slice not idle after %0d cycles", limit));
+    cycles(20);
+  endtask
+
+  task automatic set_alarm(bit value);
+    @(negedge clk);
+    sensor_bench_pkg::alarm = value;
+  endtask
+
+  task automatic set_droop(int value);
+    @(negedge clk);
+    sensor_bench_pkg::droop_code = value;
+  endtask
+
+  // Core and ring reset, both released after the given lengths
+  task automatic reset_both(int core_cycles = 6);
+    rst_n = 0;
+    ring_rst_n = 0;
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        #(ring_period_ns / 4.0);
+        ring_rst_n = 1;
+      end
+    join
+    checking = 1;
+  endtask
+
+  // One process carries out the register accesses that the runs ask for,
+  // so that each call site stays small.
+  localparam int RING_CHECK = 0;
+  localparam int RING_WRITE = 1;
+  localparam int RING_STATUS = 2;
+  localparam int RING_ACCEPT = 3;
+
+  bit ring_request = 0;
+  bit ring_watch = 0;
+  bit ring_values[bit [31:0]];
+  int ring_kind;
+  bit ring_write_bit;
+  bit [7:0] ring_address;
+  bit [31:0] ring_data;
+  int ring_expected_status;
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      if (ring_request) begin
+        int status;
+        bit [31:0] data;
+        bit [31:0] later;
+        case (ring_kind)
+          RING_CHECK: begin
+            ring_values.delete();
+            ring_watch = 1;
+            u_ring.access(0, ring_address, 0, status, data);
+            ring_watch = 0;
+            void'(model.read_register(ring_address, later));
+            if (status != 0)
+              fail($sformatf("register 0x%02h read with status %0d", ring_address, status));
+            else if (!ring_values.exists(data))
+              fail($sformatf("register 0x%02h reads %h, expected %h", ring_address, data, later));
+            else
+              $display("register 0x%02h reads %h", ring_address, data);
+          end
+          RING_WRITE: begin
+            u_ring.access(1, ring_address, ring_data, status, data);
+            if (status != 0)
+              fail($sformatf("register 0x%02h written with status %0d", ring_address, status));
+            @(posedge clk);
+            model.write_register(ring_address, ring_data);
+          end
+          RING_ACCEPT: begin
+            // either the model's value or the given one, which the model then takes
+            ring_values.delete();
+            ring_watch = 1;
+            u_ring.access(0, ring_address, 0, status, data);
+            ring_watch = 0;
+            if (status != 0)
+              fail($sformatf("register 0x%02h read with status %0d", ring_address, status));
+            else if (data == ring_data)
+              model.write_register(ring_address, ring_data);
+            else if (!ring_values.exists(data))
+              fail($sformatf("register 0x%02h reads %h, expected %h or the model's value", ring_address, data,
+                             ring_data));
+            $display("register 0x%02h reads %h", ring_address, data);
+          end
+          default: begin
+            u_ring.access(ring_write_bit, ring_address, 32'h1234_5678, status, data);
+            if (status != ring_expected_status)
+              fail($sformatf("access to 0x%02h answered status %0d, expected %0d", ring_address, status,
+                             ring_expected_status));
+          end
+        endcase
+        ring_request = 0;
+      end
+    end
+  end
+
+  task automatic ring_operation(int kind, bit write, bit [7:0] address, bit [31:0] data, int expected_status);
+    if (model_only)
+      return;
+    ring_kind = kind;
+    ring_write_bit = write;
+    ring_address = address;
+    ring_data = data;
+    ring_expected_status = expected_status;
+    ring_request = 1;
+    while (ring_request)
+      @(posedge ring_clk);
+  endtask
+
+  // Read a register and compare it with the model
+  task automatic check_register(bit [7:0] address);
+    ring_operation(RING_CHECK, 0, address, 0, 0);
+  endtask
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    ring_operation(RING_WRITE, 1, address, data, 0);
+  endtask
+
+  task automatic expect_status(bit write, bit [7:0] address, int expected_status);
+    ring_operation(RING_STATUS, write, address, 0, expected_status);
+  endtask
+
+  // Checks at the end of every run
+  task automatic final_checks();
+    wait_quiet();
+    if (launch_ready !== 1'b1 && !model_only)
+      fail("launch_ready is low with every slot free");
+    check_register(8'h06);
+    check_register(8'h05);
+    check_register(8'h01);
+    if (model.credit_word() != 32'h0088_8888)
+      fail($sformatf("credits at idle are %h (issues %p, returns %p)", model.credit_word(), u_collectors.issued_count,
+                     u_collectors.returned_count));
+  endtask
+
+  function automatic void require(string name, int count);
+    $display("coverage %s %0d", name, count);
+    if (count == 0)
+      fail($sformatf("run did not reach: %s", name));
+  endfunction
+
+  task automatic finish_run();
+    if (alarm_edge >= 0)
+      close_alarm();
+    $display("issued %0d ops in %0d cycles; %0d launches", issues, model.cycle, launches_accepted);
+    $display("FIGURE cycles %0d", model.cycle);
+    $display("FIGURE select_to_issue_cycles %0d", select_to_issue_max);
+    $display("FIGURE alarm_to_stop_cycles %0d", alarm_to_stop_max);
+    if (select_to_issue_max > 8)
+      fail($sformatf("select to issue took %0d cycles", select_to_issue_max));
+    if (alarm_to_stop_max > 4)
+      fail($sformatf("alarm to stop took %0d cycles", alarm_to_stop_max));
+    if (mismatches > 0)
+      $display("%0d mismatches against the model", mismatches);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic real window_gops();
+    return real'(window_lanes) / (real'(window_end - window_start) * period_ns);
+  endfunction
+
+  // ---- programs for the directed runs ----
+
+  // if and else paths that meet again at the lowest PC
+  function automatic void build_if_else(bit [47:0] base);
+    int id = new_program(base);
+    void'(emit(id, op_plain(0, 1, 3)));
+    void'(emit(id, op_branch(1, BRANCH_FIXED, 32'hFFFF_0000, 5)));
+    void'(emit(id, op_plain(2, 1, 4, 1, 3)));
+    void'(emit(id, op_plain(3, 0, 0, 1, 4)));
+    void'(emit(id, op_branch(4, BRANCH_FIXED, 32'hFFFF_FFFF, 7)));
+    void'(emit(id, op_plain(5, 1, 5, 1, 3)));
+    void'(emit(id, op_plain(0, 0, 0, 1, 5)));
+    void'(emit(id, op_plain(1, 1, 6, 1, 4, 1, 5)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+  endfunction
+
+  // lanes 0-15 exit before lanes 16-31 arrive at barrier 0
+  function automatic void build_exit_first(bit [47:0] base);
+    int id = new_program(base);
+    void'(emit(id, op_barrier(CLASS_SETUP, 0)));
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFF_0000, 3)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+    void'(emit(id, op_plain(1, 1, 9)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, 0)));
+    void'(emit(id, op_plain(2, 0, 0, 1, 9)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+  endfunction
+
+  // lanes 0-15 arrive at barrier 1, lanes 16-31 then exit and release them
+  function automatic void build_arrive_first(bit [47:0] base);
+    int id = new_program(base);
+    void'(emit(id, op_barrier(CLASS_SETUP, 1)));
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFF_0000, 5)));
+    void'(emit(id, op_plain(1, 1, 9)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, 1)));
+    void'(emit(id, op_plain(2, 0, 0, 1, 9)));
+    void'(emit(id, op_plain(3, 1, 10)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 1)));
+  endfunction
+
+  // lanes wait at barriers 2 and 5 and one exit releases both
+  function automatic void build_two_barriers(bit [47:0] base);
+    int id = new_program(base);
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'h0000_FF00, 2)));
+    void'(emit(id, op_barrier(CLASS_SETUP, 2)));
+    void'(emit(id, op_branch(1, BRANCH_FIXED, 32'h0000_00FF, 4)));
+    void'(emit(id, op_barrier(CLASS_SETUP, 5)));
+    void'(emit(id, op_branch(2, BRANCH_FIXED, 32'hFFFF_FF00, 7)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, 2)));
+    void'(emit(id, op_branch(3, BRANCH_FIXED, 32'hFFFF_FFFF, 20)));
+    void'(emit(id, op_branch(4, BRANCH_FIXED, 32'hFFFF_0000, 10)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, 5)));
+    void'(emit(id, op_branch(5, BRANCH_FIXED, 32'hFFFF_FFFF, 20)));
+    void'(emit(id, op_plain(0, 1, 11)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 7)));
+    while (program_length[id] < 20)
+      void'(emit(id, op_plain(1, 0, 0)));
+    void'(emit(id, op_plain(2, 0, 0, 1, 11)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+  endfunction
+
+  // an exit re-checks a barrier that still has a participant to come
+  function automatic void build_exit_no_release(bit [47:0] base);
+    int id = new_program(base);
+    void'(emit(id, op_barrier(CLASS_SETUP, 6)));
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFF_FF00, 4)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, 6)));
+    void'(emit(id, op_branch(1, BRANCH_FIXED, 32'hFFFF_FFFF, 9)));
+    void'(emit(id, op_branch(2, BRANCH_FIXED, 32'hFFFF_0000, 7)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 6)));
+    void'(emit(id, op_plain(3, 0, 0)));
+    void'(emit(id, op_plain(4, 1, 12)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, 6)));
+    void'(emit(id, op_plain(5, 0, 0, 1, 12)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 6)));
+  endfunction
+
+  // barrier ops and exits that name pipe 0 but take no credit
+  function automatic void build_barrier_heavy(bit [47:0] base, int plain_ops, int pipe);
+    int id = new_program(base);
+    for (int i = 0; i < 6; i++) begin
+      void'(emit(id, op_barrier(CLASS_SETUP, i, 0)));
+      void'(emit(id, op_barrier(CLASS_ARRIVE, i, 0)));
+    end
+    for (int i = 0; i < plain_ops; i++)
+      void'(emit(id, op_plain(pipe, i % 2, 20 + i % 4)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0, 0)));
+  endfunction
+
+  // ---- run helpers ----
+
+  task automatic wait_launches();
+    while (launch_queue.size() != 0 || launcher_valid)
+      @(posedge clk);
+  endtask
+
+  // short alarms at random times until told to stop
+  bit alarm_pulses_on = 0;
+  task automatic alarm_pulses(int gap_min, int gap_max, int length_min, int length_max);
+    alarm_pulses_on = 1;
+    while (alarm_pulses_on) begin
+      cycles(random_between(gap_min, gap_max));
+      if (!alarm_pulses_on)
+        break;
+      set_alarm(1);
+      cycles(random_between(length_min, length_max));
+      set_alarm(0);
+    end
+  endtask
+
+  // Raise a short alarm when a checked head depends on the op in flight
+  // ahead of it, so that the cancel frees the entry the head waits on.
+  task automatic cancel_dependents(int count);
+    int done = 0;
+    while (done < count) begin
+      bit hit = 0;
+      @(posedge clk);
+      for (int w = 0; w < WARPS; w++)
+        if (model.in_flight[w] && model.flight[w].kind == KIND_OP && model.flight[w].entry >= 0 &&
+            model.head_checked[w] && model.dependence[w][model.flight[w].entry] &&
+            model.cycle - model.flight[w].pick_cycle <= 2)
+          hit = 1;
+      if (hit && !sensor_bench_pkg::alarm) begin
+        set_alarm(1);
+        cycles(2);
+        set_alarm(0);
+        cycles(20);
+        done++;
+      end
+    end
+  endtask
+
+  function automatic bit [31:0] random_mask();
+    bit [31:0] mask = $urandom;
+    return (mask == 0) ? 32'h1 : mask;
+  endfunction
+
+  // ---- runs ----
+
+  task automatic run_workload();
+    real gops;
+    real start_ns;
+    frontend_latency_min = 1;
+    frontend_latency_max = 4;
+    collector_delay_min = 1;
+    collector_delay_max = 10;
+    writeback_delay_min = 2;
+    writeback_delay_max = 16;
+    reset_both();
+    for (int i = 0; i < 32; i++) begin
+      void'(build_straight(program_base(i), 240, i));
+      launch(program_base(i));
+    end
+    wait_launches();
+    cycles(100);
+    window_start = model.cycle;
+    window_end = window_start + 3000;
+    start_ns = $realtime;
+    cycles(3000);
+    gops = window_gops();
+    $display("steady window: %0d ops, %0d lanes in %0d cycles", window_issues, window_lanes, window_end - window_start);
+    $display("FIGURE lane_gops %0.3f", gops);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (gops < 27.2)
+      fail($sformatf("lane_gops %0.3f is below 27.2", gops));
+    final_checks();
+  endtask
+
+  task automatic run_branch_loop();
+    real gops;
+    frontend_latency_min = 1;
+    frontend_latency_max = 4;
+    branch_delay_min = 0;
+    branch_delay_max = 3;
+    reset_both();
+    for (int i = 0; i < 32; i++) begin
+      void'(build_loop(program_base(i), 7, 14, i));
+      launch(program_base(i));
+    end
+    wait_launches();
+    cycles(150);
+    window_start = model.cycle;
+    window_end = window_start + 2000;
+    cycles(2000);
+    gops = window_gops();
+    $display("steady window: %0d ops, %0d lanes in %0d cycles", window_issues, window_lanes, window_end - window_start);
+    $display("FIGURE branch_lane_gops %0.3f", gops);
+    final_checks();
+    require("resolution passes", model.count_resolve);
+  endtask
+
+  task automatic run_diverge();
+    int next = 0;
+    reset_both();
+    build_if_else(program_base(next));
+    launch(program_base(next++));
+    launch(program_base(0), 32'h0F0F_0F0F);
+    build_exit_first(program_base(next));
+    launch(program_base(next++));
+    build_arrive_first(program_base(next));
+    launch(program_base(next++));
+    build_two_barriers(program_base(next));
+    launch(program_base(next++));
+    build_exit_no_release(program_base(next));
+    launch(program_base(next++));
+    for (int i = 0; i < 12; i++) begin
+      void'(build_random(program_base(next), 40, 8, 20, 1, 7));
+      launch(program_base(next++), (i % 3 == 0) ? 32'hFFFF_FFFF : random_mask());
+    end
+    // the second half of the slots runs the same barrier programs
+    for (int i = 1; i < 6; i++)
+      launch(program_base(i));
+    launch(program_base(1), 32'h8000_0001);
+    launch(program_base(2), 32'h0001_8000);
+    final_checks();
+    require("arrive that releases", model.count_arrive_release);
+    require("arrive that waits", model.count_arrive_wait);
+    require("exit that re-checks barriers", model.count_exit_recheck);
+    require("release by an exit", model.count_exit_release);
+    require("exit that leaves a barrier waiting", model.count_exit_no_release);
+    require("search passes", model.count_search);
+  endtask
+
+  task automatic run_scoreboard();
+    frontend_latency_min = 1;
+    frontend_latency_max = 10;
+    writeback_delay_min = 4;
+    writeback_delay_max = 70;
+    writeback_double_percent = 30;
+    reset_both();
+
+    // one warp fills every entry while releases are held
+    begin
+      int id = new_program(program_base(40));
+      for (int i = 0; i < 8; i++)
+        void'(emit(id, op_plain(i % 6, 1, 40 + i)));
+      void'(emit(id, op_plain(0, 1, 50, 1, 40, 1, 47)));
+      void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+      writeback_hold = 1;
+      launch(program_base(40));
+      cycles(150);
+      writeback_hold = 0;
+      wait_quiet();
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      void'(build_random(program_base(i), 90, 8, 4, 0, 5));
+      launch(program_base(i));
+    end
+    fork
+      alarm_pulses(60, 160, 1, 5);
+      cancel_dependents(6);
+    join_none
+    cycles(900);
+    for (int i = 6; i < 10; i++) begin
+      void'(build_random(program_base(i), 60, 7, 4, 0, 5));
+      launch(program_base(i));
+    end
+    cycles(600);
+    alarm_pulses_on = 0;
+    set_alarm(0);
+    wait_quiet();
+    inject_release_warp = 31;
+    inject_release_reg = 77;
+    cycles(10);
+    check_register(8'h01);
+    write_register(8'h01, 32'h1);
+    check_register(8'h01);
+    final_checks();
+    require("entries full", model.count_entries_full);
+    require("release in the cycle of a head check", model.count_release_at_check);
+    require("two releases of one register", model.count_double_release);
+    require("cancel of an op the next head depends on", model.count_cancel_with_dependent);
+    require("cancels", model.count_cancel);
+  endtask
+
+  task automatic run_credits();
+    collector_delay_min = 1;
+    collector_delay_max = 16;
+    reset_both();
+    for (int i = 0; i < 20; i++) begin
+      build_barrier_heavy(program_base(i), 6, 0);
+      launch(program_base(i));
+    end
+    wait_quiet();
+    check_register(8'h06);
+
+    // hold every return so that pipes run dry
+    collector_hold = 1;
+    for (int i = 20; i < 28; i++) begin
+      void'(build_straight(program_base(i), 20, (i % 2) * 3));
+      launch(program_base(i));
+    end
+    cycles(300);
+    check_register(8'h06);
+    collector_hold = 0;
+    wait_quiet();
+    check_register(8'h06);
+
+    // a return at full count is an error
+    inject_credit_pipe = 3;
+    cycles(10);
+    check_register(8'h01);
+    check_register(8'h06);
+    write_register(8'h01, 32'h4);
+    check_register(8'h01);
+    final_checks();
+    require("pipe with no credit", model.count_credit_zero);
+    require("barrier op waiting for its bank", model.count_bank_wait);
+  endtask
+
+  task automatic run_alarm();
+    int next = 0;
+    frontend_latency_min = 1;
+    frontend_latency_max = 5;
+    branch_delay_min = 0;
+    branch_delay_max = 8;
+    reset_both();
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2 == 0)
+        void'(build_straight(program_base(next), 110, i));
+      else
+        void'(build_loop(program_base(next), 7, 9, i));
+      launch(program_base(next++));
+    end
+    wait_launches();
+    cycles(200);
+
+    // a 20-cycle alarm during traffic, with launch passes going on
+    set_alarm(1);
+    for (int i = 0; i < 3; i++) begin
+      void'(build_straight(program_base(next), 30, i));
+      launch(program_base(next++));
+    end
+    cycles(20);
+    set_alarm(0);
+    cycles(150);
+
+    // droop above the reset threshold holds picks to one in four
+    set_droop(52);
+    cycles(150);
+    set_droop(10);
+    cycles(20);
+    write_register(8'h02, 32'h0001_0214);
+    set_droop(30);
+    cycles(120);
+    set_droop(10);
+    write_register(8'h02, 32'h0001_0014);
+    set_droop(40);
+    cycles(60);
+    set_droop(10);
+    write_register(8'h02, 32'h0000_0f14);
+    set_droop(40);
+    cycles(60);
+    set_droop(10);
+    write_register(8'h02, THROTTLE_RESET);
+
+    // a burst of resolutions, then a burst of launches
+    branch_hold = 1;
+    cycles(60);
+    branch_hold = 0;
+    cycles(3);
+    set_alarm(1);
+    cycles(20);
+    set_alarm(0);
+    for (int i = 0; i < 16; i++) begin
+      void'(build_loop(program_base(next), 7, 3, i));
+      launch(program_base(next++));
+    end
+    cycles(300);
+    set_alarm(1);
+    cycles(20);
+    set_alarm(0);
+    final_checks();
+    require("alarms", alarms_seen);
+    require("throttle holds", model.count_throttle_hold);
+    require("cancels", model.count_cancel);
+    require("passes during an alarm", model.count_pass_during_alarm);
+    if (alarm_to_stop_max == 0)
+      fail("no op was stopped by an alarm");
+  endtask
+
+  task automatic run_pick_order();
+    bit [47:0] ones = 48'hFFFF_FFFF_FFFF;
+    frontend_latency_min = 1;
+    frontend_latency_max = 3;
+    writeback_delay_min = 3;
+    writeback_delay_max = 25;
+    collector_delay_min = 1;
+    collector_delay_max = 8;
+    reset_both();
+    void'(build_straight(ones, 40, 0));
+    launch(ones, 32'hFFFF_FFFF);
+    for (int i = 0; i < 6; i++) begin
+      void'(build_random(program_base(i), 80, 6, 8, 0, 5));
+      launch(program_base(i));
+    end
+    cycles(400);
+    for (int i = 6; i < 9; i++) begin
+      void'(build_random(program_base(i), 60, 10, 8, 0, 5));
+      launch(program_base(i));
+    end
+    final_checks();
+    require("greedy warp kept while in flight", model.count_greedy_kept_in_flight);
+    require("greedy warp changed", model.count_greedy_changed);
+  endtask
+
+  // Core reset alone at a phase of the clk cycle, held for the given cycles
+  task automatic core_reset_at(real phase, int length, bit hold_valids);
+    @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 0;
+    if (hold_valids)
+      force_valids = 1;
+    #(length * period_ns);
+    force_valids = 0;
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset_at(real phase, int length, bit hold_frame);
+    @(posedge ring_clk);
+    #(phase * ring_period_ns);
+    ring_rst_n = 0;
+    if (hold_frame)
+      force_ring_frame = 1;
+    #(length * ring_period_ns);
+    force_ring_frame = 0;
+    ring_rst_n = 1;
+  endtask
+
+  task automatic wait_ring_active();
+    while (!u_ring.node_active)
+      @(posedge ring_clk);
+    #0.2;
+  endtask
+
+  task automatic traffic(int count, int length);
+    for (int i = 0; i < count; i++) begin
+      int id = program_total;
+      void'(build_random(program_base(id), length, 8, 10, i % 2, 7));
+      launch(program_base(id), random_mask());
+    end
+  endtask
+
+  task automatic run_resets();
+    int status;
+    bit [31:0] data;
+
+    // random start: every input, the sensor values and the neighbours' queues
+    u_front_end.scramble();
+    u_collectors.scramble();
+    u_writeback.scramble();
+    u_branch_unit.scramble();
+    sensor_bench_pkg::droop_code = $urandom_range(40);
+    sensor_bench_pkg::temp_code = $urandom;
+    launch_base = {$urandom, $urandom};
+    launch_mask = $urandom;
+    force_valids = 1;
+    cycles(3);
+    force_valids = 0;
+    $display("both resets together at their minimum lengths");
+    reset_both(4);
+
+    // core reset alone in mid-traffic, launches waiting
+    traffic(12, 50);
+    cycles(250);
+    $display("core reset alone in mid-traffic");
+    fork
+      core_reset_at(0.3, 4, 0);
+      begin
+        #(0.5 * period_ns);
+        u_front_end.scramble();
+        u_collectors.scramble();
+        u_writeback.scramble();
+        u_branch_unit.scramble();
+      end
+    join
+    traffic(6, 40);
+    cycles(300);
+
+    // ring reset alone in mid-traffic, then an access in its first cycle
+    $display("ring reset alone in mid-traffic");
+    ring_reset_at(0.4, 4, 0);
+    wait_ring_active();
+    check_register(8'h00);
+    check_register(8'h02);
+
+    // ring reset in each cycle of an access crossing to the core
+    for (int delay = 0; delay < 22; delay++) begin
+      int tag;
+      bit [7:0] bytes[7];
+      bytes = '{8'h00, 8'h00, 8'h03, 8'h00, 8'h00, 8'h00, 8'h00};
+      tag = u_ring.post(bytes);
+      repeat (delay + 1) @(posedge ring_clk);
+      ring_reset_at(0.6, 4, 0);
+      wait_ring_active();
+      check_register(8'h00);
+    end
+
+    // core reset during ring accesses: a write of SENSOR_CFG
+    for (int delay = 1; delay < 17; delay++) begin
+      int tag;
+      int status;
+      bit [7:0] bytes[7];
+      bit [7:0] reply[7];
+      bit found;
+      bytes = '{8'h00, 8'h01, 8'h03, 8'h5A, 8'h05, 8'h00, 8'h00};
+      tag = u_ring.post(bytes);
+      status = -1;
+      fork
+        begin
+          u_ring.wait_response(tag, reply, found);
+          if (!found)
+            fail("ring access cut by a core reset got no response");
+          else
+            status = reply[1][6:4];
+        end
+        begin
+          repeat (delay) @(posedge ring_clk);
+          core_reset_at(0.45, 4, 0);
+        end
+      join
+      cycles(40);
+      $display("write cut by a core reset after %0d ring cycles: status %0d", delay, status);
+
+      // a write that may still complete can land after the reset
+      if (status == 0 || status == 3)
+        ring_operation(RING_ACCEPT, 0, 8'h03, 32'h55A, 0);
+      else if (status == 1)
+        check_register(8'h03);
+      else
+        fail($sformatf("ring access cut by a core reset answered status %0d", status));
+    end
+
+    // a ring access while the core is in reset
+    rst_n = 0;
+    cycles(10);
+    expect_status(0, 8'h00, 1);
+    expect_status(1, 8'h02, 1);
+    @(negedge clk);
+    rst_n = 1;
+    cycles(4);
+    check_register(8'h02);
+
+    // assertion sweep over the clk phases with every valid held high
+    for (int phase = 0; phase < 8; phase++) begin
+      traffic(3, 30);
+      cycles(60 + phase * 7);
+      core_reset_at((phase + 0.5) / 8.0, 4, 1);
+    end
+    cycles(20);
+    check_register(8'h01);
+    check_register(8'h05);
+    for (int phase = 0; phase < 8; phase++) begin
+      ring_reset_at((phase + 0.5) / 8.0, 4, 1);
+      wait_ring_active();
+      check_register(8'h00);
+    end
+    traffic(8, 40);
+    cycles(200);
+
+    // both together once more, then an access on each side at once
+    fork
+      core_reset_at(0.7, 4, 1);
+      ring_reset_at(0.2, 4, 1);
+    join
+    traffic(4, 30);
+    wait_ring_active();
+    check_register(8'h06);
+    final_checks();
+  endtask
+
+  task automatic run_ring();
+    reset_both();
+
+    // every register after reset
+    for (int address = 0; address < 7; address++)
+      check_register(address);
+
+    // sensor values
+    set_droop(21);
+    sensor_bench_pkg::temp_code = 10'h2A5;
+    cycles(4);
+    check_register(8'h04);
+    set_alarm(1);
+    cycles(4);
+    check_register(8'h04);
+    set_alarm(0);
+    sensor_bench_pkg::temp_code = 10'h15A;
+    set_droop(42);
+    cycles(4);
+    check_register(8'h04);
+
+    // writable fields and unused bits
+    write_register(8'h02, 32'hFFFF_FFFF);
+    check_register(8'h02);
+    write_register(8'h02, 32'h0);
+    check_register(8'h02);
+    write_register(8'h02, THROTTLE_RESET);
+    check_register(8'h02);
+    write_register(8'h03, 32'hFFFF_FFFF);
+    check_register(8'h03);
+    if (sensor_bench_pkg::cfg_seen !== 12'hFFF)
+      fail($sformatf("sensor cfg pins are %h after a write of fff", sensor_bench_pkg::cfg_seen));
+    test_mode = 1;
+    cycles(3);
+    if (sensor_bench_pkg::cfg_seen !== 12'h000)
+      fail($sformatf("sensor cfg pins are %h in test mode", sensor_bench_pkg::cfg_seen));
+    test_mode = 0;
+    cycles(3);
+    write_register(8'h03, 32'h1234_5A5A);
+    check_register(8'h03);
+    if (sensor_bench_pkg::cfg_seen !== 12'hA5A)
+      fail($sformatf("sensor cfg pins are %h after a write of a5a", sensor_bench_pkg::cfg_seen));
+
+    // every error bit, then clearing by writing ones
+    inject_release_warp = 30;
+    inject_release_reg = 1;
+    cycles(3);
+    inject_resolution_warp = 29;
+    cycles(3);
+    inject_credit_pipe = 2;
+    cycles(3);
+    inject_response_warp = 28;
+    cycles(5);
+    check_register(8'h01);
+    write_register(8'h01, 32'h5);
+    check_register(8'h01);
+    write_register(8'h01, 32'hF);
+    check_register(8'h01);
+
+    // no register at these addresses
+    expect_status(0, 8'h07, 2);
+    expect_status(0, 8'h80, 2);
+    expect_status(1, 8'hFF, 2);
+    check_register(8'h03);
+
+    // with clk stopped the core cannot answer, and the access after it is served
+    begin
+      int tag;
+      bit [7:0] bytes[7];
+      bit [7:0] reply[7];
+      bit found;
+      bytes = '{8'h00, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00};
+      @(negedge clk);
+      clk_stopped = 1;
+      tag = u_ring.post(bytes);
+      u_ring.wait_response(tag, reply, found);
+      if (!found || reply[1][6:4] != 3)
+        fail($sformatf("access with clk stopped answered %p, expected status 3", reply));
+      repeat (10) @(posedge ring_clk);
+      clk_stopped = 0;
+      cycles(10);
+      check_register(8'h02);
+      check_register(8'h00);
+    end
+
+    // frames for other nodes pass with the hop count less one
+    for (int hop = 1; hop < 5; hop++) begin
+      int tag;
+      bit [7:0] bytes[7];
+      bytes = '{hop, 8'h01, 8'h03, 8'h11, 8'h01, 8'h00, 8'h00};
+      tag = u_ring.post(bytes);
+    end
+    for (int hop = 0; hop < 3; hop++) begin
+      int tag;
+      bit [7:0] bytes[7];
+      bytes = '{hop, 8'h80 | (hop << 4), 8'h02, 8'hDE, 8'hAD, 8'hBE, 8'hEF};
+      tag = u_ring.post(bytes);
+    end
+    repeat (30) @(posedge ring_clk);
+    check_register(8'h03);
+
+    // registers that move with traffic
+    for (int i = 0; i < 8; i++) begin
+      void'(build_straight(program_base(i), 60, i));
+      launch(program_base(i), random_mask());
+    end
+    wait_launches();
+    cycles(30);
+    check_register(8'h05);
+    check_register(8'h00);
+    final_checks();
+    if (u_ring.frames_checked < 40)
+      fail($sformatf("only %0d ring frames checked", u_ring.frames_checked));
+  endtask
+
+  task automatic run_meet();
+    int next = 0;
+    frontend_latency_min = 2;
+    frontend_latency_max = 12;
+    branch_delay_min = 0;
+    branch_delay_max = 2;
+    reset_both();
+    fork
+      alarm_pulses(50, 120, 1, 4);
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      void'(build_loop(program_base(next), 3, 6, i));
+      launch(program_base(next++));
+    end
+    for (int i = 0; i < 6; i++) begin
+      build_barrier_heavy(program_base(next), 4, i);
+      launch(program_base(next++));
+    end
+    build_two_barriers(program_base(next));
+    launch(program_base(next++));
+
+    // held resolutions come back in a burst while launches wait
+    wait_launches();
+    cycles(40);
+    branch_hold = 1;
+    cycles(40);
+    branch_hold = 0;
+    for (int i = 0; i < 10; i++) begin
+      void'(build_loop(program_base(next), 2, 4, i));
+      launch(program_base(next++));
+      build_barrier_heavy(program_base(next), 2, i);
+      launch(program_base(next++));
+    end
+
+    // launch and resolution passes go on under an alarm
+    cycles(4);
+    set_alarm(1);
+    cycles(12);
+    set_alarm(0);
+    wait_launches();
+    alarm_pulses_on = 0;
+    set_alarm(0);
+    wait_quiet();
+    inject_resolution_warp = 3;
+    cycles(3);
+    inject_response_warp = 9;
+    cycles(5);
+    check_register(8'h01);
+    write_register(8'h01, 32'hA);
+    check_register(8'h01);
+    final_checks();
+    require("launch pass and resolution in one cycle", model.count_launch_and_resolve);
+    require("barrier op waiting for its bank", model.count_bank_wait);
+    require("exit that re-checks barriers", model.count_exit_recheck);
+    require("passes during an alarm", model.count_pass_during_alarm);
+    require("response for a flushed slot", model.count_stale_drop);
+    require("request in the cycle of a flush", model.count_flush_request);
+  endtask
+
+  task automatic run_random();
+    frontend_latency_min = $urandom_range(3);
+    frontend_latency_max = frontend_latency_min + $urandom_range(12);
+    collector_delay_max = 1 + $urandom_range(20);
+    writeback_delay_max = 3 + $urandom_range(40);
+    writeback_double_percent = $urandom_range(20);
+    branch_delay_max = $urandom_range(10);
+    reset_both();
+    fork
+      alarm_pulses(100, 400, 1, 8);
+    join_none
+    for (int i = 0; i < 44; i++) begin
+      void'(build_random(program_base(i), 30 + $urandom_range(40), 4 + $urandom_range(12), $urandom_range(25),
+                         $urandom_range(1), 7));
+      launch(program_base(i), random_mask());
+      if (i % 8 == 7) begin
+        set_droop($urandom_range(60));
+        cycles($urandom_range(200));
+      end
+    end
+    wait_launches();
+    set_droop(10);
+    alarm_pulses_on = 0;
+    set_alarm(0);
+    final_checks();
+  endtask
+
+  // each run in its own process keeps the compiled code apart
+  bit run_known = 0;
+
+  initial begin
+    #0.01;
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    #0.01;
+    if (!run_known) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "workload") begin
+      run_known = 1;
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "branch_loop") begin
+      run_known = 1;
+      run_branch_loop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "diverge") begin
+      run_known = 1;
+      run_diverge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "scoreboard") begin
+      run_known = 1;
+      run_scoreboard();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "credits") begin
+      run_known = 1;
+      run_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "alarm") begin
+      run_known = 1;
+      run_alarm();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "pick_order") begin
+      run_known = 1;
+      run_pick_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "resets") begin
+      run_known = 1;
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "ring") begin
+      run_known = 1;
+      run_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "meet") begin
+      run_known = 1;
+      run_meet();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "random") begin
+      run_known = 1;
+      run_random();
+      finish_run();
+    end
+  end
+
+endmodule
