@@ -1,0 +1,105 @@
+# Layout flow through placement
+
+BUILD      := build
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
+STAMPS     := $(FLOW_DIR)/stamps
+FLOW_ENV    = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
+
+# RTL sources: the design's file list, or RTL_LIST=FILE with one source a line
+ifdef RTL_LIST
+RTL_SOURCES := $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
+else ifneq ($(wildcard design.json),)
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(wildcard rtl/files.f),)
+ifneq ($(sort $(RTL_SOURCES)),$(sort $(shell grep -v '^\s*\(#\|$$\)' rtl/files.f)))
+$(warning design.json and rtl/files.f list different sources; the flow takes design.json)
+endif
+endif
+else ifneq ($(wildcard rtl/files.f),)
+RTL_SOURCES := $(shell grep -v '^\s*\(#\|$$\)' rtl/files.f)
+endif
+
+# Slow corner libraries, macro views last
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS    := $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib $(CURDIR)/views/droop_temp_sensor_ss.lib
+
+SDC_FILES   := $(wildcard constraints/*.sdc)
+SENSOR_VIEWS := views/droop_temp_sensor.lef $(wildcard views/droop_temp_sensor_*.lib)
+
+# Write the stamp $(1) from the files $(2)
+# A stage depends on the stamp of its inputs, which is rewritten only when the list of their
+# hashes changes, so a stage runs again only when the content of an input changed.
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) /dev/null > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $$(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+
+# Synthesis
+$(SYNTH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(RTL_SOURCES)" || { echo "synth: no RTL file list (design.json, rtl/files.f or RTL_LIST)"; exit 1; }
+	@printf '%s\n' $(RTL_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.hash,$(SYNTH_DIR)/files.f $(RTL_SOURCES) tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
+
+$(SYNTH_DIR)/wsched.v: $(SYNTH_DIR)/synth.hash
+	@echo "synth: $(words $(RTL_SOURCES)) sources"
+	@rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_DIR)/files.f > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+# Layout stages: name, script, inputs
+FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(SENSOR_VIEWS)
+
+$(eval $(call stamp_rule,$(STAMPS)/floorplan.hash,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/wsched.v))
+$(eval $(call stamp_rule,$(STAMPS)/scan.hash,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb))
+$(eval $(call stamp_rule,$(STAMPS)/power_grid.hash,flow/power_grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.odb))
+$(eval $(call stamp_rule,$(STAMPS)/place.hash,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/power_grid.odb))
+
+$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.hash
+$(FLOW_DIR)/scan.odb: $(STAMPS)/scan.hash
+$(FLOW_DIR)/power_grid.odb: $(STAMPS)/power_grid.hash
+$(FLOW_DIR)/place.odb: $(STAMPS)/place.hash
+
+STAGE_SCRIPT_floorplan  := flow/floorplan.tcl
+STAGE_SCRIPT_scan       := flow/scan_swap.tcl
+STAGE_SCRIPT_power_grid := flow/power_grid.tcl
+STAGE_SCRIPT_place      := flow/place.tcl
+
+$(FLOW_DIR)/%.odb:
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "flow: $* stage"
+	$(FLOW_ENV) $(LAYOUT_RUN) $(STAGE_SCRIPT_$*) > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$*.log; exit 1; }
+	@grep -h '^\(floorplan\|scan\|power_grid\|place\): ' $(FLOW_DIR)/logs/$*.log || true
+
+# Checks of the placed design, in both modes
+$(FLOW_DIR)/ci_%.ok: $(FLOW_DIR)/place.odb flow/ci_checks.tcl $(SDC_FILES)
+	$(FLOW_ENV) CHECK_MODE=$* CHECK_STAGE=place $(LAYOUT_RUN) flow/ci_checks.tcl > $(FLOW_DIR)/logs/ci_$*.log 2>&1 || { grep 'FAIL\|Error' $(FLOW_DIR)/logs/ci_$*.log | head -40; exit 1; }
+	@grep '^ci: ' $(FLOW_DIR)/logs/ci_$*.log
+	@touch $@
+
+# Picture of the placed design, cells and macros only unless layers are named
+PICTURE_LAYERS ?=
+PICTURE_RESOLUTION ?= 0.3
+PICTURE_HEATMAP ?= Placement
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_HEATMAP=$(PICTURE_HEATMAP) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	@test -s $@
+
+# Placed timing by mode, at the slow corner with ideal clocks
+$(FLOW_DIR)/reports/timing_%.rpt: $(FLOW_DIR)/place.odb flow/report_timing.tcl $(SDC_FILES)
+	$(FLOW_ENV) CHECK_MODE=$* CHECK_STAGE=place $(LAYOUT_RUN) flow/report_timing.tcl > $(FLOW_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_$*.log; exit 1; }
+	@grep '^timing: ' $(FLOW_DIR)/logs/timing_$*.log

@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place-01,2026-12-23,uncommitted,place,15.8,0.0,21.0,n/a,n/a,17619
+place-02,2026-12-23,uncommitted,place,-92.7,-2305.0,21.4,n/a,n/a,17840
+place-03,2026-12-23,uncommitted,place,49.9,0.0,21.2,n/a,n/a,17992
+place-04,2026-12-23,uncommitted,place,60.5,0.0,20.4,n/a,n/a,15831
+place-05,2026-12-23,uncommitted,place,49.6,0.0,20.6,n/a,n/a,15857
