@@ -541,9 +541,20 @@ and bytes 3 to 6 carry the read data, or the write data for a write.
    * - 3
      - the core did not answer in time; the access may still complete
 
+A byte sampled from ``ring_in`` at ``ring_clk`` edge c+1 is driven on
+``ring_out`` in ring cycle c+16. Byte 1 of a response has bit 7 set, the status
+in bits 6:4, bits 3:1 as the request had them (0 by convention) and bit 0 the
+write bit. After status 1, 2 or 3, bytes 3 to 6 leave as they arrived. Frames
+may follow each other with no idle cycle. A write to a read-only register is
+answered with status 0 and changes nothing.
+
 The access crosses to the core clock with a four-phase request and
 acknowledge through two-flop synchronizers. The request fields stay fixed from
-the request until the acknowledge is back.
+the request until the acknowledge is back. One access crosses at a time and
+one more request can wait behind it. After status 3 the access still
+completes when the core answers; a third request that arrives while one
+crosses and one waits (only possible while the core clock is stopped) drops
+the waiting one with status 3.
 
 Registers
 ---------
@@ -596,8 +607,11 @@ Registers
      - 0x888888
      - four bits a pipe, pipe 0 in [3:0]
 
-Reads have no side effects. Unused bits read 0. ``test_mode`` holds the
-sensor's configuration inputs at 0.
+Reads have no side effects. Unused bits read 0. An interval of 0 reads back
+as 0 and acts as 1. The SENSOR register samples the registered sensor outputs
+every cycle, so it shows them one cycle after the throttle does. An error in
+the cycle of a write that clears the same bit leaves the bit set.
+``test_mode`` holds the sensor's configuration inputs at 0.
 
 Resets
 ------
@@ -628,9 +642,38 @@ synchronizer's output, so they fall with the reset pin itself.
        The core runs on. An access that was crossing may still complete in
        the core, and its response is lost.
 
+After a ring reset the node takes frames whose first byte follows an idle
+cycle, from the third ``ring_clk`` edge after ``ring_rst_n`` rises; the rest of
+a frame cut by the reset is dropped. ``ring_out_data`` clears at the first
+``ring_clk`` edge of the reset, one cycle after ``ring_out_frame`` falls. The
+ring sees the core reset through a two-flop synchronizer, so a request whose
+last byte arrives up to two ``ring_clk`` edges after a core reset ends can
+still be answered with status 1. An access is never executed after a core
+reset that began while it was crossing.
+
 No port accepts a transfer while the logic behind it is in reset. The front
 end, the operand collectors and the branch unit share ``rst_n``, so a core
 reset also clears their fetches, credits, releases and resolutions in flight.
+
+Timing details
+--------------
+
+- A release or credit return sampled at edge n changes the scoreboard or the
+  count at edge n+1, so an op pick in cycle n still sees the old state. The
+  head check of cycle n is the exception named above.
+- An ignored resolution starts no pass and takes no S0 slot.
+- After reset the fetch arbiter starts its search at warp 0.
+- The throttle allows the next op pick N cycles after the last op pick,
+  whatever its state at that pick. A pick that the alarm later cancels still
+  counts; passes and cycles with the alarm set are not op picks.
+- An exit with k barriers that have waiting lanes ends at edge E+2k.
+- The slot-free condition is judged on the state of cycle n, and the slot is
+  free from edge n+1. A launch with no lanes starts no fetch, and its slot
+  frees at the edge after its launch pass commits.
+- The select-to-issue latency is counted from the edge that registers the pick
+  to the edge that loads the issue register. The alarm-to-stop latency is
+  counted from the edge at which the sensor launches the alarm to the first
+  edge after the last op that issued while the alarm was up.
 
 Where requests meet
 -------------------
