@@ -54,9 +54,9 @@ ci: lock function flow-ci equivalence early
 lock:
 	$(SIGNOFF) lock
 
-# Specification checks, testbench and mutants under the sign-off command
+# Specification checks, testbench, coverage and mutants under the sign-off command
 function:
-	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/function
+	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/function
 
 # Every testbench run in both simulators
 bench:
