@@ -100,13 +100,6 @@ module wsched_ring (
 
   assign core_in_reset = ~core_ready;
 
-  // Register the pins; this stage samples through the reset, so that an idle
-  // cycle before the release counts for the alignment below
-  always_ff @(posedge ring_clk) begin
-    line_frame[0] <= ring_in_frame;
-    line_data[0] <= ring_in_data;
-  end
-
   // Skip the rest of a frame that was cut by the ring reset.
   // Bytes are taken only after an idle cycle has been sampled.
   always_ff @(posedge ring_clk) begin
@@ -148,7 +141,11 @@ module wsched_ring (
   end
 
   // Shift the delay line
+  // Stage 0 registers the pins and samples through the reset, so that an idle
+  // cycle before the release counts for the input alignment.
   always_ff @(posedge ring_clk) begin
+    line_frame[0] <= ring_in_frame;
+    line_data[0] <= ring_in_data;
     if (ring_reset) begin
       line_frame[LAST_STAGE:1] <= '0;
       line_mark <= '0;
