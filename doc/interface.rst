@@ -552,9 +552,10 @@ The access crosses to the core clock with a four-phase request and
 acknowledge through two-flop synchronizers. The request fields stay fixed from
 the request until the acknowledge is back. One access crosses at a time and
 one more request can wait behind it. After status 3 the access still
-completes when the core answers; a third request that arrives while one
-crosses and one waits (only possible while the core clock is stopped) drops
-the waiting one with status 3.
+completes when the core answers. A third request that arrives while one
+access crosses and one waits (only possible while the core clock is stopped)
+is refused: the waiting request and every later one are answered with
+status 3 and never executed, until the crossing access completes.
 
 Registers
 ---------
