@@ -215,8 +215,38 @@ The planned size gives the first estimate:
    * - core at 52%
      - about 24,200 um2, 190 x 127 um
 
-The floorplan script derives the outline from the synthesized area and snaps
-it to the placement grid. The outline is fixed at RTL freeze.
+The floorplan script derived the outline from the synthesized area and
+snapped it to the placement grid until RTL freeze, which fixed it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that registers the ring input pins in the
+delay-line process. Later RTL changes need a reason from a report, a review
+or a failing test. Synthesis of the frozen RTL at SS gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - cells (``SB_ENTRIES`` = 4)
+     - 59,039, of them 10,916 registers
+   * - cell area
+     - 7,914.5 um2
+   * - macro area (LEF outlines)
+     - 6,326.1 um2
+   * - core at 52% and 3:2
+     - 202.500 x 135.000 um, 500 rows of 0.27 um
+   * - die, with the core margins
+     - 208.980 x 139.320 um
+   * - starting utilization
+     - 52.1%
+
+The cell count is 23% over the planned 48,000 at the smallest accepted
+``SB_ENTRIES``. Four scoreboard entries a warp came nearest the plan: a trial
+synthesis gave 59,586 cells at 4, 63,498 at 6 and 68,020 at 8.
 
 The PC macros form two banks beside the centre: lanes 0 to 15 on the west side
 and lanes 16 to 31 on the east side. Each bank is two columns of four macros,
