@@ -100,10 +100,6 @@ package wsched_model_pkg;
     return value == CLASS_PLAIN || value == CLASS_BRANCH;
   endfunction
 
-  function automatic bit op_writes(bit [127:0] op);
-    return issues_south(op) && op[6];
-  endfunction
-
   function automatic int lane_count(bit [31:0] mask);
     int count = 0;
     for (int lane = 0; lane < LANES; lane++)
@@ -182,6 +178,7 @@ package wsched_model_pkg;
     bit [3:0] error_bits;
     bit [31:0] throttle_reg;
     bit [31:0] sensor_cfg_reg;
+    bit [31:0] sensor_reg;
 
     // trace and coverage
     bit trace;
@@ -264,6 +261,7 @@ package wsched_model_pkg;
       error_bits = 0;
       throttle_reg = THROTTLE_RESET;
       sensor_cfg_reg = 0;
+      sensor_reg = 0;
     endfunction
 
     function void note(string text);
@@ -810,6 +808,7 @@ package wsched_model_pkg;
       // output registers
       issue_out = issue_next;
       error_bits = error_next;
+      sensor_reg = {6'b0, in_q.temp, 9'b0, in_q.alarm, in_q.droop};
       launch_ready_reg = !holder_valid && any_free();
       dec_ready_reg = 1;
     endfunction
@@ -977,7 +976,7 @@ package wsched_model_pkg;
         8'h01: data = {28'b0, error_bits};
         8'h02: data = throttle_reg;
         8'h03: data = sensor_cfg_reg;
-        8'h04: data = {6'b0, in_q.temp, 9'b0, in_q.alarm, in_q.droop};
+        8'h04: data = sensor_reg;
         8'h05: data = live_mask();
         8'h06: data = credit_word();
         default: return 0;

@@ -77,6 +77,10 @@ module wsched_branch_unit (
             else
               item.taken = item.taken & iss_mask;
           end
+          BRANCH_FAR: begin
+            item.taken = iss_mask & {iss_op[63:48], iss_op[63:48]};
+            item.target = iss_op[95:64];
+          end
           default: item.taken = iss_op[95:64];
         endcase
         item.due = cycle + random_between(branch_delay_min, branch_delay_max);

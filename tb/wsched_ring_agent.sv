@@ -29,7 +29,7 @@ module wsched_ring_agent (
   int frames_checked = 0;
   int frames_lost = 0;
 
-  // ring domain reset, asynchronous assertion and two-flop release
+  // model the ring reset synchronizer, asynchronous assertion and two-flop release
   logic sync_first;
   logic node_active;
   always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -53,14 +53,17 @@ module wsched_ring_agent (
   // Queue one frame for sending; returns its tag
   bit [6:0][7:0] send_queue[$];
   int send_tags[$];
+  bit send_chained[$];
 
-  function automatic int post(bit [7:0] bytes[7]);
+  // A chained frame follows the one before it with no idle cycle
+  function automatic int post(bit [7:0] bytes[7], bit chained = 0);
     int tag = next_tag++;
     bit [6:0][7:0] packed_bytes;
     for (int i = 0; i < 7; i++)
       packed_bytes[i] = bytes[i];
     send_queue.push_back(packed_bytes);
     send_tags.push_back(tag);
+    send_chained.push_back(chained);
     return tag;
   endfunction
 
@@ -71,33 +74,40 @@ module wsched_ring_agent (
   // send queued frames while the node is out of reset; the upstream node
   // shares the ring reset, so a reset cuts the frame it is sending
   bit sending = 0;
+  real frame_start_ns = 0;
   initial begin
     forever begin
       @(posedge ring_clk);
       #0.1;
       if (send_queue.size() > 0 && node_active === 1'b1) begin
-        frame_t item;
-        bit [7:0] bytes[7];
-        bit [6:0][7:0] packed_bytes;
-        packed_bytes = send_queue.pop_front();
-        for (int i = 0; i < 7; i++)
-          bytes[i] = packed_bytes[i];
-        item.tag = send_tags.pop_front();
-        item.bytes = bytes;
-        item.start = cycle;
-        item.executed = bytes[0] == 0 && !bytes[1][7];
-        if (item.executed)
-          item.bytes[1][7] = 1;
-        else if (!bytes[1][7])
-          item.bytes[0] = bytes[0] - 1;
-        expected.push_back(item);
+        bit chain;
         sending = 1;
-        for (int i = 0; i < 7 && ring_rst_n; i++) begin
-          ring_in_frame = 1;
-          ring_in_data = bytes[i];
-          @(posedge ring_clk);
-          #0.1;
-        end
+        do begin
+          frame_t item;
+          bit [7:0] bytes[7];
+          bit [6:0][7:0] packed_bytes;
+          packed_bytes = send_queue.pop_front();
+          void'(send_chained.pop_front());
+          for (int i = 0; i < 7; i++)
+            bytes[i] = packed_bytes[i];
+          item.tag = send_tags.pop_front();
+          item.bytes = bytes;
+          item.start = cycle;
+          frame_start_ns = $realtime - 0.1;
+          item.executed = bytes[0] == 0 && !bytes[1][7];
+          if (item.executed)
+            item.bytes[1][7] = 1;
+          else if (!bytes[1][7])
+            item.bytes[0] = bytes[0] - 1;
+          expected.push_back(item);
+          for (int i = 0; i < 7 && ring_rst_n; i++) begin
+            ring_in_frame = 1;
+            ring_in_data = bytes[i];
+            @(posedge ring_clk);
+            #0.1;
+          end
+          chain = send_queue.size() > 0 && send_chained[0] && ring_rst_n;
+        end while (chain);
         ring_in_frame = 0;
         ring_in_data = $urandom;
         sending = 0;
@@ -145,17 +155,23 @@ module wsched_ring_agent (
   // check every frame that leaves the node
   bit [7:0] collected[7];
   int collected_count = 0;
+  int reset_edges = 0;
   longint collected_start = 0;
 
   always @(posedge ring_clk) begin
     if (node_active !== 1'b1) begin
       if (ring_out_frame !== 1'b0 && ring_rst_n === 1'b0)
         fail("ring_out_frame is high in ring reset");
+      if (ring_rst_n === 1'b0)
+        reset_edges++;
+      if (reset_edges > 1 && ring_out_data !== 8'h00)
+        fail($sformatf("ring_out_data is %h in ring reset", ring_out_data));
       if (expected.size() > 0)
         frames_lost += expected.size();
       expected.delete();
       collected_count = 0;
     end else if (ring_out_frame === 1'b1) begin
+      reset_edges = 0;
       if (collected_count == 0)
         collected_start = cycle - 1;
       collected[collected_count] = ring_out_data;
@@ -165,6 +181,7 @@ module wsched_ring_agent (
         collected_count = 0;
       end
     end else begin
+      reset_edges = 0;
       if (ring_out_frame !== 1'b0)
         fail($sformatf("ring_out_frame is %b", ring_out_frame));
       else if (ring_out_data !== 8'h00)
@@ -194,12 +211,14 @@ module wsched_ring_agent (
                      collected_start - item.start, NODE_DELAY));
     if (item.executed) begin
       if (collected[0] != 0 || collected[2] != item.bytes[2] || collected[1][7] != 1 ||
-          collected[1][0] != item.bytes[1][0] || collected[1][3:1] != 0)
+          collected[1][3:0] != item.bytes[1][3:0])
         fail($sformatf("ring response %p to request %p", collected, item.bytes));
-      if (item.bytes[1][0] && collected[1][6:4] == 0)
+
+      // a write, and any access not done, carries its data bytes back unchanged
+      if (item.bytes[1][0] || collected[1][6:4] != 0)
         for (int i = 3; i < 7; i++)
           if (collected[i] != item.bytes[i])
-            fail($sformatf("ring write response %p does not carry the write data of %p", collected, item.bytes));
+            fail($sformatf("ring response %p does not carry the data bytes of %p", collected, item.bytes));
       responses[item.tag] = collected;
     end else begin
       for (int i = 0; i < 7; i++)

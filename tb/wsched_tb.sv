@@ -188,7 +188,7 @@ module wsched_tb;
     .ring_out_frame(ring_out_frame)
   );
 
-  // the reset sweep holds every valid high
+  // let the reset sweep hold every valid high
   logic launcher_valid = 0;
   assign dec_valid = front_dec_valid | force_valids;
   assign credit_return = collector_credit | {6{force_valids}};
@@ -197,7 +197,7 @@ module wsched_tb;
   assign launch_valid = launcher_valid | force_valids;
   assign ring_in_frame = agent_frame | force_ring_frame;
 
-  // ---- clocks ----
+  // ---- settings, model and clocks ----
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -208,14 +208,14 @@ module wsched_tb;
     model.trace = $test$plusargs("trace");
   end
 
-  // both resets fall just after time 0, so that the synchronizers see an edge
+  // Drop both resets just after time 0, so that the synchronizers see an edge.
   initial begin
     #0.2;
     rst_n = 0;
     ring_rst_n = 0;
   end
 
-  // clk can be stopped low to keep the core from answering the ring
+  // Stop clk low on request, to keep the core from answering the ring.
   bit clk_stopped = 0;
   initial begin
     #0.3;
@@ -245,7 +245,8 @@ module wsched_tb;
     launch_mask = 0;
   end
 
-  // launch_valid may stay high: launch_ready is low in the cycle after an accept
+  // Offer the queued launches. launch_valid may stay high, because launch_ready
+  // is low in the cycle after an accept.
   always @(posedge clk) begin
     if (launcher_valid && seen_launch_ready === 1'b1) begin
       void'(launch_queue.pop_front());
@@ -260,14 +261,14 @@ module wsched_tb;
     end
   end
 
-  task automatic launch(bit [47:0] base, bit [31:0] mask = 32'hFFFF_FFFF);
+  function automatic void launch(bit [47:0] base, bit [31:0] mask = 32'hFFFF_FFFF);
     launch_t item;
     item.base = base;
     item.mask = mask;
     launch_queue.push_back(item);
-  endtask
+  endfunction
 
-  // ---- core reset as the slice sees it ----
+  // ---- core reset synchronizer, as the slice has it ----
   logic core_sync_first;
   logic core_sync;
   always @(posedge clk or negedge rst_n) begin
@@ -319,7 +320,7 @@ module wsched_tb;
     if (!sync)
       return;
 
-    // data outputs hold their last transfer, so they are compared in every cycle
+    // compare the data outputs in every cycle, because they hold their last transfer
     if (fetch_warp !== expected_fetch.warp || fetch_addr !== expected_fetch.addr)
       mismatch($sformatf("fetch warp %0d addr %h, expected warp %0d addr %h (valid %b)", fetch_warp, fetch_addr,
                          expected_fetch.warp, expected_fetch.addr, fetch_valid));
@@ -348,7 +349,7 @@ module wsched_tb;
       model.protocol_error = 0;
     end
 
-    // measure
+    // count issues and lanes
     if (issued) begin
       issues++;
       if (model.cycle >= window_start && model.cycle < window_end) begin
@@ -359,10 +360,7 @@ module wsched_tb;
         alarm_last_issue = model.cycle;
     end
 
-    if (!issued && model.trace && model.cycle >= window_start && model.cycle < window_end)
-      $display("bubble in cycle %0d", model.cycle);
-
-    // values a register takes while a ring read crosses
+    // collect the values a register takes while a ring read crosses
     if (ring_watch) begin
       bit [31:0] value;
       void'(model.read_register(ring_address, value));
@@ -392,7 +390,7 @@ module wsched_tb;
     pins.temp = launched_temp;
     model.clock(pins, !core_sync);
 
-    // sensor outputs launched at this edge
+    // note the sensor outputs launched at this edge
     if (sensor_bench_pkg::alarm && !launched_alarm) begin
       alarm_edge = model.cycle;
       alarm_last_issue = -1;
@@ -404,7 +402,7 @@ module wsched_tb;
     launched_alarm = sensor_bench_pkg::alarm;
     launched_temp = sensor_bench_pkg::temp_code;
 
-    // predictions for the neighbours in model-only runs
+    // hand the predictions to the neighbours in model-only runs
     predicted_fetch_valid <= model.fetch_out.valid & core_sync_next();
     predicted_fetch_warp <= model.fetch_out.warp;
     predicted_fetch_addr <= model.fetch_out.addr;
@@ -418,6 +416,13 @@ module wsched_tb;
       fail($sformatf("watchdog: run still going at cycle %0d", model.cycle));
       finish_run();
     end
+  end
+
+  // end a run that stops its own clock or stalls without clk edges
+  initial begin
+    #150_000;
+    fail("watchdog: run still going after 150 us");
+    finish_run();
   end
 
   function automatic bit core_sync_next();
@@ -437,7 +442,7 @@ module wsched_tb;
     alarm_edge = -1;
   endfunction
 
-  // handshake outputs fall with the reset pin
+  // check that the handshake outputs fall with the reset pin
   always @(negedge rst_n) begin
     #0.001;
     if (checking && !model_only &&
@@ -479,7 +484,7 @@ module wsched_tb;
     sensor_bench_pkg::droop_code = value;
   endtask
 
-  // Core and ring reset, both released after the given lengths
+  // Hold both resets low for the given lengths, then release them
   task automatic reset_both(int core_cycles = 6);
     rst_n = 0;
     ring_rst_n = 0;
@@ -498,8 +503,8 @@ module wsched_tb;
     checking = 1;
   endtask
 
-  // One process carries out the register accesses that the runs ask for,
-  // so that each call site stays small.
+  // Carry out the register accesses of the runs in one process, which keeps
+  // each call site small in the compiled code.
   localparam int RING_CHECK = 0;
   localparam int RING_WRITE = 1;
   localparam int RING_STATUS = 2;
@@ -543,7 +548,7 @@ module wsched_tb;
             model.write_register(ring_address, ring_data);
           end
           RING_ACCEPT: begin
-            // either the model's value or the given one, which the model then takes
+            // accept the model's value or the given one, which the model then takes
             ring_values.delete();
             ring_watch = 1;
             u_ring.access(0, ring_address, 0, status, data);
@@ -595,7 +600,7 @@ module wsched_tb;
     ring_operation(RING_STATUS, write, address, 0, expected_status);
   endtask
 
-  // Checks at the end of every run
+  // Check the idle state at the end of every run
   task automatic final_checks();
     wait_quiet();
     if (launch_ready !== 1'b1 && !model_only)
@@ -618,6 +623,8 @@ module wsched_tb;
     if (alarm_edge >= 0)
       close_alarm();
     $display("issued %0d ops in %0d cycles; %0d launches", issues, model.cycle, launches_accepted);
+    $display("front end held up to %0d requests; %0d ring frames checked, %0d lost to ring resets",
+             u_front_end.peak, u_ring.frames_checked, u_ring.frames_lost);
     $display("FIGURE cycles %0d", model.cycle);
     $display("FIGURE select_to_issue_cycles %0d", select_to_issue_max);
     $display("FIGURE alarm_to_stop_cycles %0d", alarm_to_stop_max);
@@ -640,7 +647,7 @@ module wsched_tb;
 
   // ---- programs for the directed runs ----
 
-  // if and else paths that meet again at the lowest PC
+  // If and else paths that meet again at the lowest PC
   function automatic void build_if_else(bit [47:0] base);
     int id = new_program(base);
     void'(emit(id, op_plain(0, 1, 3)));
@@ -654,7 +661,7 @@ module wsched_tb;
     void'(emit(id, op_barrier(CLASS_EXIT, 0)));
   endfunction
 
-  // lanes 0-15 exit before lanes 16-31 arrive at barrier 0
+  // Lanes 0-15 exit before lanes 16-31 arrive at barrier 0
   function automatic void build_exit_first(bit [47:0] base);
     int id = new_program(base);
     void'(emit(id, op_barrier(CLASS_SETUP, 0)));
@@ -666,7 +673,7 @@ module wsched_tb;
     void'(emit(id, op_barrier(CLASS_EXIT, 0)));
   endfunction
 
-  // lanes 0-15 arrive at barrier 1, lanes 16-31 then exit and release them
+  // Lanes 0-15 arrive at barrier 1, lanes 16-31 then exit and release them
   function automatic void build_arrive_first(bit [47:0] base);
     int id = new_program(base);
     void'(emit(id, op_barrier(CLASS_SETUP, 1)));
@@ -678,7 +685,7 @@ module wsched_tb;
     void'(emit(id, op_barrier(CLASS_EXIT, 1)));
   endfunction
 
-  // lanes wait at barriers 2 and 5 and one exit releases both
+  // Lanes wait at barriers 2 and 5, and one exit releases both
   function automatic void build_two_barriers(bit [47:0] base);
     int id = new_program(base);
     void'(emit(id, op_branch(0, BRANCH_FIXED, 32'h0000_FF00, 2)));
@@ -699,7 +706,7 @@ module wsched_tb;
     void'(emit(id, op_barrier(CLASS_EXIT, 0)));
   endfunction
 
-  // an exit re-checks a barrier that still has a participant to come
+  // An exit re-checks a barrier that still has a participant to come
   function automatic void build_exit_no_release(bit [47:0] base);
     int id = new_program(base);
     void'(emit(id, op_barrier(CLASS_SETUP, 6)));
@@ -715,7 +722,47 @@ module wsched_tb;
     void'(emit(id, op_barrier(CLASS_EXIT, 6)));
   endfunction
 
-  // barrier ops and exits that name pipe 0 but take no credit
+  // An arrive releases a barrier, and a later exit must not re-check it
+  function automatic void build_release_then_exit(bit [47:0] base, int barrier);
+    int id = new_program(base);
+    void'(emit(id, op_barrier(CLASS_SETUP, barrier)));
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFF_0000, 4)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, barrier)));
+    void'(emit(id, op_branch(1, BRANCH_FIXED, 32'hFFFF_FFFF, 5)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, barrier)));
+    void'(emit(id, op_branch(2, BRANCH_FIXED, 32'hFFFF_0000, 7)));
+    void'(emit(id, op_barrier(CLASS_EXIT, barrier)));
+    void'(emit(id, op_plain(3, 1, 13)));
+    void'(emit(id, op_barrier(CLASS_EXIT, barrier)));
+  endfunction
+
+  // Lanes wait at one barrier while the others set up another and exit
+  function automatic void build_setup_while_waiting(bit [47:0] base, int waited, int other);
+    int id = new_program(base);
+    void'(emit(id, op_barrier(CLASS_SETUP, waited)));
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFF_0000, 3)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, waited)));
+    void'(emit(id, op_barrier(CLASS_SETUP, other)));
+    void'(emit(id, op_plain(1, 1, 14)));
+    void'(emit(id, op_barrier(CLASS_EXIT, other)));
+  endfunction
+
+  // Peel off two lanes a step: the rest wait at barrier k while the two set up
+  // barrier k+1 and exit, and the exit's re-check releases the rest
+  function automatic void build_peel(bit [47:0] base);
+    int id = new_program(base);
+    for (int k = 0; k < 15; k++) begin
+      void'(emit(id, op_barrier(CLASS_SETUP, k)));
+      void'(emit(id, op_branch(k % 6, BRANCH_FIXED, 32'h3 << (2 * k), 100 + 3 * k)));
+      void'(emit(id, op_barrier(CLASS_ARRIVE, k)));
+      emit_at(id, 100 + 3 * k, op_barrier(CLASS_SETUP, k + 1));
+      emit_at(id, 101 + 3 * k, op_barrier(CLASS_EXIT, k));
+    end
+    void'(emit(id, op_plain(0, 1, 15)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+  endfunction
+
+  // Barrier ops and exits that name pipe 0 but take no credit
   function automatic void build_barrier_heavy(bit [47:0] base, int plain_ops, int pipe);
     int id = new_program(base);
     for (int i = 0; i < 6; i++) begin
@@ -734,7 +781,7 @@ module wsched_tb;
       @(posedge clk);
   endtask
 
-  // short alarms at random times until told to stop
+  // Raise short alarms at random times until told to stop
   bit alarm_pulses_on = 0;
   task automatic alarm_pulses(int gap_min, int gap_max, int length_min, int length_max);
     alarm_pulses_on = 1;
@@ -844,12 +891,26 @@ module wsched_tb;
     launch(program_base(next++));
     build_exit_no_release(program_base(next));
     launch(program_base(next++));
+    build_far(program_base(next), 16'hA5C3);
+    launch(program_base(next++));
+    for (int barrier = 0; barrier < 16; barrier++) begin
+      build_release_then_exit(program_base(next), barrier);
+      launch(program_base(next++));
+      build_setup_while_waiting(program_base(next), barrier, (barrier + 5) % 16);
+      launch(program_base(next++));
+    end
     for (int i = 0; i < 12; i++) begin
       void'(build_random(program_base(next), 40, 8, 20, 1, 7));
       launch(program_base(next++), (i % 3 == 0) ? 32'hFFFF_FFFF : random_mask());
     end
-    // the second half of the slots runs the same barrier programs
-    for (int i = 1; i < 6; i++)
+    // run the peeling program in every slot
+    build_peel(program_base(next));
+    for (int i = 0; i < 32; i++)
+      launch(program_base(next));
+    next++;
+
+    // run the barrier programs in the second half of the slots too
+    for (int i = 1; i < 7; i++)
       launch(program_base(i));
     launch(program_base(1), 32'h8000_0001);
     launch(program_base(2), 32'h0001_8000);
@@ -870,7 +931,7 @@ module wsched_tb;
     writeback_double_percent = 30;
     reset_both();
 
-    // one warp fills every entry while releases are held
+    // fill every entry of one warp while releases are held
     begin
       int id = new_program(program_base(40));
       for (int i = 0; i < 8; i++)
@@ -901,6 +962,45 @@ module wsched_tb;
     alarm_pulses_on = 0;
     set_alarm(0);
     wait_quiet();
+
+    // use every slot, with cancels landing on all of them
+    fork
+      alarm_pulses(25, 70, 1, 3);
+    join_none
+    for (int i = 10; i < 42; i++) begin
+      void'(build_random(program_base(i), 40, 8, 4, 0, 5));
+      launch(program_base(i));
+    end
+    wait_launches();
+    cycles(800);
+    alarm_pulses_on = 0;
+    set_alarm(0);
+    wait_quiet();
+
+    // put old warps in the top slots, which run alone once the others have left
+    frontend_pause = 1;
+    for (int i = 42; i < 70; i++) begin
+      int id = new_program(program_base(i));
+      void'(emit(id, op_plain(i % 6, 1, 3)));
+      void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+      launch(program_base(i));
+    end
+    for (int i = 70; i < 74; i++) begin
+      void'(build_random(program_base(i), 70, 8, 4, 0, 5));
+      launch(program_base(i));
+    end
+    wait_launches();
+    frontend_pause = 0;
+    writeback_delay_min = 20;
+    writeback_delay_max = 120;
+    fork
+      alarm_pulses(15, 40, 1, 3);
+      cancel_dependents(6);
+    join_none
+    cycles(300);
+    wait_quiet();
+    alarm_pulses_on = 0;
+    set_alarm(0);
     inject_release_warp = 31;
     inject_release_reg = 77;
     cycles(10);
@@ -938,7 +1038,7 @@ module wsched_tb;
     wait_quiet();
     check_register(8'h06);
 
-    // a return at full count is an error
+    // return a credit at full count, which sets an error bit
     inject_credit_pipe = 3;
     cycles(10);
     check_register(8'h01);
@@ -967,7 +1067,7 @@ module wsched_tb;
     wait_launches();
     cycles(200);
 
-    // a 20-cycle alarm during traffic, with launch passes going on
+    // raise a 20-cycle alarm during traffic, with launch passes going on
     set_alarm(1);
     for (int i = 0; i < 3; i++) begin
       void'(build_straight(program_base(next), 30, i));
@@ -977,12 +1077,20 @@ module wsched_tb;
     set_alarm(0);
     cycles(150);
 
-    // droop above the reset threshold holds picks to one in four
+    // hold picks to one in four with the droop at and above the reset threshold
     set_droop(52);
     cycles(150);
+    set_droop(48);
+    cycles(60);
+    set_droop(47);
+    cycles(60);
     set_droop(10);
     cycles(20);
     write_register(8'h02, 32'h0001_0214);
+    set_droop(20);
+    cycles(60);
+    set_droop(19);
+    cycles(30);
     set_droop(30);
     cycles(120);
     set_droop(10);
@@ -996,7 +1104,7 @@ module wsched_tb;
     set_droop(10);
     write_register(8'h02, THROTTLE_RESET);
 
-    // a burst of resolutions, then a burst of launches
+    // send a burst of resolutions, then a burst of launches
     branch_hold = 1;
     cycles(60);
     branch_hold = 0;
@@ -1046,7 +1154,7 @@ module wsched_tb;
     require("greedy warp changed", model.count_greedy_changed);
   endtask
 
-  // Core reset alone at a phase of the clk cycle, held for the given cycles
+  // Pull the core reset alone at a phase of the clk cycle, for the given cycles
   task automatic core_reset_at(real phase, int length, bit hold_valids);
     @(posedge clk);
     #(phase * period_ns);
@@ -1058,15 +1166,17 @@ module wsched_tb;
     rst_n = 1;
   endtask
 
-  task automatic ring_reset_at(real phase, int length, bit hold_frame);
+  // Pull the ring reset alone; a held frame can go on for some cycles after it
+  task automatic ring_reset_at(real phase, int length, bit hold_frame, int hold_after = 0);
     @(posedge ring_clk);
     #(phase * ring_period_ns);
     ring_rst_n = 0;
     if (hold_frame)
       force_ring_frame = 1;
     #(length * ring_period_ns);
-    force_ring_frame = 0;
     ring_rst_n = 1;
+    repeat (hold_after) @(posedge ring_clk);
+    force_ring_frame = 0;
   endtask
 
   task automatic wait_ring_active();
@@ -1086,8 +1196,9 @@ module wsched_tb;
   task automatic run_resets();
     int status;
     bit [31:0] data;
+    bit landed;
 
-    // random start: every input, the sensor values and the neighbours' queues
+    // start from random inputs, sensor values and neighbour queues
     u_front_end.scramble();
     u_collectors.scramble();
     u_writeback.scramble();
@@ -1102,7 +1213,7 @@ module wsched_tb;
     $display("both resets together at their minimum lengths");
     reset_both(4);
 
-    // core reset alone in mid-traffic, launches waiting
+    // reset the core alone in mid-traffic, with launches waiting
     traffic(12, 50);
     cycles(250);
     $display("core reset alone in mid-traffic");
@@ -1119,14 +1230,14 @@ module wsched_tb;
     traffic(6, 40);
     cycles(300);
 
-    // ring reset alone in mid-traffic, then an access in its first cycle
+    // reset the ring alone in mid-traffic, then access it in its first cycle
     $display("ring reset alone in mid-traffic");
     ring_reset_at(0.4, 4, 0);
     wait_ring_active();
     check_register(8'h00);
     check_register(8'h02);
 
-    // ring reset in each cycle of an access crossing to the core
+    // reset the ring in each cycle of an access crossing to the core
     for (int delay = 0; delay < 22; delay++) begin
       int tag;
       bit [7:0] bytes[7];
@@ -1138,42 +1249,98 @@ module wsched_tb;
       check_register(8'h00);
     end
 
-    // core reset during ring accesses: a write of SENSOR_CFG
-    for (int delay = 1; delay < 17; delay++) begin
+    // Reset the core at each point of a write's crossing, one clk cycle later
+    // each time. A write answered with status 1 must not be written, and none
+    // may land after a reset that began while it crossed. The bench takes the
+    // crossing to have begun two ring_clk cycles after the last byte was sampled.
+    for (int step = 0; step < 40; step++) begin
       int tag;
       int status;
       bit [7:0] bytes[7];
       bit [7:0] reply[7];
+      bit [31:0] value;
       bit found;
-      bytes = '{8'h00, 8'h01, 8'h03, 8'h5A, 8'h05, 8'h00, 8'h00};
+      real frame_start;
+      real reset_start;
+      value = 32'h100 + step;
+      bytes = '{8'h00, 8'h01, 8'h03, value[7:0], value[15:8], 8'h00, 8'h00};
       tag = u_ring.post(bytes);
-      status = -1;
+      while (!u_ring.sending)
+        @(posedge clk);
+      frame_start = u_ring.frame_start_ns;
+      repeat (20 + step) @(posedge clk);
+      #(0.3 * period_ns);
+      reset_start = $realtime;
+      rst_n = 0;
+      #(4 * period_ns);
+      rst_n = 1;
+      u_ring.wait_response(tag, reply, found);
+      status = found ? reply[1][6:4] : -1;
+      cycles(10);
+      ring_operation(RING_ACCEPT, 0, 8'h03, value, 0);
+      landed = model.sensor_cfg_reg == value;
+      $display("write with a core reset %0.1f ns into it: status %0d, %s", reset_start - frame_start, status,
+               landed ? "written" : "not written");
+      if (status == 1 && landed)
+        fail("write answered status 1 was written");
+      else if (landed && reset_start - frame_start >= 9 * ring_period_ns)
+        fail($sformatf("write landed after a core reset that began %0.1f ns into it",
+                       reset_start - frame_start));
+      else if (status != 0 && status != 1 && status != 3)
+        fail($sformatf("write cut by a core reset answered status %0d", status));
+    end
+
+    // Reset the core briefly at each point of a read's crossing. A read
+    // answered with status 0 must carry its own data, not that of the access before.
+    for (int step = 0; step < 40; step++) begin
+      int tag;
+      bit [7:0] bytes[7];
+      bit [7:0] reply[7];
+      bit found;
+      check_register(8'h02);
+      bytes = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      tag = u_ring.post(bytes);
+      while (!u_ring.sending)
+        @(posedge clk);
+      repeat (20 + step) @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 0;
+      #(4 * period_ns);
+      rst_n = 1;
+      u_ring.wait_response(tag, reply, found);
+      if (!found)
+        fail("read cut by a core reset got no response");
+      else if (reply[1][6:4] == 0 && {reply[6], reply[5], reply[4], reply[3]} != ID_VALUE)
+        fail($sformatf("read of ID cut by a core reset answered status 0 with %p", reply));
+      else if (reply[1][6:4] == 2)
+        fail("read of ID cut by a core reset answered status 2");
+      cycles(8);
+    end
+
+    // span a whole crossing with a core reset, which answers status 1 and writes nothing
+    for (int delay = 2; delay < 6; delay++) begin
+      int tag;
+      bit [7:0] bytes[7];
+      bit [7:0] reply[7];
+      bit found;
+      bytes = '{8'h00, 8'h01, 8'h03, 8'h3C, 8'h06, 8'h00, 8'h00};
+      tag = u_ring.post(bytes);
       fork
         begin
           u_ring.wait_response(tag, reply, found);
-          if (!found)
-            fail("ring access cut by a core reset got no response");
-          else
-            status = reply[1][6:4];
+          if (!found || reply[1][6:4] != 1)
+            fail($sformatf("write during a long core reset answered %p, expected status 1", reply));
         end
         begin
           repeat (delay) @(posedge ring_clk);
-          core_reset_at(0.45, 4, 0);
+          core_reset_at(0.3, 40, 0);
         end
       join
       cycles(40);
-      $display("write cut by a core reset after %0d ring cycles: status %0d", delay, status);
-
-      // a write that may still complete can land after the reset
-      if (status == 0 || status == 3)
-        ring_operation(RING_ACCEPT, 0, 8'h03, 32'h55A, 0);
-      else if (status == 1)
-        check_register(8'h03);
-      else
-        fail($sformatf("ring access cut by a core reset answered status %0d", status));
+      check_register(8'h03);
     end
 
-    // a ring access while the core is in reset
+    // access the ring while the core is in reset
     rst_n = 0;
     cycles(10);
     expect_status(0, 8'h00, 1);
@@ -1183,7 +1350,7 @@ module wsched_tb;
     cycles(4);
     check_register(8'h02);
 
-    // assertion sweep over the clk phases with every valid held high
+    // sweep each reset's assertion over the clock phases with every valid held high
     for (int phase = 0; phase < 8; phase++) begin
       traffic(3, 30);
       cycles(60 + phase * 7);
@@ -1193,14 +1360,15 @@ module wsched_tb;
     check_register(8'h01);
     check_register(8'h05);
     for (int phase = 0; phase < 8; phase++) begin
-      ring_reset_at((phase + 0.5) / 8.0, 4, 1);
+      ring_reset_at((phase + 0.5) / 8.0, 4, 1, phase % 4 * 2);
       wait_ring_active();
+      repeat (8) @(posedge ring_clk);
       check_register(8'h00);
     end
     traffic(8, 40);
     cycles(200);
 
-    // both together once more, then an access on each side at once
+    // reset both together once more, then access each side at once
     fork
       core_reset_at(0.7, 4, 1);
       ring_reset_at(0.2, 4, 1);
@@ -1214,11 +1382,11 @@ module wsched_tb;
   task automatic run_ring();
     reset_both();
 
-    // every register after reset
+    // read every register after reset
     for (int address = 0; address < 7; address++)
       check_register(address);
 
-    // sensor values
+    // read the sensor values
     set_droop(21);
     sensor_bench_pkg::temp_code = 10'h2A5;
     cycles(4);
@@ -1232,7 +1400,7 @@ module wsched_tb;
     cycles(4);
     check_register(8'h04);
 
-    // writable fields and unused bits
+    // write every field, and the unused bits
     write_register(8'h02, 32'hFFFF_FFFF);
     check_register(8'h02);
     write_register(8'h02, 32'h0);
@@ -1254,7 +1422,7 @@ module wsched_tb;
     if (sensor_bench_pkg::cfg_seen !== 12'hA5A)
       fail($sformatf("sensor cfg pins are %h after a write of a5a", sensor_bench_pkg::cfg_seen));
 
-    // every error bit, then clearing by writing ones
+    // set every error bit, then clear them by writing ones
     inject_release_warp = 30;
     inject_release_reg = 1;
     cycles(3);
@@ -1270,13 +1438,13 @@ module wsched_tb;
     write_register(8'h01, 32'hF);
     check_register(8'h01);
 
-    // no register at these addresses
+    // access addresses with no register
     expect_status(0, 8'h07, 2);
     expect_status(0, 8'h80, 2);
     expect_status(1, 8'hFF, 2);
     check_register(8'h03);
 
-    // with clk stopped the core cannot answer, and the access after it is served
+    // stop clk so that the core cannot answer, then check that the next access is served
     begin
       int tag;
       bit [7:0] bytes[7];
@@ -1296,7 +1464,7 @@ module wsched_tb;
       check_register(8'h00);
     end
 
-    // frames for other nodes pass with the hop count less one
+    // pass frames for other nodes with the hop count less one
     for (int hop = 1; hop < 5; hop++) begin
       int tag;
       bit [7:0] bytes[7];
@@ -1312,7 +1480,65 @@ module wsched_tb;
     repeat (30) @(posedge ring_clk);
     check_register(8'h03);
 
-    // registers that move with traffic
+    // send frames back to back, with the command bits 3:1 set
+    begin
+      int tag[4];
+      bit [7:0] bytes[7];
+      bit [7:0] reply[7];
+      bit found;
+      bytes = '{8'h02, 8'h0B, 8'h01, 8'h01, 8'h02, 8'h03, 8'h04};
+      tag[0] = u_ring.post(bytes);
+      bytes = '{8'h00, 8'h0A, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      tag[1] = u_ring.post(bytes, 1);
+      bytes = '{8'h05, 8'hB1, 8'h06, 8'h55, 8'h66, 8'h77, 8'h88};
+      tag[2] = u_ring.post(bytes, 1);
+      bytes = '{8'h00, 8'h06, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00};
+      tag[3] = u_ring.post(bytes, 1);
+      u_ring.wait_response(tag[1], reply, found);
+      if (!found || reply[1][6:4] != 0 || {reply[6], reply[5], reply[4], reply[3]} != ID_VALUE)
+        fail($sformatf("read of ID in a train of frames answered %p", reply));
+      u_ring.wait_response(tag[3], reply, found);
+      if (!found || reply[1][6:4] != 0 || {reply[6], reply[5], reply[4], reply[3]} != model.throttle_reg)
+        fail($sformatf("read of THROTTLE in a train of frames answered %p", reply));
+    end
+
+    // write the read-only registers, which answer status 0 and keep their values
+    for (int address = 0; address < 7; address++)
+      if (address != 1 && address != 2 && address != 3)
+        write_register(address, 32'hFFFF_FFFF);
+    for (int address = 0; address < 7; address++)
+      check_register(address);
+
+    // With clk stopped, three writes arrive: the first crosses, the second
+    // waits, and the third is refused. All three answer status 3, and only the
+    // first completes once clk runs.
+    begin
+      int tag[3];
+      bit [7:0] bytes[7];
+      bit [7:0] reply[7];
+      bit found;
+      @(negedge clk);
+      clk_stopped = 1;
+      bytes = '{8'h00, 8'h01, 8'h03, 8'h11, 8'h01, 8'h00, 8'h00};
+      tag[0] = u_ring.post(bytes);
+      bytes = '{8'h00, 8'h01, 8'h02, 8'h22, 8'h0A, 8'h01, 8'h00};
+      tag[1] = u_ring.post(bytes, 1);
+      bytes = '{8'h00, 8'h01, 8'h03, 8'h33, 8'h03, 8'h00, 8'h00};
+      tag[2] = u_ring.post(bytes, 1);
+      for (int i = 0; i < 3; i++) begin
+        u_ring.wait_response(tag[i], reply, found);
+        if (!found || reply[1][6:4] != 3)
+          fail($sformatf("write %0d with clk stopped answered %p, expected status 3", i, reply));
+      end
+      repeat (10) @(posedge ring_clk);
+      clk_stopped = 0;
+      cycles(40);
+      model.write_register(8'h03, 32'h111);
+      check_register(8'h03);
+      check_register(8'h02);
+    end
+
+    // read registers that move with traffic
     for (int i = 0; i < 8; i++) begin
       void'(build_straight(program_base(i), 60, i));
       launch(program_base(i), random_mask());
@@ -1347,7 +1573,7 @@ module wsched_tb;
     build_two_barriers(program_base(next));
     launch(program_base(next++));
 
-    // held resolutions come back in a burst while launches wait
+    // release held resolutions in a burst while launches wait
     wait_launches();
     cycles(40);
     branch_hold = 1;
@@ -1360,7 +1586,7 @@ module wsched_tb;
       launch(program_base(next++));
     end
 
-    // launch and resolution passes go on under an alarm
+    // run launch and resolution passes under an alarm
     cycles(4);
     set_alarm(1);
     cycles(12);
@@ -1393,6 +1619,18 @@ module wsched_tb;
     writeback_double_percent = $urandom_range(20);
     branch_delay_max = $urandom_range(10);
     reset_both();
+
+    // slow the front end first, so that it holds close to 64 requests
+    frontend_latency_min = 60;
+    frontend_latency_max = 90;
+    for (int i = 44; i < 76; i++) begin
+      void'(build_straight(program_base(i), 12, i));
+      launch(program_base(i));
+    end
+    wait_quiet();
+    frontend_latency_min = $urandom_range(3);
+    frontend_latency_max = frontend_latency_min + $urandom_range(12);
+
     fork
       alarm_pulses(100, 400, 1, 8);
     join_none
@@ -1410,9 +1648,12 @@ module wsched_tb;
     alarm_pulses_on = 0;
     set_alarm(0);
     final_checks();
+    if (u_front_end.peak < 56)
+      fail($sformatf("front end held no more than %0d requests", u_front_end.peak));
   endtask
 
-  // each run in its own process keeps the compiled code apart
+  // Start each run from its own process, which keeps the compiled code of one
+  // run apart from the others.
   bit run_known = 0;
 
   initial begin

@@ -48,12 +48,14 @@ package wsched_tb_pkg;
 
   // ---- op encoding ----
   // Bits the slice reads are [45:0]; the bench keeps its own fields in the
-  // pass-through bits: [47:46] branch mode, [63:48] branch target,
-  // [95:64] taken mask or loop count, [127:96] the op's own PC.
+  // pass-through bits: [47:46] branch mode, [63:48] branch target (or, for a
+  // far branch, a 16-bit taken pattern for both halves), [95:64] taken mask,
+  // loop count or far target, [127:96] the op's own PC.
 
   localparam int BRANCH_FIXED = 0;
   localparam int BRANCH_LOOP = 1;
   localparam int BRANCH_RANDOM = 2;
+  localparam int BRANCH_FAR = 3;
 
   function automatic bit [127:0] op_plain(int pipe, bit dst_valid, int dst, bit src0_valid = 0, int src0 = 0,
                                           bit src1_valid = 0, int src1 = 0, bit src2_valid = 0, int src2 = 0);
@@ -111,18 +113,22 @@ package wsched_tb_pkg;
     return id;
   endfunction
 
+  function automatic longint code_key(int id, bit [31:0] pc);
+    return {longint'(id), 32'h0} | longint'(pc);
+  endfunction
+
   function automatic int emit(int id, bit [127:0] op);
     int pc = program_length[id];
     op[127:96] = pc;
-    code[longint'(id) * 65536 + pc] = op;
+    code[code_key(id, pc)] = op;
     program_length[id] = pc + 1;
     return pc;
   endfunction
 
-  // overwrite an op already emitted, keeping its PC tag
-  function automatic void patch(int id, int pc, bit [127:0] op);
+  // place an op at any PC, away from the sequential code
+  function automatic void emit_at(int id, bit [31:0] pc, bit [127:0] op);
     op[127:96] = pc;
-    code[longint'(id) * 65536 + pc] = op;
+    code[code_key(id, pc)] = op;
   endfunction
 
   function automatic bit [127:0] filler(bit [31:0] pc);
@@ -144,9 +150,9 @@ package wsched_tb_pkg;
     if (!program_of_base.exists(base))
       return filler(pc);
     id = program_of_base[base];
-    if (pc >= program_length[id])
+    if (!code.exists(code_key(id, pc)))
       return filler(pc);
-    return code[longint'(id) * 65536 + pc];
+    return code[code_key(id, pc)];
   endfunction
 
   function automatic bit [47:0] program_base(int index);
@@ -183,8 +189,9 @@ package wsched_tb_pkg;
     int id = new_program(base);
     int arrive_pc;
     int exit_pc = length;
+    int barrier = $urandom_range(15);
     if (use_barrier) begin
-      void'(emit(id, op_barrier(CLASS_SETUP, 3, $urandom_range(7))));
+      void'(emit(id, op_barrier(CLASS_SETUP, barrier, $urandom_range(7))));
       arrive_pc = random_between(length / 3, 2 * length / 3);
     end else begin
       arrive_pc = -1;
@@ -193,7 +200,11 @@ package wsched_tb_pkg;
       int pc = program_length[id];
       int choice = $urandom_range(99);
       if (pc == arrive_pc) begin
-        void'(emit(id, op_barrier(CLASS_ARRIVE, 3, $urandom_range(7))));
+        void'(emit(id, op_barrier(CLASS_ARRIVE, barrier, $urandom_range(7))));
+      end else if (choice >= 96 && pc > arrive_pc && pc + 3 < length) begin
+        // the lanes that do not take the branch exit while the others go on
+        void'(emit(id, op_branch($urandom_range(pipe_limit), BRANCH_RANDOM, 0, pc + 2)));
+        void'(emit(id, op_barrier(CLASS_EXIT, barrier, $urandom_range(7))));
       end else if (choice < branch_percent && pc + 2 < length) begin
         int target = random_between(pc + 2, (pc + 8 < length) ? pc + 8 : length);
         void'(emit(id, op_branch($urandom_range(pipe_limit), BRANCH_RANDOM, 0, target,
@@ -216,6 +227,26 @@ package wsched_tb_pkg;
     end
     void'(emit(id, op_barrier(CLASS_EXIT, $urandom_range(15), $urandom_range(7))));
     return id;
+  endfunction
+
+  // Jumps far up the PC range and back, so that every PC bit of every lane moves
+  function automatic void build_far(bit [47:0] base, bit [15:0] pattern);
+    int id = new_program(base);
+    bit [31:0] far[3];
+    far[0] = 32'hFFFF_FFF0;
+    far[1] = 32'h5555_5550;
+    far[2] = 32'hAAAA_AAA0;
+    void'(emit(id, op_plain(0, 1, 1)));
+    void'(emit(id, op_branch(1, BRANCH_FAR, far[0], 16'hFFFF)));
+    for (int i = 0; i < 3; i++) begin
+      bit [31:0] next = (i < 2) ? far[i + 1] : 32'h10;
+      emit_at(id, far[i], op_plain(i, 1, 2 + i, 1, 1));
+      emit_at(id, far[i] + 1, op_branch(2, BRANCH_FAR, far[i] + 3, pattern));
+      emit_at(id, far[i] + 2, op_plain(3, 0, 0, 1, 2 + i));
+      emit_at(id, far[i] + 3, op_branch(4, BRANCH_FAR, next, 16'hFFFF));
+    end
+    emit_at(id, 32'h10, op_plain(5, 0, 0, 1, 4));
+    emit_at(id, 32'h11, op_barrier(CLASS_EXIT, 0));
   endfunction
 
 endpackage
