@@ -2,6 +2,7 @@
 #
 # make -f tools/sim.mk bench-verilator    every run, two-state, as sign-off runs them
 # make -f tools/sim.mk bench-sim          every run in the four-state simulator
+# make -f tools/sim.mk bench-verilator-starts   every run from random and all-ones starts
 # TB_RUNS, TB_SEED and TB_PERIOD_NS narrow or change the runs.
 
 VERILATOR    ?= verilator
@@ -72,4 +73,33 @@ bench-sim: $(TB_SOURCES)
 	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "simulator: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---- Verilator from random and all-ones starts, as the gate-level runs begin ----
+TB_XI_DIR := $(TB_BUILD)/verilator-starts
+TB_XI_BIN := $(TB_XI_DIR)/V$(TB_TOP)
+TB_STARTS ?= 1 2 3
+
+$(TB_XI_BIN): $(TB_SOURCES) rtl/files.f
+	mkdir -p $(TB_XI_DIR)
+	$(TB_PINNED) $(VERILATOR) --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) \
+	  --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SIDEEFFECT -Wno-TIMESCALEMOD \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Mdir $(TB_XI_DIR) $(TB_SOURCES) > $(TB_XI_DIR)/build.log 2>&1 || (tail -40 $(TB_XI_DIR)/build.log; exit 1)
+
+.PHONY: bench-verilator-starts
+bench-verilator-starts: $(TB_XI_BIN)
+	@mkdir -p $(TB_XI_DIR)/logs
+	@failed=0; \
+	for start in ones $(TB_STARTS); do \
+	  if [ $$start = ones ]; then plus="+verilator+rand+reset+1"; else plus="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	  for run in $(TB_RUNS); do \
+	    log=$(TB_XI_DIR)/logs/$$run.$$start.log; \
+	    $(TB_PINNED) $(TB_XI_BIN) $$plus +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    [ "$$last" = "BENCH PASS" ] || { failed=$$((failed + 1)); echo "$$run from start $$start: $$last"; }; \
+	  done; \
+	done; \
+	echo "verilator from random starts: $$failed failed"; \
 	[ $$failed -eq 0 ]
