@@ -161,22 +161,25 @@ Second review
      - From the pick of a barrier op until the end of its bank operation the
        warp takes no op pick, and its search pass starts only once nothing of
        the warp is in flight.
-     - ``+test=diverge``, release while other lanes run
+     - ``+test=diverge``, case R12: the scenario above in 24 warps, every
+       lane's ops checked once each
    * - R13
      - The barrier-busy test at S0 missed ops already in the pipeline, so two
        arrivals of one half met at the single-port macro and one was lost.
      - high
      - A barrier op reserves its bank at the pick, and the bank stays
        reserved until the operation ends or the op is cancelled.
-     - ``+test=diverge`` and ``+test=credits``, barrier ops of one half in
-       consecutive cycles
+     - ``+test=diverge``, case R13: barrier ops of one half meeting at their
+       bank, after arrives and after exits with re-checks
    * - R14
      - Flushes let a warp have three or more fetches outstanding, beyond any
        front end sized for two a warp.
      - medium
      - A flushed slot stays stale until its response arrives, so a warp never
        has more than two requests outstanding; the front end holds 64.
-     - ``+test=branch_loop``, whose front end flags a 65th request
+     - ``+test=branch_loop``, case R14: slow answers after every branch,
+       with the front end checking two requests a warp and 64 in all in
+       every cycle
    * - R15
      - A later op could overwrite a register that an earlier op had yet to
        read in its operand collector.

@@ -152,6 +152,7 @@ package wsched_model_pkg;
     longint barrier_end_edge[WARPS];
     int barrier_class[WARPS];
     int barrier_index[WARPS];
+    int barrier_rechecks[WARPS];
     bit [31:0] barrier_lanes[WARPS];
     bit bank_busy[2];
     bit search_request[WARPS];
@@ -206,6 +207,17 @@ package wsched_model_pkg;
     int count_resolve;
     int count_launch;
     int count_pass_during_alarm;
+    int count_bank_wait_after_pick;
+    int count_bank_wait_pair01;
+    int count_bank_wait_recheck;
+    int count_release_after_resolve;
+    int count_search_behind_resolve;
+    int count_flush_outstanding;
+    int count_flush_two_outstanding;
+    longint resolve_start_cycle;
+    int bank_pick_warp[2];
+    int bank_pick_class[2];
+    longint bank_pick_cycle[2];
 
     function new();
       trace = 0;
@@ -253,6 +265,11 @@ package wsched_model_pkg;
         credit[p] = CREDITS;
       greedy = -1;
       last_pick_cycle = -1000;
+      resolve_start_cycle = -1000;
+      for (int h = 0; h < 2; h++) begin
+        bank_pick_warp[h] = -1;
+        bank_pick_cycle[h] = -1000;
+      end
       issue_out = '0;
       holder_valid = 0;
       launch_ready_reg = 0;
@@ -381,6 +398,14 @@ package wsched_model_pkg;
     endfunction
 
     function void flush(int w, bit [31:0] pc);
+      int outstanding = 0;
+      for (int s = 0; s < 2; s++)
+        if (slot_state[w][s] == SLOT_REQUESTED || slot_state[w][s] == SLOT_STALE)
+          outstanding++;
+      if (outstanding > 0)
+        count_flush_outstanding++;
+      if (outstanding == 2)
+        count_flush_two_outstanding++;
       for (int s = 0; s < 2; s++) begin
         if (slot_state[w][s] == SLOT_FULL)
           slot_state[w][s] = SLOT_EMPTY;
@@ -518,6 +543,12 @@ package wsched_model_pkg;
         end
       end
       pass_started = pass_kind >= 0;
+      if (pass_kind == KIND_RESOLVE) begin
+        resolve_start_cycle = cycle;
+        for (int w = 0; w < WARPS; w++)
+          if (search_request[w] && !in_flight[w])
+            count_search_behind_resolve++;
+      end
       if (pass_started && in_q.alarm)
         count_pass_during_alarm++;
 
@@ -550,7 +581,19 @@ package wsched_model_pkg;
           bit [127:0] op = slot_op[w][head_ptr[w]];
           if (issues_south(op) && op[6] && !has_free_entry(w)) count_entries_full++;
           if (issues_south(op) && credit[op_pipe(op)] == 0) count_credit_zero++;
-          if (!issues_south(op) && bank_busy[w / 16]) count_bank_wait++;
+          if (!issues_south(op) && bank_busy[w / 16]) begin
+            int h = w / 16;
+            count_bank_wait++;
+            if (bank_pick_cycle[h] == cycle - 1 && bank_pick_warp[h] != w) begin
+              count_bank_wait_after_pick++;
+              if (w < 2 && bank_pick_warp[h] == 1 - w && op_class(op) == CLASS_ARRIVE &&
+                  bank_pick_class[h] == CLASS_ARRIVE)
+                count_bank_wait_pair01++;
+            end
+            for (int v = 16 * h; v < 16 * h + 16; v++)
+              if (barrier_busy[v] && !in_flight[v] && barrier_class[v] == CLASS_EXIT && barrier_rechecks[v] > 0)
+                count_bank_wait_recheck++;
+          end
         end
       end
 
@@ -755,6 +798,9 @@ package wsched_model_pkg;
           f.bank = w / 16;
           bank_busy[f.bank] = 1;
           barrier_busy[w] = 1;
+          bank_pick_warp[f.bank] = w;
+          bank_pick_class[f.bank] = op_class(op);
+          bank_pick_cycle[f.bank] = cycle;
         end
         if (op[127:96] != pc) begin
           $sformat(text, "warp %0d picks op tagged pc %0d at lowest pc %0d", w, op[127:96], pc);
@@ -855,6 +901,7 @@ package wsched_model_pkg;
             barrier_class[w] = cls;
             barrier_index[w] = f.op[45:42];
             barrier_lanes[w] = f.mask;
+            barrier_rechecks[w] = 0;
             for (int b = 0; b < BARRIERS; b++)
               if (arrival[w][b] != 0)
                 waiting_barriers++;
@@ -867,6 +914,7 @@ package wsched_model_pkg;
                 if (active[w] == 0)
                   fetch_started[w] = 0;
                 barrier_end_edge[w] = (waiting_barriers == 0) ? edge_e + 1 : edge_e + 2 * waiting_barriers;
+                barrier_rechecks[w] = waiting_barriers;
                 if (waiting_barriers > 0)
                   count_exit_recheck++;
               end
@@ -947,8 +995,11 @@ package wsched_model_pkg;
           end
         end
       endcase
-      if (barrier_class[w] != CLASS_SETUP && (active[w] & ~waiting[w]) != 0)
+      if (barrier_class[w] != CLASS_SETUP && (active[w] & ~waiting[w]) != 0) begin
         search_request[w] = 1;
+        if (resolve_start_cycle == cycle)
+          count_release_after_resolve++;
+      end
       $sformat(text, "barrier op %0d of warp %0d ends", barrier_class[w], w);
       note(text);
     endfunction

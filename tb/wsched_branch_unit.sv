@@ -90,7 +90,7 @@ module wsched_branch_unit (
       // one resolution a cycle
       if (!branch_hold) begin
         for (int i = 0; i < waiting_resolutions.size(); i++) begin
-          if (waiting_resolutions[i].due <= cycle) begin
+          if (waiting_resolutions[i].due <= cycle && !branch_hold_warps[waiting_resolutions[i].warp]) begin
             chosen = i;
             break;
           end

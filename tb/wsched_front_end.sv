@@ -19,11 +19,15 @@ module wsched_front_end (
     int warp;
     bit [127:0] op;
     longint due;
+    bit scrambled;
   } request_t;
 
   request_t outstanding[$];
   longint cycle = 0;
   int peak = 0;
+  int warp_peak = 0;
+  int slow_answers = 0;
+  int limit_failures = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -42,13 +46,39 @@ module wsched_front_end (
       if (fetch_valid === 1'b1) begin
         request_t request;
         request.warp = fetch_warp;
+        request.scrambled = 0;
         request.op = fetch_op(fetch_warp, fetch_addr);
         request.due = cycle + random_between(frontend_latency_min, frontend_latency_max);
+        if (frontend_slow_latency > 0 && follows_control(fetch_warp, fetch_addr)) begin
+          request.due = cycle + frontend_slow_latency;
+          slow_answers++;
+        end
         outstanding.push_back(request);
         if (model.trace)
           $display("front end %0d: request warp %0d addr %h due %0d", cycle, request.warp, fetch_addr, request.due);
-        if (outstanding.size() > 64)
+      end
+
+      // Hold the request limits in every cycle. The requests that scramble()
+      // leaves for the core reset to clear do not count against one warp.
+      begin
+        int per_warp[32];
+        for (int w = 0; w < 32; w++)
+          per_warp[w] = 0;
+        foreach (outstanding[i])
+          if (!outstanding[i].scrambled)
+            per_warp[outstanding[i].warp]++;
+        for (int w = 0; w < 32; w++) begin
+          if (per_warp[w] > 2) begin
+            limit_failures++;
+            fail($sformatf("front end holds %0d requests of warp %0d, more than 2", per_warp[w], w));
+          end
+          if (per_warp[w] > warp_peak)
+            warp_peak = per_warp[w];
+        end
+        if (outstanding.size() > 64) begin
+          limit_failures++;
           fail($sformatf("front end holds %0d requests, more than 64", outstanding.size()));
+        end
         if (outstanding.size() > peak)
           peak = outstanding.size();
       end
@@ -84,6 +114,7 @@ module wsched_front_end (
     for (int i = 0; i < 8; i++) begin
       request_t request;
       request.warp = $urandom_range(31);
+      request.scrambled = 1;
       request.op = {$urandom, $urandom, $urandom, $urandom};
       request.due = $urandom_range(20);
       outstanding.push_back(request);

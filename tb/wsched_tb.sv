@@ -360,6 +360,9 @@ module wsched_tb;
         alarm_last_issue = model.cycle;
     end
 
+    if (ledger_on && !model_only && iss_valid === 1'b1)
+      ledger_note(iss_warp, iss_mask, iss_pc);
+
     // collect the values a register takes while a ring read crosses
     if (ring_watch) begin
       bit [31:0] value;
@@ -623,8 +626,9 @@ module wsched_tb;
     if (alarm_edge >= 0)
       close_alarm();
     $display("issued %0d ops in %0d cycles; %0d launches", issues, model.cycle, launches_accepted);
-    $display("front end held up to %0d requests; %0d ring frames checked, %0d lost to ring resets",
-             u_front_end.peak, u_ring.frames_checked, u_ring.frames_lost);
+    $display("front end held up to %0d requests, up to %0d of one warp, and broke its limits %0d times",
+             u_front_end.peak, u_front_end.warp_peak, u_front_end.limit_failures);
+    $display("%0d ring frames checked, %0d lost to ring resets", u_ring.frames_checked, u_ring.frames_lost);
     $display("FIGURE cycles %0d", model.cycle);
     $display("FIGURE select_to_issue_cycles %0d", select_to_issue_max);
     $display("FIGURE alarm_to_stop_cycles %0d", alarm_to_stop_max);
@@ -774,6 +778,151 @@ module wsched_tb;
     void'(emit(id, op_barrier(CLASS_EXIT, 0, 0)));
   endfunction
 
+  // Lanes 0-14 each wait at their own barrier, and lane 15 at barrier 15,
+  // which waits for lane 16 alone. Lane 16 exits while lanes 17-31 stand at
+  // PC 100, so the exit re-checks 16 barriers while those lanes could run.
+  // The lanes that stay behind are released one by one, each by the exit of
+  // the lane after it.
+  function automatic void build_stale_search(bit [47:0] base);
+    int id = new_program(base);
+
+    // peel lanes 0-14 off to their own arrive
+    for (int k = 0; k < 15; k++) begin
+      void'(emit(id, op_barrier(CLASS_SETUP, k)));
+      void'(emit(id, op_branch(k % 6, BRANCH_FIXED, 32'h1 << k, 40 + 2 * k)));
+      emit_at(id, 40 + 2 * k, op_barrier(CLASS_ARRIVE, k));
+      emit_at(id, 41 + 2 * k, op_barrier(CLASS_EXIT, 0));
+    end
+
+    // send lanes 17-31 ahead, set up barrier 15 for lanes 15 and 16, and split them
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFE_0000, 305)));
+    void'(emit(id, op_barrier(CLASS_SETUP, 15)));
+    void'(emit(id, op_branch(1, BRANCH_FIXED, 32'h0001_0000, 300)));
+    void'(emit(id, op_branch(2, BRANCH_FIXED, 32'h0000_8000, 199)));
+    emit_at(id, 199, op_barrier(CLASS_ARRIVE, 15));
+
+    // lane 16 joins lanes 17-31, and all go back to PC 99
+    for (int pc = 300; pc < 305; pc++)
+      emit_at(id, pc, op_plain(pc % 6, 1, 16 + pc % 4, 1, 16 + (pc + 1) % 4));
+    emit_at(id, 305, op_branch(3, BRANCH_FIXED, 32'hFFFF_FFFF, 99));
+    emit_at(id, 99, op_branch(4, BRANCH_FIXED, 32'h0001_0000, 90));
+
+    // lane 16 exits below lanes 17-31
+    emit_at(id, 90, op_plain(5, 1, 20, 1, 17));
+    emit_at(id, 91, op_barrier(CLASS_EXIT, 0));
+
+    // lanes 17-31 run on from PC 100 and meet lane 15 at PC 200
+    for (int pc = 100; pc < 110; pc++)
+      emit_at(id, pc, op_plain(pc % 6, pc % 2, 21 + pc % 3, 1, 21 + (pc + 2) % 3));
+    emit_at(id, 110, op_branch(0, BRANCH_FIXED, 32'hFFFF_FFFF, 200));
+    for (int pc = 200; pc < 204; pc++)
+      emit_at(id, pc, op_plain(pc % 6, 1, 24, 1, 24));
+    emit_at(id, 204, op_barrier(CLASS_EXIT, 0));
+  endfunction
+
+  // Barrier ops of all warps of a half meet at the bank: lanes 0-15 arrive
+  // first at barrier gate and then at barrier held, lanes 16-31 arrive at
+  // gate, set up barrier other while lanes wait at held, and exit, which
+  // releases held.
+  function automatic void build_bank_meet(bit [47:0] base, int held, int gate, int other);
+    int id = new_program(base);
+    void'(emit(id, op_barrier(CLASS_SETUP, held)));
+    void'(emit(id, op_barrier(CLASS_SETUP, gate)));
+    void'(emit(id, op_branch(0, BRANCH_FIXED, 32'hFFFF_0000, 10)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, gate)));
+    void'(emit(id, op_barrier(CLASS_ARRIVE, held)));
+    void'(emit(id, op_plain(1, 1, 30, 1, 31)));
+    void'(emit(id, op_barrier(CLASS_EXIT, 0)));
+    emit_at(id, 10, op_barrier(CLASS_ARRIVE, gate));
+    emit_at(id, 11, op_barrier(CLASS_SETUP, other));
+    emit_at(id, 12, op_barrier(CLASS_ARRIVE, other));
+    emit_at(id, 13, op_plain(2, 1, 31, 1, 30));
+    emit_at(id, 14, op_barrier(CLASS_EXIT, 0));
+  endfunction
+
+  // ---- per-lane issue ledger ----
+  // Each lane of a program with fixed branches follows one path, whatever the
+  // order in which the slice runs its lanes. The ledger counts what every lane
+  // of every launch issued, and compares it with that path: each op once.
+  bit ledger_on = 0;
+  bit ledger_tracked[int];
+  int ledger_seen[string];
+  int ledger_program[string];
+
+  function automatic void ledger_note(bit [4:0] warp, bit [31:0] mask, bit [31:0] pc);
+    string instance_key = $sformatf("%0d.%0d", warp, model.launch_count[warp]);
+    if (!program_of_base.exists(model.base[warp]) || !ledger_tracked.exists(program_of_base[model.base[warp]]))
+      return;
+    ledger_program[instance_key] = program_of_base[model.base[warp]];
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane])
+        ledger_seen[$sformatf("%s/%0d/%0d", instance_key, lane, pc)]++;
+  endfunction
+
+  function automatic void ledger_clear();
+    ledger_tracked.delete();
+    ledger_seen.delete();
+    ledger_program.delete();
+  endfunction
+
+  // Compare the ledger with each lane's path; return the number of lane-ops checked
+  function automatic int ledger_check(string case_name, int launches, output int misses);
+    int expected[string];
+    int checked = 0;
+    misses = 0;
+    if (ledger_program.size() != launches) begin
+      misses++;
+      fail($sformatf("%s: %0d launches issued ops, expected %0d", case_name, ledger_program.size(), launches));
+    end
+    foreach (ledger_program[instance_key]) begin
+      int id = ledger_program[instance_key];
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit [31:0] pc = 0;
+        for (int step = 0; step < 4096; step++) begin
+          bit [127:0] op;
+          if (!code.exists(code_key(id, pc))) begin
+            misses++;
+            fail($sformatf("%s: lane %0d of program %0d runs off its code at pc %0d", case_name, lane, id, pc));
+            break;
+          end
+          op = code[code_key(id, pc)];
+          if (op_class(op) == CLASS_EXIT)
+            break;
+          if (issues_south(op))
+            expected[$sformatf("%s/%0d/%0d", instance_key, lane, pc)]++;
+          if (op_class(op) == CLASS_BRANCH && op[64 + lane])
+            pc = op[63:48];
+          else
+            pc++;
+        end
+      end
+    end
+    foreach (expected[key]) begin
+      checked += expected[key];
+      if (!ledger_seen.exists(key) || ledger_seen[key] != expected[key]) begin
+        misses++;
+        fail($sformatf("%s: warp.launch/lane/pc %s issued %0d times, expected %0d", case_name, key,
+                       ledger_seen.exists(key) ? ledger_seen[key] : 0, expected[key]));
+      end
+    end
+    foreach (ledger_seen[key]) begin
+      if (!expected.exists(key)) begin
+        misses++;
+        fail($sformatf("%s: warp.launch/lane/pc %s issued %0d times, expected never", case_name, key,
+                       ledger_seen[key]));
+      end
+    end
+    return checked;
+  endfunction
+
+  // Print one line for a directed case
+  function automatic void case_result(string name, int errors_before, string text, bit reached);
+    bit passed = reached && error_count == errors_before;
+    if (!reached)
+      fail($sformatf("case %s did not reach its condition", name));
+    $display("CASE %s %s: %s", name, passed ? "pass" : "FAIL", text);
+  endfunction
+
   // ---- run helpers ----
 
   task automatic wait_launches();
@@ -821,6 +970,196 @@ module wsched_tb;
     bit [31:0] mask = $urandom;
     return (mask == 0) ? 32'h1 : mask;
   endfunction
+
+  // ---- directed cases from the second review ----
+
+  // Release a held resolution of a helper warp so that its pass starts in the
+  // cycle before, or in the cycle of, the end of an exit's re-check
+  bit resolution_timing_on = 0;
+  task automatic time_resolutions(bit [31:0] helpers, bit [31:0] watched);
+    int turn = 0;
+    resolution_timing_on = 1;
+    while (resolution_timing_on) begin
+      @(negedge clk);
+      branch_hold_warps = helpers;
+      for (int w = 0; w < WARPS; w++) begin
+        if (watched[w] && model.barrier_busy[w] && !model.in_flight[w] && model.barrier_class[w] == CLASS_EXIT &&
+            model.barrier_end_edge[w] == model.cycle + 3 - (turn % 2)) begin
+          branch_hold_warps = 0;
+          turn++;
+          break;
+        end
+      end
+    end
+    branch_hold_warps = 0;
+  endtask
+
+  task automatic case_r12();
+    int errors_before;
+    int misses;
+    int checked;
+    int search_before;
+    int recheck_before;
+    int release_before;
+    int after_resolve_before;
+    int behind_resolve_before;
+    bit [47:0] base = program_base(200);
+    bit all_done;
+    string text;
+    $display("case R12: 24 warps with lanes at 16 barriers, helper loops timed against the releases");
+    wait_quiet();
+    errors_before = error_count;
+    search_before = model.count_search;
+    recheck_before = model.count_exit_recheck;
+    release_before = model.count_exit_release;
+    after_resolve_before = model.count_release_after_resolve;
+    behind_resolve_before = model.count_search_behind_resolve;
+    frontend_latency_min = 1;
+    frontend_latency_max = 6;
+    branch_delay_min = 0;
+    branch_delay_max = 3;
+    ledger_clear();
+
+    // helpers take slots 0-7 of the empty slice
+    for (int i = 0; i < 8; i++) begin
+      void'(build_loop(program_base(201 + i), 3, 40, i));
+      launch(program_base(201 + i));
+    end
+    build_stale_search(base);
+    ledger_tracked[program_of_base[base]] = 1;
+    for (int i = 0; i < 24; i++)
+      launch(base);
+    fork
+      time_resolutions(32'h0000_00FF, 32'hFFFF_FF00);
+    join_none
+    ledger_on = 1;
+    wait_launches();
+
+    // let the helpers go once every warp of the case has left
+    for (int waited = 0; waited < 30000; waited++) begin
+      @(posedge clk);
+      all_done = 1;
+      for (int w = 8; w < WARPS; w++)
+        if (model.live[w])
+          all_done = 0;
+      if (all_done)
+        break;
+    end
+    if (!all_done)
+      fail("R12: warps of the case still live after 30000 cycles");
+    resolution_timing_on = 0;
+    wait_quiet();
+    ledger_on = 0;
+    checked = model_only ? 0 : ledger_check("R12", 24, misses);
+    ledger_clear();
+    text = $sformatf("%0d lane-ops checked against each lane's path, %0d missing or repeated; ", checked, misses);
+    text = {text, $sformatf("%0d exits re-checked barriers, %0d releases by exits, %0d search passes; ",
+                            model.count_exit_recheck - recheck_before, model.count_exit_release - release_before,
+                            model.count_search - search_before)};
+    text = {text, $sformatf("%0d releases just after a resolution pass started, %0d search requests behind one",
+                            model.count_release_after_resolve - after_resolve_before,
+                            model.count_search_behind_resolve - behind_resolve_before)};
+    case_result("R12", errors_before, text,
+                (model_only || checked > 0) && model.count_release_after_resolve > after_resolve_before &&
+                model.count_search_behind_resolve > behind_resolve_before);
+  endtask
+
+  task automatic case_r13();
+    int errors_before;
+    int misses;
+    int checked = 0;
+    int after_pick_before;
+    int pair_before;
+    int recheck_before;
+    int arrive_wait_before;
+    int arrive_release_before;
+    int exit_release_before;
+    string text;
+    $display("case R13: every slot runs barrier ops that meet at the bank of its half");
+    wait_quiet();
+    errors_before = error_count;
+    after_pick_before = model.count_bank_wait_after_pick;
+    pair_before = model.count_bank_wait_pair01;
+    recheck_before = model.count_bank_wait_recheck;
+    arrive_wait_before = model.count_arrive_wait;
+    arrive_release_before = model.count_arrive_release;
+    exit_release_before = model.count_exit_release;
+    frontend_latency_min = 1;
+    frontend_latency_max = 1;
+    branch_delay_min = 0;
+    branch_delay_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      bit [47:0] base = program_base(210 + round);
+      ledger_clear();
+      ledger_on = 1;
+      if (round == 0)
+        build_bank_meet(base, 1, 3, 6);
+      else
+        build_bank_meet(base, 9, 12, 1);
+      ledger_tracked[program_of_base[base]] = 1;
+      for (int i = 0; i < WARPS; i++)
+        launch(base);
+      wait_launches();
+      wait_quiet();
+      ledger_on = 0;
+      if (!model_only)
+        checked += ledger_check("R13", WARPS, misses);
+    end
+    ledger_clear();
+    frontend_latency_max = 6;
+    branch_delay_max = 3;
+    text = $sformatf("%0d lane-ops checked; %0d arrives waited, %0d released, %0d releases by exits; ", checked,
+                     model.count_arrive_wait - arrive_wait_before, model.count_arrive_release - arrive_release_before,
+                     model.count_exit_release - exit_release_before);
+    text = {text, $sformatf("a barrier op waited for a pick of the cycle before %0d times (arrives of warps 0, 1: %0d), ",
+                            model.count_bank_wait_after_pick - after_pick_before,
+                            model.count_bank_wait_pair01 - pair_before)};
+    text = {text, $sformatf("for an exit's re-check %0d times", model.count_bank_wait_recheck - recheck_before)};
+    case_result("R13", errors_before, text,
+                (model_only || checked > 0) && model.count_bank_wait_pair01 > pair_before &&
+                model.count_bank_wait_recheck > recheck_before);
+  endtask
+
+  task automatic case_r14();
+    int errors_before;
+    int flush_before;
+    int flush_two_before;
+    int stale_before;
+    int release_before;
+    string text;
+    $display("case R14: slow answers after every branch, arrive and exit, in every slot");
+    wait_quiet();
+    errors_before = error_count;
+    flush_before = model.count_flush_outstanding;
+    flush_two_before = model.count_flush_two_outstanding;
+    stale_before = model.count_stale_drop;
+    release_before = model.count_exit_release + model.count_arrive_release;
+    u_front_end.warp_peak = 0;
+    u_front_end.slow_answers = 0;
+    frontend_slow_latency = 45;
+    branch_delay_min = 0;
+    branch_delay_max = 2;
+    for (int i = 0; i < WARPS; i++) begin
+      if (i % 2 == 0)
+        void'(build_loop(program_base(220 + i), 3, 5, i));
+      else
+        build_peel(program_base(220 + i));
+      launch(program_base(220 + i));
+    end
+    wait_launches();
+    wait_quiet();
+    frontend_slow_latency = 0;
+    text = $sformatf("%0d slow answers; %0d flushes met requests outstanding, %0d met two; ",
+                     u_front_end.slow_answers, model.count_flush_outstanding - flush_before,
+                     model.count_flush_two_outstanding - flush_two_before);
+    text = {text, $sformatf("%0d responses dropped as stale; %0d barrier releases; ",
+                            model.count_stale_drop - stale_before,
+                            model.count_exit_release + model.count_arrive_release - release_before)};
+    text = {text, $sformatf("front end held up to %0d requests of one warp, limits broken %0d times",
+                            u_front_end.warp_peak, u_front_end.limit_failures)};
+    case_result("R14", errors_before, text,
+                model.count_flush_two_outstanding > flush_two_before && u_front_end.warp_peak == 2);
+  endtask
 
   // ---- runs ----
 
@@ -873,6 +1212,7 @@ module wsched_tb;
     gops = window_gops();
     $display("steady window: %0d ops, %0d lanes in %0d cycles", window_issues, window_lanes, window_end - window_start);
     $display("FIGURE branch_lane_gops %0.3f", gops);
+    case_r14();
     final_checks();
     require("resolution passes", model.count_resolve);
   endtask
@@ -914,6 +1254,8 @@ module wsched_tb;
       launch(program_base(i));
     launch(program_base(1), 32'h8000_0001);
     launch(program_base(2), 32'h0001_8000);
+    case_r12();
+    case_r13();
     final_checks();
     require("arrive that releases", model.count_arrive_release);
     require("arrive that waits", model.count_arrive_wait);

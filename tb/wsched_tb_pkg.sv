@@ -22,6 +22,7 @@ package wsched_tb_pkg;
   int frontend_latency_min = 1;
   int frontend_latency_max = 6;
   bit frontend_pause = 0;
+  int frontend_slow_latency = 0;
   int collector_delay_min = 1;
   int collector_delay_max = 12;
   bit collector_hold = 0;
@@ -32,6 +33,7 @@ package wsched_tb_pkg;
   int branch_delay_min = 0;
   int branch_delay_max = 6;
   bit branch_hold = 0;
+  bit [31:0] branch_hold_warps = 0;
 
   // directed injections, taken by the neighbours
   int inject_response_warp = -1;
@@ -153,6 +155,27 @@ package wsched_tb_pkg;
     if (!code.exists(code_key(id, pc)))
       return filler(pc);
     return code[code_key(id, pc)];
+  endfunction
+
+  // A request for one of the two ops after a branch, an arrive or an exit.
+  // The front end answers these slowly, so that the flush that follows
+  // meets them outstanding.
+  function automatic bit follows_control(int warp, bit [47:0] addr);
+    bit [47:0] base = model.base[warp];
+    bit [47:0] offset = addr - base;
+    bit [31:0] pc = offset[35:4];
+    int id;
+    if (!program_of_base.exists(base))
+      return 0;
+    id = program_of_base[base];
+    for (int back = 1; back <= 2; back++) begin
+      if (pc >= back && code.exists(code_key(id, pc - back))) begin
+        int op_class_value = op_class(code[code_key(id, pc - back)]);
+        if (op_class_value == CLASS_BRANCH || op_class_value == CLASS_ARRIVE || op_class_value == CLASS_EXIT)
+          return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic bit [47:0] program_base(int index);
