@@ -32,3 +32,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -no_init -exit
 
 # Summary line of a synthesis log: cells, registers, area and the timing estimate
 SYNTH_SUMMARY = grep 'FLOW-040'
+
+# GDS merge in KLayout's Python module
+GDS_RUN = $(PINNED) $(PYTHON_EXE)
