@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+include tools/xcheck.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
@@ -13,6 +14,7 @@ synth: $(SYNTH_DIR)/wsched.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 picture: $(FLOW_DIR)/place.png
+picture-final: $(FLOW_DIR)/final.png
 timing: $(FLOW_DIR)/reports/timing_func.rpt $(FLOW_DIR)/reports/timing_shift.rpt
 
 # Floorplan and scan targets of the placed design
@@ -61,3 +63,80 @@ function:
 # Every testbench run in both simulators
 bench:
 	$(MAKE) -f tools/sim.mk bench-verilator bench-sim
+
+include tools/scan.mk
+
+# Layout after placement
+.PHONY: clock_tree route gds scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps
+clock_tree: $(FLOW_DIR)/clock_tree.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+bumps: $(FLOW_DIR)/reports/bump_sources.toml
+
+# Shift a pattern through every chain of the routed netlist
+scan-sim: $(SCAN_DIR)/chains/result
+	@test "$$(cat $<)" = 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/chains/sim.log || { echo "scan: shift simulation failed"; exit 1; }
+	@echo "scan: every chain shifts as its order says"
+
+# The same simulation must fail with two flops of a chain swapped
+scan-sim-case: $(SCAN_DIR)/swapped/result
+	@if test "$$(cat $<)" = 0 || ! grep -q 'SCAN FAIL' $(SCAN_DIR)/swapped/sim.log; then echo "scan: passed a swapped chain"; exit 1; fi
+	@echo "scan: the shift simulation fails on tests/cases/scan_swapped_cells.tcl, as it must"
+
+# Insertion delay and skew at every corner
+clocks: $(FLOW_DIR)/reports/clock_slow.rpt $(FLOW_DIR)/reports/clock_typical.rpt $(FLOW_DIR)/reports/clock_fast.rpt
+
+# The clock check must fail with a macro clocked from the port
+clock-case: $(FLOW_DIR)/final.odb
+	@if $(FLOW_ENV) CLOCK_CORNER=slow CHECK_STAGE=final CHECK_CASE=tests/cases/clock_bad_macro.tcl $(LAYOUT_RUN) flow/report_clock.tcl \
+	  > $(FLOW_DIR)/logs/clock_case.log 2>&1; then echo "clock: passed a macro clocked from the port"; exit 1; fi
+	@grep -q 'FAIL skew' $(FLOW_DIR)/logs/clock_case.log
+	@grep 'FAIL' $(FLOW_DIR)/logs/clock_case.log
+	@echo "clock: the check fails on tests/cases/clock_bad_macro.tcl, as it must"
+
+# Outline, utilization, SLVT share, macros and chains of the routed block
+check-final: $(FLOW_DIR)/final.odb
+	$(FLOW_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_final.log 2>&1 || { grep 'FAIL' $(FLOW_DIR)/logs/check_final.log; exit 1; }
+	@grep 'SLVT\|utilization\|3:2\|every target' $(FLOW_DIR)/logs/check_final.log
+
+# The same check must fail on a stretched, crowded block with too many SLVT cells
+check-final-case: $(FLOW_DIR)/final.odb
+	@if $(FLOW_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_bad_mix.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	  > $(FLOW_DIR)/logs/check_final_case.log 2>&1; then echo "check-final passed a bad block"; exit 1; fi
+	@for expected in "is 3:2" "placed utilization" "SLVT on"; do \
+	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/logs/check_final_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
+	@grep 'FAIL' $(FLOW_DIR)/logs/check_final_case.log
+	@echo "check-final fails on tests/cases/final_bad_mix.tcl, as it must"
+
+# Hand-off views of the routed block
+.PHONY: handoff
+handoff: $(VIEW_DIR)/wsched.gds $(VIEW_DIR)/wsched.lef $(VIEW_DIR)/wsched_slow.lib $(VIEW_DIR)/wsched_typical.lib $(VIEW_DIR)/wsched_fast.lib
+	@ls -l $(VIEW_DIR)
+
+# Drop at the sensor's supply pins, from the whole sign-off run, and its bad case
+SIGNOFF_OUT ?= $(BUILD)/signoff/wsched
+.PHONY: sensor-ir sensor-ir-case signoff-run signoff
+sensor-ir:
+	$(PYTHON_EXE) flow/sensor_ir.py $(SIGNOFF_OUT)
+
+sensor-ir-case:
+	@if $(PYTHON_EXE) flow/sensor_ir.py $(SIGNOFF_OUT) tests/cases/sensor_ir_drop.csv \
+	  > $(FLOW_DIR)/logs/sensor_ir_case.log 2>&1; then echo "sensor-ir passed a sagging VDDS pin"; exit 1; fi
+	@grep 'FAIL .*/VDDS' $(FLOW_DIR)/logs/sensor_ir_case.log
+	@echo "sensor-ir fails on tests/cases/sensor_ir_drop.csv, as it must"
+
+# The whole sign-off run of the routed block
+signoff-run: $(FLOW_DIR)/final.gds
+	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS)
+
+# The feed points in the sign-off configuration must be those of this layout's straps
+.PHONY: bumps-current
+bumps-current: $(FLOW_DIR)/reports/bump_sources.toml
+	@if sed 1d $< | grep -vxFf $(SIGNOFF_CONFIG) | grep -q .; then \
+	  echo "bumps: $(SIGNOFF_CONFIG) lists other feed points than $<; copy them under [power]"; exit 1; fi
+	@echo "bumps: $(SIGNOFF_CONFIG) lists the feed points of this layout"
+
+# Every result from a clean checkout: layout to GDS, own checks, then sign-off and the drop at the sensor
+signoff: flow-ci scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps-current
+	$(MAKE) signoff-run
+	$(MAKE) sensor-ir sensor-ir-case

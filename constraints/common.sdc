@@ -15,5 +15,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, because a timing model would count its
+# slow-corner delay into every arc. The hand-off script sets views_without_drivers for that.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]

@@ -21,13 +21,16 @@ source [file join [file dirname [info script]] ports.sdc]
 # The chains are tied to their clocks at the pins so that every port has a clock.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core 0 $core_chains
+# The chain inputs take the tightest functional budget, 470 ps, like every port in the shift mode.
+set_input_delay {*}$core -max 470 $core_chains
+set_input_delay {*}$core -min 0 $core_chains
 set_output_delay {*}$core 0 $core_chain_ends
-set_input_delay {*}$ring 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -max 470 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring 0 [get_ports {scan_out[8]}]
-# With scan_en held at 0 the chains carry nothing, so their ends are timed in the shift mode only.
-set_false_path -from [get_ports {scan_in[*]}]
-# The chain outputs are likewise timed in the shift mode only.
+# The chain outputs carry nothing with scan_en held at 0, so they are timed in the shift mode only.
+# The chain inputs keep their budget here, because a false path from them would leave each
+# chain's first scan input unconstrained.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets

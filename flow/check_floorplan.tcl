@@ -51,7 +51,7 @@ set slvt 0
 set counted_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   incr counted_cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
@@ -249,43 +249,83 @@ if {$stitched == 0} {
   puts "  NOT CHECKED  chains: no scan input is connected yet; they are stitched after the first global placement"
 } else {
   # Follow each chain from scan_in[k] through buffers, inverters and scan flops to scan_out[k]
-  proc next_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
+  # The search from each net goes through the buffers that repair put on the functional nets, and
+  # must meet exactly one scan input or the chain's output port.
+  proc next_stop {net} {
+    set pending [list $net]
+    set found {}
+    for {set steps 0} {[llength $pending] && $steps < 256} {incr steps} {
+      set pending [lassign $pending current]
+      foreach bterm [$current getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+          }
+        }
+      }
     }
-    return $loads
+    return $found
+  }
+  proc clock_port_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set ports [$net getBTerms]
+      if {[llength $ports]} { return [[lindex $ports 0] getName] }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { return "" }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        return ""
+      }
+    }
+    return ""
   }
   set visited 0
+  set lengths {}
   foreach chain {0 1 2 3 4 5 6 7 8} {
-    set clock_name [expr {$chain == 8 ? "ring_clk" : "clk"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set ends ""
     set clocks {}
-    set guard 0
-    while {$net ne "NULL" && [incr guard] < 100000} {
-      set port_end [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? [$bterm getName] : [continue]} }]
-      set next ""
-      foreach iterm [next_loads $net] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { set next $inst; break }
-        if {[regexp {^(BUF|INV|HB)} $master]} { set next $inst }
+    set last ""
+    for {set guard 0} {$net ne "NULL" && $guard < 100000} {incr guard} {
+      set stops [next_stop $net]
+      if {[llength $stops] != 1} {
+        set ends [expr {[llength $stops] ? "[llength $stops] loads" : "nothing"}]
+        break
       }
-      if {$next eq ""} { set ends $port_end; break }
-      if {[string match SDF* [[$next getMaster] getName]]} {
-        incr length
-        set clock_net [[$next findITerm CLK] getNet]
-        if {$clock_net ne "NULL"} { dict set clocks [$clock_net getName] 1 }
-      }
-      set out [lindex [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-      set net [$out getNet]
+      lassign [lindex $stops 0] kind item
+      if {$kind eq "port"} { set ends $item; break }
+      incr length
+      set last $item
+      dict set clocks [clock_port_of [[$item findITerm CLK] getNet]] 1
+      set net [[$item findITerm QN] getNet]
     }
     incr visited $length
+    if {$chain < 8} { lappend lengths $length }
+    set clock_name [expr {$chain == 8 ? "ring_clk" : "clk"}]
     expect {$ends eq "scan_out\[$chain\]"} "chain $chain runs from scan_in\[$chain\] to $ends through $length flops"
-    expect {[dict size $clocks] <= 1} "chain $chain stays on one clock net ([dict keys $clocks])"
+    expect {[dict keys $clocks] eq $clock_name} "chain $chain stays on $clock_name ([dict keys $clocks])"
+    set last_name [expr {$last eq "" ? "" : [$last getName]}]
+    expect {![string match {*_sync.stage_one*} $last_name]} "chain $chain ends on $last_name, no synchronizer's first stage"
   }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  expect {$longest - $shortest <= 2} "core chains hold $shortest to $longest flops"
   expect {$visited == [llength $scan_flops]} "the chains hold all [llength $scan_flops] scan flops ($visited found)"
 }
 

@@ -43,12 +43,12 @@ set open_scan_inputs 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {^(Warning|\[WARNING)} $line]} {
     set warning $line
-    if {![regexp {unconstrained endpoints} $line]} { fail "check_setup in $mode: $line" }
+    if {![regexp {unconstrained endpoints?} $line]} { fail "check_setup in $mode: $line" }
     continue
   }
   set item [string trim $line]
   if {$item eq "" || $warning eq ""} continue
-  if {[regexp {unconstrained endpoints} $warning]} {
+  if {[regexp {unconstrained endpoints?} $warning]} {
     set pin [get_pins -quiet $item]
     if {[regexp {/SI$} $item] && [llength $pin] && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
       incr open_scan_inputs

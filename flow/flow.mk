@@ -67,7 +67,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(SENSOR_VIEWS)
 $(eval $(call stamp_rule,$(STAMPS)/floorplan.hash,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/wsched.v))
 $(eval $(call stamp_rule,$(STAMPS)/scan.hash,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb))
 $(eval $(call stamp_rule,$(STAMPS)/power_grid.hash,flow/power_grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.odb))
-$(eval $(call stamp_rule,$(STAMPS)/place.hash,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/power_grid.odb))
+$(eval $(call stamp_rule,$(STAMPS)/place.hash,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/power_grid.odb))
 
 $(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.hash
 $(FLOW_DIR)/scan.odb: $(STAMPS)/scan.hash
@@ -83,7 +83,7 @@ $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "flow: $* stage"
 	$(FLOW_ENV) $(LAYOUT_RUN) $(STAGE_SCRIPT_$*) > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$*.log; exit 1; }
-	@grep -h '^\(floorplan\|scan\|power_grid\|place\): ' $(FLOW_DIR)/logs/$*.log || true
+	@grep -h '^\(floorplan\|scan\|power_grid\|place\|clock_tree\|route\): ' $(FLOW_DIR)/logs/$*.log || true
 
 # Checks of the placed design, in both modes
 $(FLOW_DIR)/ci_%.ok: $(FLOW_DIR)/place.odb flow/ci_checks.tcl $(SDC_FILES)
@@ -103,3 +103,44 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 $(FLOW_DIR)/reports/timing_%.rpt: $(FLOW_DIR)/place.odb flow/report_timing.tcl $(SDC_FILES)
 	$(FLOW_ENV) CHECK_MODE=$* CHECK_STAGE=place $(LAYOUT_RUN) flow/report_timing.tcl > $(FLOW_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_$*.log; exit 1; }
 	@grep '^timing: ' $(FLOW_DIR)/logs/timing_$*.log
+
+# Layout after placement: clock trees, routing, the merged GDS
+$(eval $(call stamp_rule,$(STAMPS)/clock_tree.hash,flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
+$(eval $(call stamp_rule,$(STAMPS)/final.hash,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/clock_tree.odb))
+
+$(FLOW_DIR)/clock_tree.odb: $(STAMPS)/clock_tree.hash
+$(FLOW_DIR)/final.odb: $(STAMPS)/final.hash
+
+STAGE_SCRIPT_clock_tree := flow/clock_tree.tcl
+STAGE_SCRIPT_final      := flow/route.tcl
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	$(GDS_RUN) flow/merge_gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds: ' $(FLOW_DIR)/logs/gds.log | tail -3
+
+# Insertion delay and skew at each corner, and the check's bad case
+$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.odb flow/report_clock.tcl $(SDC_FILES)
+	$(FLOW_ENV) CLOCK_CORNER=$* CHECK_STAGE=final $(LAYOUT_RUN) flow/report_clock.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 || { grep '^clock: ' $(FLOW_DIR)/logs/clock_$*.log | grep -v '   [0-9.]*$$'; exit 1; }
+	@grep '^clock: ' $(FLOW_DIR)/logs/clock_$*.log | grep -v '   [0-9.]*$$'
+
+# Bump feed points for the drop analysis
+$(FLOW_DIR)/reports/bump_sources.toml: $(FLOW_DIR)/final.odb flow/bump_sources.tcl
+	$(FLOW_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/bump_sources.tcl > $(FLOW_DIR)/logs/bump_sources.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/bump_sources.log; exit 1; }
+	@grep '^bump: ' $(FLOW_DIR)/logs/bump_sources.log | tail -3
+
+# Hand-off views: one session a corner for the timing models, one for the rest
+VIEW_DIR := $(FLOW_DIR)/handoff
+$(VIEW_DIR)/wsched_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* $(LAYOUT_RUN) flow/handoff.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+$(VIEW_DIR)/wsched.lef: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=none $(LAYOUT_RUN) flow/handoff.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+$(VIEW_DIR)/wsched.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# Picture of the routed block, with the signal layers drawn
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_RESOLUTION=0.4 PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+	@test -s $@

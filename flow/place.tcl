@@ -10,6 +10,9 @@ buffer_ports -inputs -outputs
 # Global placement, timing driven
 global_placement -timing_driven -density 0.60
 
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -13,18 +13,31 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef views/droop_temp_sensor.lef
 
-# Slow corner timing views
+# Timing views
+# Stages up to placement time the slow corner alone. Later stages set flow_corners before this
+# file is read, and then time and repair every corner that it names in one session.
 set lib_dir $platform/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+proc corner_libraries {corner} {
+  set kit [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach flavour {RVT LVT SLVT} {
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${kit}_nldm_220122.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${kit}_nldm_211120.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_AO_${flavour}_${kit}_nldm_211120.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_OA_${flavour}_${kit}_nldm_211120.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit}_nldm_220123.lib
+  }
+  lappend files $::lib_dir/fakeregfile_64x64.lib $::lib_dir/fakeram_256x64.lib
+  lappend files views/droop_temp_sensor_[string tolower $kit].lib
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty views/droop_temp_sensor_ss.lib
+if {[info exists flow_corners]} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
+  }
+} else {
+  foreach file [corner_libraries slow] { read_liberty $file }
+}
 
 # Cells the flow never adds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}

@@ -3,8 +3,14 @@ Runs
 
 ``runs.csv`` has one row a run. Timing is at the slow corner (SS, 0.63 V,
 100 C) in the functional mode, with ideal clocks and placement parasitics until
-the clock tree is built. Hold is at SS as well. Area is the placed instance
-area, standard cells and macros, in um2. Overflow and DRC count global and
-detailed routing, so they stay ``n/a`` until a run routes. A run whose RTL was
-not committed has ``uncommitted`` in the commit column. Each run that decided
-something has a record of its own, ``RUN.rst``.
+the clock tree is built. Hold is at SS as well until the clock tree, and from
+then on the worst of SS and FF. A run that reached sign-off gives its figures
+from ``signoff run``, the functional mode's setup at SS and its worst hold.
+Area is the placed instance area, standard cells and macros, in um2. Overflow
+and DRC count global and detailed routing, so they stay ``n/a`` until a run
+routes. The commit column names the commit of the RTL, and a run whose RTL was
+not committed has ``uncommitted`` there. Each run that decided something has a
+record of its own, ``RUN.rst``.
+
+``signoff.csv`` holds the figures of the last whole sign-off run, as
+``signoff run --record`` wrote them.

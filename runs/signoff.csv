@@ -1,0 +1,21 @@
+name,figure,value
+wsched,bench_alarm_to_stop_cycles,0
+wsched,bench_branch_lane_gops,24.177
+wsched,bench_cycles,9408
+wsched,bench_lane_gops,27.211
+wsched,bench_select_to_issue_cycles,6
+wsched,bench_window_end_ns,3778.2
+wsched,bench_window_start_ns,250.2
+wsched,cell_area_um2,9661.99
+wsched,core_area_um2,27337.5
+wsched,die_area_um2,29115.1
+wsched,excepted_endpoints,395
+wsched,exceptions,21
+wsched,hold_slack_ns,0.009814
+wsched,max_delays_ns,11.176
+wsched,period_ns,1.176
+wsched,power_mw,165.886
+wsched,setup_slack_ns,0.038462
+wsched,synth_cells,59016
+wsched,timed_endpoints,49573
+wsched,wire_length_um,687884
