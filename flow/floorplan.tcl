@@ -21,13 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive a 3:2 core at the starting utilization
-# The row count is kept even so that the width, 7.5 sites a row, is a whole number of sites.
+# Use the 3:2 core fixed at RTL freeze
+# At freeze, 7,914.5 um2 of cells and 6,326.1 um2 of macros at 52% gave 500 rows, 202.5 x 135.0 um.
+# The row count is even so that the width, 7.5 sites a row, is a whole number of sites.
 set utilization 0.52
 set row_height 0.270
 set site_width 0.054
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {2 * round(sqrt($core_target / 1.5) / $row_height / 2.0)}]
+set rows 500
 set sites [expr {$rows * 15 / 2}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
