@@ -51,7 +51,7 @@ equivalence: $(EQ_DIR)/passed
 
 # Test command: what every landing must pass
 .PHONY: ci lock function bench
-ci: lock function flow-ci equivalence early
+ci: lock function xcheck xcheck-case flow-ci equivalence early
 
 lock:
 	$(SIGNOFF) lock
@@ -137,6 +137,6 @@ bumps-current: $(FLOW_DIR)/reports/bump_sources.toml
 	@echo "bumps: $(SIGNOFF_CONFIG) lists the feed points of this layout"
 
 # Every result from a clean checkout: layout to GDS, own checks, then sign-off and the drop at the sensor
-signoff: flow-ci scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps-current
+signoff: flow-ci xcheck xcheck-case scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps-current
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case
