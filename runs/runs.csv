@@ -4,6 +4,9 @@ place-02,2026-12-23,uncommitted,place,-92.7,-2305.0,21.4,n/a,n/a,17840
 place-03,2026-12-23,uncommitted,place,49.9,0.0,21.2,n/a,n/a,17992
 place-04,2026-12-23,uncommitted,place,60.5,0.0,20.4,n/a,n/a,15831
 place-05,2026-12-23,uncommitted,place,49.6,0.0,20.6,n/a,n/a,15857
+synth-entries-4,2026-12-23,uncommitted,synth,n/a,n/a,n/a,n/a,n/a,14134
+synth-entries-6,2026-12-23,uncommitted,synth,n/a,n/a,n/a,n/a,n/a,14689
+synth-entries-8,2026-12-23,uncommitted,synth,n/a,n/a,n/a,n/a,n/a,15283
 scan-01,2026-12-23,00bfb64,place,53.5,0.0,20.6,n/a,n/a,n/a
 clock-01,2026-12-23,00bfb64,clock_tree,50.1,0.0,15.0,n/a,n/a,n/a
 route-01,2026-12-23,00bfb64,signoff,62.9,0.0,4.5,0,0,15975
