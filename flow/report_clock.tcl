@@ -45,7 +45,12 @@ foreach pin $macro_pins {
 }
 
 # Measure the late arrival at each sink
-set report [open $build_dir/reports/clock_$corner.rpt w]
+# A bad case writes a report of its own, so that it never replaces the real one.
+set report_name clock_$corner
+if {[info exists ::env(CHECK_CASE)]} {
+  set report_name clock_${corner}_case
+}
+set report [open $build_dir/reports/$report_name.rpt w]
 puts $report "clk insertion at the $corner corner, late arrival of the rising edge, ps"
 set arrivals {}
 set missing {}
