@@ -12,18 +12,19 @@ hardened level.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of `runs/route-02.rst`
-(`signoff run signoff/wsched.toml --record`, verdict SIGNOFF PASS), on the
-layout that commit `ec061a8` builds from the RTL frozen at `312e597`. SRAM
-timing, power and drop rest on the kit's typical-only SRAM views and the
-specification's power assumptions, so those figures are estimates.
+The figures come from `make signoff` run from a clean checkout of commit
+`e6cec73` (`runs/signoff-01.rst`): the flow to GDS, the project's own checks
+and the whole sign-off run, verdict SIGNOFF PASS with 29 checks passed. It
+repeated every figure of `runs/route-02.rst`. SRAM timing, power and drop rest
+on the kit's typical-only SRAM views and the specification's power
+assumptions, so those figures are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +38.5 / +279.0 / +360.9 ps, TNS 0 | sign-off `slack` |
 | hold, func, SS / TT / FF | 0 ps, 8 ps uncertainty | +22.1 / +19.5 / +9.8 ps | sign-off `slack` |
 | setup and hold, shift | met | +921.9 ps setup, +9.8 ps hold | sign-off `slack` |
-| clock insertion delay | 350 ps at most | 251.0 ps worst at SS, all flops, SRAM and sensor pins | `make clocks` |
+| clock insertion delay | 350 ps at most | 251.0 ps worst at SS over all flop, SRAM and sensor pins; each SRAM in `runs/signoff-01.rst` | `make clocks` |
 | clock skew | 80 ps at most | 49.1 ps SS, 36.7 ps TT, 33.3 ps FF | `make clocks` |
 | static IR drop | 2% | VDD 1.74%, VSS 1.69%, VDDS 0.45% | sign-off `ir` |
 | drop at the sensor's pins | 2% | VDDS 0.45%, VSS 1.56% | `make sensor-ir` |
@@ -56,16 +57,16 @@ pins), each seen to fail on its bad input in `tests/cases/`.
 
 Open:
 
-- `make signoff` has run in its parts but not yet in one go from a clean
-  checkout.
-- The whole sign-off run above judged the testbench of `551971b`; the
-  directed cases added since (`7f045c1`) passed the bench, coverage and
-  mutant checks on their own, but gate-level simulation has not run them.
 - The hand-off views (`make handoff`) are written but not yet read back at
   the shader core.
 - The bump sites (`flow/README.rst`) are this block's assumption and need
   confirming by chip integration.
-- The DRC deck ran on a sample of the die's windows, as sign-off draws them.
+- The DRC deck ran on a sample of the die's windows (59 of 294), as sign-off
+  draws them; no second draw was run.
+- The clock trunk's non-default rule has double spacing only, because the
+  router could not keep double width on M5 and M6.
+- Equivalence is proved with `scan_en` at 0; the scan paths rest on the
+  gate-level shift simulation.
 
 `signoff/pending` is empty.
 
