@@ -454,7 +454,7 @@ module wsched_tb;
                      dec_ready, launch_ready, iss_valid, fetch_valid));
   end
 
-  // ---- sequencing helpers ----
+  // ---- sequencing tasks ----
 
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -923,7 +923,7 @@ module wsched_tb;
     $display("CASE %s %s: %s", name, passed ? "pass" : "FAIL", text);
   endfunction
 
-  // ---- run helpers ----
+  // ---- run tasks ----
 
   task automatic wait_launches();
     while (launch_queue.size() != 0 || launcher_valid)
@@ -973,15 +973,15 @@ module wsched_tb;
 
   // ---- directed cases from the second review ----
 
-  // Release a held resolution of a helper warp so that its pass starts in the
+  // Release a held resolution of a timing warp so that its pass starts in the
   // cycle before, or in the cycle of, the end of an exit's re-check
   bit resolution_timing_on = 0;
-  task automatic time_resolutions(bit [31:0] helpers, bit [31:0] watched);
+  task automatic time_resolutions(bit [31:0] timing_warps, bit [31:0] watched);
     int turn = 0;
     resolution_timing_on = 1;
     while (resolution_timing_on) begin
       @(negedge clk);
-      branch_hold_warps = helpers;
+      branch_hold_warps = timing_warps;
       for (int w = 0; w < WARPS; w++) begin
         if (watched[w] && model.barrier_busy[w] && !model.in_flight[w] && model.barrier_class[w] == CLASS_EXIT &&
             model.barrier_end_edge[w] == model.cycle + 3 - (turn % 2)) begin
@@ -1006,7 +1006,7 @@ module wsched_tb;
     bit [47:0] base = program_base(200);
     bit all_done;
     string text;
-    $display("case R12: 24 warps with lanes at 16 barriers, helper loops timed against the releases");
+    $display("case R12: 24 warps with lanes at 16 barriers, timing-warp loops timed against the releases");
     wait_quiet();
     errors_before = error_count;
     search_before = model.count_search;
@@ -1020,7 +1020,7 @@ module wsched_tb;
     branch_delay_max = 3;
     ledger_clear();
 
-    // helpers take slots 0-7 of the empty slice
+    // timing warps take slots 0-7 of the empty slice
     for (int i = 0; i < 8; i++) begin
       void'(build_loop(program_base(201 + i), 3, 40, i));
       launch(program_base(201 + i));
@@ -1035,7 +1035,7 @@ module wsched_tb;
     ledger_on = 1;
     wait_launches();
 
-    // let the helpers go once every warp of the case has left
+    // let the timing warps go once every warp of the case has left
     for (int waited = 0; waited < 30000; waited++) begin
       @(posedge clk);
       all_done = 1;
