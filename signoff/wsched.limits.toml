@@ -108,3 +108,9 @@ max = 8
 [[goal]]
 figure = "bench_max_alarm_to_stop_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 208.98 x 139.32 um, 3:2 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29114.0
+max = 29116.0
