@@ -140,7 +140,7 @@ if {$sensor ne ""} {
   set obstructed {}
   foreach obs [[$sensor getMaster] getObstructions] {
     set layer [$obs getTechLayer]
-    if {$layer ne "NULL" && [$obs dx] >= [[$sensor getMaster] getWidth] - 200 && [$obs dy] == [[$sensor getMaster] getHeight]} {
+    if {$layer ne "NULL" && [$obs getDX] >= [[$sensor getMaster] getWidth] - 200 && [$obs getDY] == [[$sensor getMaster] getHeight]} {
       lappend obstructed [$layer getName]
     }
   }

@@ -32,8 +32,7 @@ puts "clock_tree: [llength $macro_clocks] macro clock pins taken off before the 
 # join the leaves afterwards.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -max_skew 40 -max_slew 55 -apply_ndr none
+build_clock_trees $tree_buffers BUFx16f_ASAP7_75t_SL 40 55
 
 # Find the leaf nets below a clock net
 # A leaf net drives register clock pins. The walk goes through the tree's buffers and inverters
@@ -110,7 +109,7 @@ global_connect
 detailed_placement
 
 # Even out the tree with the macros on it
-repair_clock_tree -max_skew 40 -max_slew 55
+balance_clock_trees 40 55
 
 # Route the trunk on M5 and M6 under a wide rule
 # A trunk net drives only tree buffers. Double spacing keeps its coupling low. The router cannot
@@ -128,7 +127,7 @@ foreach net [$block getNets] {
   }
   if {!$only_buffers || !$loads} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M5-M6 [get_nets [$net getName]]
+  keep_net_layers [$net getName] M5-M6
   incr trunk
 }
 puts "clock_tree: $trunk trunk nets on M5 and M6 under clock_trunk"

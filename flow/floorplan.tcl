@@ -38,8 +38,7 @@ set core_height [expr {$rows * $row_height}]
 # the core's 2.16 um grid have their M4 pins on tracks and stand on row boundaries.
 set margin_y 2.160
 set margin_x [expr {1.5 * $margin_y}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
-  -core_space [list $margin_y $margin_y $margin_x $margin_x]
+make_core_rows asap7sc7p5t $rows $sites [list $margin_y $margin_y $margin_x $margin_x]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -37,8 +37,7 @@ save_stage global_route
 check_antennas
 
 # Route in detail
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_time_limit 3000
+route_in_detail $build_dir/reports/route_drc.rpt M2 M7 3000
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
   set drc_report [open $build_dir/reports/route_drc.rpt r]

@@ -4,6 +4,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
+# Load the layout tool's own commands
+# Steps that need a command or option beyond OpenROAD's call procs from tools/, which make
+# names in LAYOUT_COMMANDS.
+if {![info exists ::env(LAYOUT_COMMANDS)]} {
+  error "flow: LAYOUT_COMMANDS is not set, so the layout tool's own commands are missing; run the stage through make"
+}
+source $::env(LAYOUT_COMMANDS)
+
 # Technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
