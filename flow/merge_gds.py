@@ -61,7 +61,10 @@ def main():
         print(f"gds: FAIL {len(missing)} cells without a layout: {' '.join(sorted(missing)[:10])}")
         sys.exit(1)
 
-    merged.write(gds_file)
+    # Write without time stamps, so that the same layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(gds_file, save_options)
     print(f"gds: wrote {gds_file}, {merged.cells()} cells")
 
 
