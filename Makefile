@@ -51,7 +51,7 @@ equivalence: $(EQ_DIR)/passed
 
 # Test command: what every landing must pass
 .PHONY: ci lock function bench
-ci: lock function xcheck xcheck-case flow-ci equivalence early
+ci: lock function flow-commands flow-commands-case xcheck xcheck-case flow-ci equivalence early
 
 lock:
 	$(SIGNOFF) lock

@@ -62,7 +62,7 @@ $(SYNTH_DIR)/wsched.v: $(SYNTH_DIR)/synth.hash
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 # Layout stages: name, script, inputs
-FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(SENSOR_VIEWS)
+FLOW_COMMON := flow/setup.tcl $(LAYOUT_COMMANDS) $(SDC_FILES) $(SENSOR_VIEWS)
 
 $(eval $(call stamp_rule,$(STAMPS)/floorplan.hash,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/wsched.v))
 $(eval $(call stamp_rule,$(STAMPS)/scan.hash,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb))
