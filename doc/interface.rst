@@ -731,3 +731,11 @@ Integration rules
   one warp in order.
 - The branch unit sends at most one resolution a cycle, for a branch that has
   issued.
+- ``scan_en`` and ``test_mode`` must be held at 0 in functional operation and
+  at 1 for the whole of a scan shift. They are not synchronized inside the
+  block.
+- Outside scan shift, each ``scan_out`` bit carries the output of the last
+  flop of its chain through a buffer. That flop is a functional register, so
+  the bit changes with the block's operation. The shader core must never
+  sample ``scan_out`` in functional mode, and takes it only in scan shift, on
+  the clock of its chain (``clk`` for bits 0 to 7, ``ring_clk`` for bit 8).

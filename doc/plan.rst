@@ -328,6 +328,76 @@ Budgets
    * - throughput
      - one warp op of 32 lanes a cycle, 27.2 G lane-ops/s
 
+Timing exceptions
+-----------------
+
+Both modes carry the same kinds of exception, 11 in ``func`` and 10 in
+``shift``, each written beside its reason in ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The case analysis defines the mode. The resets and
+the crossings between ``clk`` and ``ring_clk`` keep a bound of one core period
+(one shift period for the crossings in ``shift``) in place of a full false
+path, so sign-off still times them. The false paths inside one clock are the
+reset holds and the functional timing of ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 27 24 40
+
+   * - mode
+     - exception
+     - covers
+     - reason, and what backs it
+   * - ``func``
+     - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode`` (2)
+     - every scan mux and the synchronizer bypasses
+     - Defines the mode. The shader core holds both at 0 outside scan
+       (``doc/interface.rst``, Integration rules).
+   * - ``shift``
+     - ``set_case_analysis 1`` on ``scan_en`` and on ``test_mode`` (2)
+     - the same
+     - Defines the mode. The tester holds both at 1 for the whole shift.
+   * - ``func``
+     - ``set_false_path -to scan_out[*]`` (1)
+     - the last flop of each chain to its ``scan_out`` port, inside ``clk``
+       (bits 0 to 7) and ``ring_clk`` (bit 8)
+     - Outside scan shift ``scan_out`` carries a functional register's output
+       that the shader core never samples (``doc/interface.rst``,
+       Integration rules). The same paths are timed in ``shift`` with a
+       4.0 ns budget. Backed by that integration rule, since the sampling
+       happens outside the block.
+   * - both
+     - ``set_max_delay -ignore_clock_latency 1176 -from rst_n``, and the same
+       from ``ring_rst_n`` (2 in each mode)
+     - the reset pin to the asynchronous clear pins of its synchronizer
+     - Assertion is asynchronous and release is resynchronized, so the pin
+       needs only to reach every load within one core period.
+   * - both
+     - ``set_false_path -hold -from rst_n``, and the same from ``ring_rst_n``
+       (2 in each mode)
+     - the same pins; inside ``clk`` and ``ring_clk``, whose input delay the
+       resets take only so that every input has a clock
+     - The removal check of an asynchronous clear has no meaning for a
+       release that the two synchronizer flops resample. Backed by the
+       sign-off ``crossings`` check, which proves that each reset pin reaches
+       only its two-flop synchronizer (``[[crossing]]`` entries of scheme
+       ``reset`` in ``signoff/wsched.toml``), and by the testbench run
+       ``+test=resets``, which pulls each reset at several phases of its
+       clock and checks every port against the reference model afterwards.
+   * - both
+     - ``set_max_delay -ignore_clock_latency`` from ``clk`` to ``ring_clk``
+       and back (2 in each mode; 1176 ps in ``func``, 10 ns in ``shift``)
+     - every transfer of the ring node's handshake
+     - Each transfer passes a two-flop synchronizer or is held until
+       acknowledged, so the bound keeps a bus within one sample of its flag.
+       Between two clocks, backed by the ``crossings`` check's
+       ``synchroniser`` and ``qualified`` entries.
+   * - both
+     - ``set_false_path -hold`` from ``clk`` to ``ring_clk`` and back (2 in
+       each mode)
+     - the same transfers
+     - Hold across asynchronous clocks is left to the synchronizer, as for
+       the bound above.
+
 Sign-off
 --------
 
