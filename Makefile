@@ -126,8 +126,34 @@ sensor-ir-case:
 	@echo "sensor-ir fails on tests/cases/sensor_ir_drop.csv, as it must"
 
 # The whole sign-off run of the routed block
+SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_DIR)/final.gds
-	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS)
+	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+
+# Further draws of the DRC deck's windows, one sign-off folder a seed, and the windows covered.
+# One make runs every draw (make -j N runs N at a time): makes side by side on one build
+# folder would race on the stage stamps.
+DRC_SEEDS   ?= 1
+DRC_THREADS ?= 4
+DRC_DIR     := $(BUILD)/drc
+.PHONY: drc-draws drc-windows drc-windows-case
+drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/s$(seed).done)
+$(DRC_DIR)/s%.done: $(FLOW_DIR)/final.gds
+	@mkdir -p $(DRC_DIR)
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/s$* -j $(DRC_THREADS) \
+	  > $(DRC_DIR)/s$*.log 2>&1 || { tail -5 $(DRC_DIR)/s$*.log; exit 1; }
+	@grep 'drc ' $(DRC_DIR)/s$*.log | sed 's/^/seed $*: /'
+	@sha256sum $< > $@
+
+drc-windows:
+	$(PYTHON_EXE) flow/drc_windows.py $(FLOW_DIR)/final.gds $(sort $(wildcard $(DRC_DIR)/s*/))
+
+# The window count must fail on a draw whose clips are missing
+drc-windows-case: $(FLOW_DIR)/final.gds
+	@if $(PYTHON_EXE) flow/drc_windows.py $(FLOW_DIR)/final.gds tests/cases/drc_draw_without_clips \
+	  > $(FLOW_DIR)/logs/drc_windows_case.log 2>&1; then echo "drc-windows passed a draw without clips"; exit 1; fi
+	@grep 'FAIL .*holds 0 clips' $(FLOW_DIR)/logs/drc_windows_case.log
+	@echo "drc-windows fails on tests/cases/drc_draw_without_clips, as it must"
 
 # The feed points in the sign-off configuration must be those of this layout's straps
 .PHONY: bumps-current

@@ -1,0 +1,102 @@
+# DRC windows covered by sign-off draws
+
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+window_count = 21 * 14
+boundary_layer = (235, 0)
+
+
+# Find which grid window a clip of the die covers
+# The clip keeps whole the cells and wires that touch its window, so those layers reach past it,
+# while a via is kept only where it lies in the window and its margin (0.6 um in the draws read).
+# The window is the one under the centre of the vias' joint extent. That extent must be at least
+# half a window and at most 1.25 windows each way, or the clip fails: a clip with vias in only
+# one part of its window could otherwise be counted as its neighbour.
+via_layers = {21, 25, 35, 45, 55, 65, 75, 85}
+
+
+def window_of(path, die_width, die_height, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    pitch_x = die_width / columns
+    pitch_y = die_height / rows
+    extent = db.DBox()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in via_layers or info.datatype != 0:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if not region.is_empty():
+            extent += region.bbox().to_dtype(layout.dbu)
+    if extent.empty():
+        raise SystemExit(f"drc-windows: FAIL {path} holds no vias")
+    if not (0.5 * pitch_x <= extent.width() <= 1.25 * pitch_x and 0.5 * pitch_y <= extent.height() <= 1.25 * pitch_y):
+        raise SystemExit(f"drc-windows: FAIL {path} has vias over {extent.width():.2f} x {extent.height():.2f} um, "
+                         "not about one window")
+    centre = extent.center()
+    return int(centre.x // pitch_x), int(centre.y // pitch_y)
+
+
+# Read each draw's report and its clips
+def read_draw(folder):
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.exists(report_path):
+        raise SystemExit(f"drc-windows: FAIL {folder} has no report.json")
+    with open(report_path) as text:
+        report = json.load(text)
+    check = report.get("checks", {}).get("drc")
+    if not check:
+        raise SystemExit(f"drc-windows: FAIL {report_path} has no drc check")
+    counted = None
+    for note in check.get("notes", []):
+        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            counted = int(found.group(1)), int(found.group(2))
+    if counted is None:
+        raise SystemExit(f"drc-windows: FAIL {report_path} gives no window count")
+    clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if len(clips) != counted[0]:
+        raise SystemExit(f"drc-windows: FAIL {folder} holds {len(clips)} clips, the report says {counted[0]}")
+    violations = check["figures"]["drc_violations"]["value"]
+    return report, check["status"], violations, counted, clips
+
+
+def main():
+    if len(sys.argv) < 3:
+        raise SystemExit("usage: drc_windows.py GDS DRAW_FOLDER...")
+    layout = db.Layout()
+    layout.read(sys.argv[1])
+    die = layout.top_cell().dbbox()
+    columns = math.ceil(round(die.width() / 10.0, 6))
+    rows = math.ceil(round(die.height() / 10.0, 6))
+    if columns * rows != window_count:
+        raise SystemExit(f"drc-windows: FAIL the die gives {columns} x {rows} windows, not {window_count}")
+    covered = set()
+    for folder in sys.argv[2:]:
+        report, status, violations, counted, clips = read_draw(folder)
+        if counted[1] != window_count:
+            raise SystemExit(f"drc-windows: FAIL {folder} counts {counted[1]} windows, not {window_count}")
+        windows = {window_of(clip, die.width(), die.height(), columns, rows) for clip in clips}
+        if len(windows) != len(clips):
+            raise SystemExit(f"drc-windows: FAIL {folder} maps {len(clips)} clips to {len(windows)} windows")
+        new = len(windows - covered)
+        covered |= windows
+        inputs = report.get("inputs", {})
+        def_hash = inputs.get("build/flow/final.def", "?")[:12]
+        print(f"drc-windows: {os.path.basename(folder.rstrip('/'))} {status} {violations} markers, "
+              f"{len(windows)} windows, {new} new, {len(covered)} of {window_count} covered, def {def_hash}")
+    missing = sorted(set((column, row) for column in range(columns) for row in range(rows)) - covered)
+    print(f"drc-windows: {len(covered)} of {window_count} windows checked, {len(missing)} left")
+    if missing:
+        print("drc-windows: left (column, row): " + " ".join(f"({c},{r})" for c, r in missing))
+
+
+main()
