@@ -109,9 +109,52 @@ check-final-case: $(FLOW_DIR)/final.odb
 	@echo "check-final fails on tests/cases/final_bad_mix.tcl, as it must"
 
 # Hand-off views of the routed block
-.PHONY: handoff
-handoff: $(VIEW_DIR)/wsched.gds $(VIEW_DIR)/wsched.lef $(VIEW_DIR)/wsched_slow.lib $(VIEW_DIR)/wsched_typical.lib $(VIEW_DIR)/wsched_fast.lib
+.PHONY: handoff handoff-check handoff-check-case
+handoff: $(addprefix $(VIEW_DIR)/,$(HANDOFF_VIEWS))
 	@ls -l $(VIEW_DIR)
+
+# Read the views in CHECK_VIEWS back as the shader core does, with tables and logs in CHECK_OUT:
+# port timing of the flat block and of the model in a harness at each corner, without and with
+# the port driver, then the constraints, the LEF and Liberty, and the GDS
+define handoff_check_steps
+mkdir -p $(CHECK_OUT); rm -f $(CHECK_OUT)/*.tsv; status=0; \
+for corner in $(VIEW_CORNERS); do for drive in none port; do for view in flat model; do \
+  log=$(CHECK_OUT)/timing_$${view}_$${corner}_$$drive.log; \
+  $(FLOW_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_DRIVE=$$drive \
+    $(LAYOUT_RUN) flow/handoff_timing.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+  grep '^handoff: ' $$log; \
+done; done; done; \
+for mode in func shift; do \
+  $(FLOW_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_MODE=$$mode $(LAYOUT_RUN) flow/handoff_check_sdc.tcl \
+    > $(CHECK_OUT)/sdc_$$mode.log 2>&1 || status=1; \
+  grep '^sdc: \|^  \|^Error' $(CHECK_OUT)/sdc_$$mode.log; \
+done; \
+$(FLOW_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) $(LAYOUT_RUN) flow/handoff_check.tcl \
+  > $(CHECK_OUT)/views.log 2>&1 || status=1; \
+grep '^handoff: \|^  \|^Error' $(CHECK_OUT)/views.log; \
+$(GDS_RUN) flow/handoff_check_gds.py $(CHECK_VIEWS) > $(CHECK_OUT)/gds.log 2>&1 || status=1; \
+cat $(CHECK_OUT)/gds.log; \
+exit $$status
+endef
+
+handoff-check: CHECK_VIEWS = $(VIEW_DIR)
+handoff-check: CHECK_OUT = $(FLOW_DIR)/handoff_check
+handoff-check: handoff
+	@$(handoff_check_steps)
+
+# The same check must fail on a moved pin, a dropped and a shifted arc, and an unknown cell
+handoff-check-case: CHECK_VIEWS = $(FLOW_DIR)/handoff_case/views
+handoff-check-case: CHECK_OUT = $(FLOW_DIR)/handoff_case/check
+handoff-check-case: handoff
+	@rm -rf $(FLOW_DIR)/handoff_case
+	@python3 tests/cases/handoff_bad_views.py $(VIEW_DIR) $(CHECK_VIEWS)
+	@if ( $(handoff_check_steps) ) > $(FLOW_DIR)/handoff_case/case.log 2>&1; then \
+	  echo "handoff-check passed damaged views"; exit 1; fi
+	@for expected in "dec_valid (east M4, not north M5)" "M5: .*GDS labels each on its LEF pin (dec_valid at" \
+	  "slow .*launch_valid setup (flat only)" "slow .*iss_valid late (+2[0-9]" "no_such_cell/D"; do \
+	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/handoff_case/case.log || { echo "handoff-check missed: $$expected"; exit 1; }; done
+	@grep 'FAIL' $(FLOW_DIR)/handoff_case/case.log
+	@echo "handoff-check fails on tests/cases/handoff_bad_views.py, as it must"
 
 # Drop at the sensor's supply pins, from the whole sign-off run, and its bad case
 SIGNOFF_OUT ?= $(BUILD)/signoff/wsched

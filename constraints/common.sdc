@@ -15,8 +15,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
 
 # Port drivers and loads
-# The block's timing views are written without the driver, because a timing model would count its
-# slow-corner delay into every arc. The hand-off script sets views_without_drivers for that.
+# The hand-off views leave the driver out, because the shader core drives the ports with its own
+# cells and a written driver names one corner's library. The hand-off script sets
+# views_without_drivers for that.
 if {![info exists ::views_without_drivers]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }

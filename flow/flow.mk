@@ -128,17 +128,63 @@ $(FLOW_DIR)/reports/bump_sources.toml: $(FLOW_DIR)/final.odb flow/bump_sources.t
 	$(FLOW_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/bump_sources.tcl > $(FLOW_DIR)/logs/bump_sources.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/bump_sources.log; exit 1; }
 	@grep '^bump: ' $(FLOW_DIR)/logs/bump_sources.log | tail -3
 
-# Hand-off views: one session a corner for the timing models, one for the rest
+# Hand-off views: a session for each corner's model, each mode's constraints, and the rest
+# Each model is timed with its corner's own sign-off extraction, which is copied in beside it.
+# VIEW_RC_DIR can point at the parasitics of a partial sign-off run instead.
 VIEW_DIR := $(FLOW_DIR)/handoff
-$(VIEW_DIR)/wsched_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
-	@mkdir -p $(VIEW_DIR)
-	$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* $(LAYOUT_RUN) flow/handoff.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
-$(VIEW_DIR)/wsched.lef: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
-	@mkdir -p $(VIEW_DIR)
-	$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=none $(LAYOUT_RUN) flow/handoff.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+SIGNOFF_OUT ?= $(BUILD)/signoff/wsched
+VIEW_RC_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEW_CORNERS := slow typical fast
+SENSOR_HANDOFF := $(notdir $(SENSOR_VIEWS)) droop_temp_sensor_stub.v droop_temp_sensor_model.sv
+HANDOFF_VIEWS := wsched.gds wsched.lef wsched.v wsched_pg.v wsched_func.sdc wsched_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),wsched_$(corner).lib wsched_$(corner).spef) $(SENSOR_HANDOFF) views.txt
+view_run = @mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs; \
+  $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$(1).log 2>&1 \
+  || { tail -20 $(FLOW_DIR)/logs/handoff_$(1).log; exit 1; }; grep '^views: ' $(FLOW_DIR)/logs/handoff_$(1).log
+
+$(VIEW_RC_DIR)/%.spef:
+	@echo "views: $@ is missing; run make signoff-run, or point VIEW_RC_DIR at sign-off's parasitics"; exit 1
+
+$(VIEW_DIR)/wsched_slow.spef: $(VIEW_RC_DIR)/SS.spef
+$(VIEW_DIR)/wsched_typical.spef: $(VIEW_RC_DIR)/TT.spef
+$(VIEW_DIR)/wsched_fast.spef: $(VIEW_RC_DIR)/FF.spef
+$(VIEW_DIR)/wsched_%.spef:
+	@mkdir -p $(@D)
+	cp $^ $@
+
+$(VIEW_DIR)/wsched_%.lib: $(VIEW_DIR)/wsched_%.spef $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	$(call view_run,$*)
+
+$(VIEW_DIR)/wsched_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wsched_$(corner).spef) \
+  $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	$(call view_run,$*)
+
+$(VIEW_DIR)/wsched.lef $(VIEW_DIR)/wsched.v $(VIEW_DIR)/wsched_pg.v &: $(FLOW_DIR)/final.odb flow/handoff.tcl
+	$(call view_run,abstract)
+
 $(VIEW_DIR)/wsched.gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(VIEW_DIR)
+	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEW_DIR)/droop_temp_sensor%: views/droop_temp_sensor%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Say which extraction each view was timed with
+$(VIEW_DIR)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wsched_$(corner).spef)
+	@{ echo "wsched hand-off views, written by make handoff from $(VIEW_RC_DIR)"; echo; \
+	  printf '%-34s %-10s %s\n' view corner parasitics \
+	    wsched_slow.lib slow "wsched_slow.spef, sign-off's SS extraction at maximum RC" \
+	    wsched_typical.lib typical "wsched_typical.spef, sign-off's TT extraction at nominal RC" \
+	    wsched_fast.lib fast "wsched_fast.spef, sign-off's FF extraction at minimum RC" \
+	    "wsched_func.sdc, wsched_shift.sdc" all "the three SPEF files, to choose the register that each port is timed against" \
+	    "wsched.gds, wsched.lef, wsched*.v" none "-" \
+	    "droop_temp_sensor*" "ss tt ff" "-"; echo; \
+	  if cmp -s $(VIEW_DIR)/wsched_slow.spef $(VIEW_DIR)/wsched_typical.spef && cmp -s $(VIEW_DIR)/wsched_slow.spef $(VIEW_DIR)/wsched_fast.spef; then \
+	    echo "The three SPEF files are identical, because the kit has one set of extraction rules."; \
+	  else echo "The three SPEF files differ."; fi; \
+	  echo "The models and constraints leave out the port driver that constraints/common.sdc sets."; } > $@
+	@cat $@
 
 # Picture of the routed block, with the signal layers drawn
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
