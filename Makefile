@@ -17,6 +17,11 @@ picture: $(FLOW_DIR)/place.png
 picture-final: $(FLOW_DIR)/final.png
 timing: $(FLOW_DIR)/reports/timing_func.rpt $(FLOW_DIR)/reports/timing_shift.rpt
 
+# The README's picture, committed from the routed block
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/placement.png
+	cp $< runs/placement.png
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(FLOW_ENV) CHECK_STAGE=place $(LAYOUT_RUN) flow/check_floorplan.tcl

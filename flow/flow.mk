@@ -186,6 +186,11 @@ $(VIEW_DIR)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wsched_$(cor
 	  echo "The models and constraints leave out the port driver that constraints/common.sdc sets."; } > $@
 	@cat $@
 
+# Placement picture of the routed block, logic density with the macros labelled
+$(FLOW_DIR)/placement.png: $(FLOW_DIR)/final.odb flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/placement_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/placement_picture.log; exit 1; }
+	@grep '^picture: ' $(FLOW_DIR)/logs/placement_picture.log
+
 # Picture of the routed block, with the signal layers drawn
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_RESOLUTION=0.4 PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1

@@ -1,0 +1,176 @@
+# Placement picture
+
+import gzip
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_path, png_path = sys.argv[1], sys.argv[2]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+lef_paths = [os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in "R L SL".split()]
+lef_paths += [os.path.join(platform, name) for name in ("fakeregfile_64x64.lef", "fakeram_256x64.lef")]
+lef_paths.append("views/droop_temp_sensor.lef")
+
+bin_um = 3.0
+physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+macro_labels = [
+    (r"g_pc_bank\\?\[(\d+)\\?\]", "PC{}"),
+    (r"u_ctxa_ram", "ctx A"),
+    (r"u_ib_ram_lo", "IB lo"),
+    (r"u_ib_ram_hi", "IB hi"),
+    (r"u_ctxb_ram", "ctx B"),
+    (r"g_bar_bank\\?\[(\d+)\\?\]", "barrier {}"),
+    (r"u_sensor", "sensor"),
+]
+
+
+# Read cell sizes from the LEFs
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as lef:
+            name = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+# Read the die and the placed components of the DEF
+def read_def(path, sizes):
+    units = 1000.0
+    die = None
+    cells = []
+    macros = []
+    with open(path) as text:
+        in_components = False
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(n) / units for n in re.findall(r"-?\d+", line)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("-"):
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                if not match:
+                    continue
+                name, master, x, y, orient = match.groups()
+                if master not in sizes:
+                    raise SystemExit(f"picture: no LEF size for {master}")
+                width, height = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                box = (float(x) / units, float(y) / units, width, height)
+                if master.startswith(("fakeram", "fakeregfile", "droop_temp_sensor")):
+                    macros.append((name, master, box))
+                elif not physical.match(master):
+                    cells.append(box)
+    if die is None or not cells or not macros:
+        raise SystemExit(f"picture: {path} has no die, cells or macros")
+    return die, cells, macros
+
+
+sizes = read_sizes(lef_paths)
+die, cells, macros = read_def(def_path, sizes)
+print(f"picture: {len(cells)} logic cells and {len(macros)} macros in {def_path}")
+
+# Spread each cell's area over the bins it covers
+columns = int((die[2] - die[0]) / bin_um) + 1
+rows = int((die[3] - die[1]) / bin_um) + 1
+density = [[0.0] * columns for _ in range(rows)]
+for x, y, width, height in cells:
+    column = min(int((x + width / 2 - die[0]) / bin_um), columns - 1)
+    row = min(int((y + height / 2 - die[1]) / bin_um), rows - 1)
+    density[row][column] += width * height / (bin_um * bin_um)
+
+# Draw density bands, macros and labels on layers of their own
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+levels = [0.15, 0.35, 0.55, 0.75]
+band_layers = [layout.layer(10 + index, 0) for index in range(len(levels))]
+die_layer = layout.layer(1, 0)
+macro_layer = layout.layer(2, 0)
+sensor_layer = layout.layer(3, 0)
+text_layer = layout.layer(4, 0)
+
+
+def box(x0, y0, x1, y1):
+    return db.DBox(x0, y0, x1, y1)
+
+
+top.shapes(die_layer).insert(box(*die))
+for row in range(rows):
+    for column in range(columns):
+        level = sum(1 for limit in levels if density[row][column] >= limit)
+        if level:
+            x0 = die[0] + column * bin_um
+            y0 = die[1] + row * bin_um
+            top.shapes(band_layers[level - 1]).insert(box(x0, y0, x0 + bin_um, y0 + bin_um))
+
+labelled = 0
+for name, master, (x, y, width, height) in macros:
+    layer = sensor_layer if master.startswith("droop") else macro_layer
+    top.shapes(layer).insert(box(x, y, x + width, y + height))
+    label = None
+    for pattern, text in macro_labels:
+        found = re.search(pattern, name)
+        if found:
+            label = text.format(*found.groups())
+            break
+    if label is None:
+        raise SystemExit(f"picture: no label for macro {name}")
+    labelled += 1
+    text = db.DText(label, db.DTrans(db.DVector(x + 0.8, y + height / 2)))
+    top.shapes(text_layer).insert(text)
+
+# Render the picture
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "0")
+view.set_config("text-color", "#000000")
+drawing = png_path + ".oas"
+layout.write(drawing)
+index = view.load_layout(drawing, True)
+view.clear_layers()
+
+
+def add_layer(layer, fill, frame, pattern=0, text=False):
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.width = 1
+    if text:
+        properties.transparent = True
+    view.insert_layer(view.end_layers(), properties)
+
+
+add_layer(die_layer, 0xffffff, 0x000000, 1)
+for band_layer, color in zip(band_layers, (0xd6e4f0, 0x9ecae1, 0x4292c6, 0x08519c)):
+    add_layer(band_layer, color, color, 0)
+add_layer(macro_layer, 0xf4b183, 0x7f3f00, 0)
+add_layer(sensor_layer, 0xe34a33, 0x7f0000, 0)
+add_layer(text_layer, 0x000000, 0x000000, 0, True)
+view.max_hier()
+margin = 2.0
+view.zoom_box(box(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin))
+width_px = 1400
+height_px = int(width_px * (die[3] - die[1] + 2 * margin) / (die[2] - die[0] + 2 * margin))
+view.save_image(png_path, width_px, height_px)
+os.remove(drawing)
+print(f"picture: {labelled} macros labelled, density in {bin_um:.0f} um bins, wrote {png_path}")
