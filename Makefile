@@ -210,7 +210,10 @@ bumps-current: $(FLOW_DIR)/reports/bump_sources.toml
 	  echo "bumps: $(SIGNOFF_CONFIG) lists other feed points than $<; copy them under [power]"; exit 1; fi
 	@echo "bumps: $(SIGNOFF_CONFIG) lists the feed points of this layout"
 
-# Every result from a clean checkout: layout to GDS, own checks, then sign-off and the drop at the sensor
-signoff: flow-ci xcheck xcheck-case scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps-current
+# Every result from a clean checkout: layout to GDS, own checks, then sign-off, the drop at the
+# sensor, and the hand-off views read back as the shader core does
+signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case scan-sim scan-sim-case clocks clock-case \
+  check-final check-final-case bumps-current drc-windows-case
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case
+	$(MAKE) handoff-check handoff-check-case
