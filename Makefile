@@ -173,6 +173,20 @@ sensor-ir-case:
 	@grep 'FAIL .*/VDDS' $(FLOW_DIR)/logs/sensor_ir_case.log
 	@echo "sensor-ir fails on tests/cases/sensor_ir_drop.csv, as it must"
 
+# Drop record of the whole sign-off run: power of each macro kind, worst point of each net
+.PHONY: drop-summary drop-summary-case
+drop-summary:
+	@mkdir -p $(FLOW_DIR)/logs
+	@python3 flow/drop_summary.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) signoff/wsched.limits.toml | tee $(FLOW_DIR)/logs/drop_summary.log
+
+# The record must fail on a run without drop files
+drop-summary-case:
+	@mkdir -p $(FLOW_DIR)/logs
+	@if python3 flow/drop_summary.py tests/cases/drop_without_ir $(SIGNOFF_CONFIG) signoff/wsched.limits.toml \
+	  > $(FLOW_DIR)/logs/drop_summary_case.log 2>&1; then echo "drop-summary passed a run without drop files"; exit 1; fi
+	@grep 'FAIL no .*VDD.voltage.csv' $(FLOW_DIR)/logs/drop_summary_case.log
+	@echo "drop-summary fails on tests/cases/drop_without_ir, as it must"
+
 # The whole sign-off run of the routed block
 SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_DIR)/final.gds
@@ -215,5 +229,5 @@ bumps-current: $(FLOW_DIR)/reports/bump_sources.toml
 signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case scan-sim scan-sim-case clocks clock-case \
   check-final check-final-case bumps-current drc-windows-case
 	$(MAKE) signoff-run
-	$(MAKE) sensor-ir sensor-ir-case
+	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
 	$(MAKE) handoff-check handoff-check-case
