@@ -173,6 +173,11 @@ sensor-ir-case:
 	@grep 'FAIL .*/VDDS' $(FLOW_DIR)/logs/sensor_ir_case.log
 	@echo "sensor-ir fails on tests/cases/sensor_ir_drop.csv, as it must"
 
+# Clock insertion at each macro and corner, as a table for the run record
+.PHONY: clock-table
+clock-table: clocks
+	@python3 flow/clock_table.py $(FLOW_DIR)/reports | tee $(FLOW_DIR)/reports/clock_table.rst
+
 # Drop record of the whole sign-off run: power of each macro kind, worst point of each net
 .PHONY: drop-summary drop-summary-case
 drop-summary:
@@ -231,3 +236,4 @@ signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case scan-sim sc
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
 	$(MAKE) handoff-check handoff-check-case
+	$(MAKE) clock-table
