@@ -1,0 +1,531 @@
+Antlia-WSCHED integration
+=========================
+
+Antlia-WSCHED (`wsched`) is the warp issue and reconvergence slice of the
+shader core, delivered to you as one hardened ASAP7 block for 850 MHz at the
+slow corner. It contains 22 SRAM macros and the core's droop and temperature
+sensor, and it takes the decoded ops and launches from the front end on its
+north edge, issues south to the operand collectors, takes writeback releases
+and branch resolutions on its east edge and sits on the register ring on its
+west edge. This guide gives what you need to place, power, clock, constrain
+and test the block in the shader core. The ports and their cycle behaviour
+are in ``doc/interface.rst``.
+
+Unless another run is named, every figure here comes from
+``runs/signoff-02.rst``, which is ``make signoff`` from a clean checkout of
+commit ``4d0b92b``, with the verdict SIGNOFF PASS, on the same layout as the
+earlier ``runs/signoff-01.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block into
+``build/flow/handoff/``, and ``make handoff-check`` reads them back in a
+session of its own, as a shader-core top would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - view
+     - file
+     - contents and how it is written
+   * - layout
+     - ``wsched.gds``
+     - the merged GDS of ``make gds``, copied. The SRAMs and the sensor have
+       no layout in the kit, so they stay empty cells that you fill from
+       their own layouts.
+   * - abstract
+     - ``wsched.lef``
+     - outline, signal and supply pins, obstructions, written from the
+       routed database in one layout session of ``make handoff``
+   * - timing models
+     - ``wsched_slow.lib``, ``wsched_typical.lib``, ``wsched_fast.lib``
+     - one model a corner, each written in a session of its own with that
+       corner alone loaded, from the sign-off extraction of that corner and
+       from ``constraints/func.sdc`` read without the port drivers
+   * - netlist
+     - ``wsched.v``
+     - the routed netlist without taps, fillers and decaps, written in the
+       same session as the abstract
+   * - netlist for LVS
+     - ``wsched_pg.v``
+     - the routed netlist with the supply pins, taps, fillers and decaps
+       included, because the decaps hold devices
+   * - parasitics
+     - ``wsched_slow.spef``, ``wsched_typical.spef``, ``wsched_fast.spef``
+     - the extraction that the whole sign-off run (``make signoff-run``)
+       gives each corner, copied
+   * - constraints
+     - ``wsched_func.sdc``, ``wsched_shift.sdc``
+     - each mode's constraints as the layout session wrote them after
+       reading ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
+       the clock tree built
+   * - RC record
+     - ``views.txt``
+     - which extraction each view carries
+   * - sensor
+     - ``droop_temp_sensor.lef``, ``droop_temp_sensor_ss.lib``,
+       ``droop_temp_sensor_tt.lib``, ``droop_temp_sensor_ff.lib``,
+       ``droop_temp_sensor_stub.v``, ``droop_temp_sensor_model.sv``
+     - copied from ``views/``
+
+The models and the SDC files are written without port drivers, because the
+shader core drives the ports with its own cells and a written driver would
+name one corner's library. They carry the block's clock
+tree on ``clk`` and ``ring_clk`` as clock tree path arcs. The model writer
+leaves out path exceptions given with ``-to`` or ``-through``, so the models
+keep arcs to ``scan_out`` that the block's functional constraints make false.
+Keep ``scan_out`` false in your functional constraints (see Scan). The model
+also turns ``rst_n`` and ``ring_rst_n`` into recovery arcs against their
+clocks and drops the block's bound of one core period on them, so give both
+resets a constraint of your own at the core (see Resets).
+
+The two SDC files are for timing the block flat, from its netlist and one
+corner's SPEF. Their port delays refer to a register clock pin inside the
+block, so they do not belong in the core's constraints. The models cover the
+functional mode alone, so time scan shift at the core with the block flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - corner
+     - voltage, temperature
+     - RC in the model and SPEF
+     - largest difference of the model from the flat port timing
+   * - slow
+     - 0.63 V, 100 C
+     - sign-off's SS extraction; the kit has one set of extraction rules, so the three SPEF files are identical
+     - +0.98 ps (``fetch_valid``, clock to output); +2.53 ps with a port driver
+   * - typical
+     - 0.70 V, 25 C
+     - sign-off's TT extraction; the kit has one set of extraction rules, so the three SPEF files are identical
+     - -0.43 ps (``iss_pc[18]``, earliest output); +1.93 ps with a port driver
+   * - fast
+     - 0.77 V, 0 C
+     - sign-off's FF extraction; the kit has one set of extraction rules, so the three SPEF files are identical
+     - +0.38 ps (``scan_out[4]``, clock to output); +2.14 ps with a port driver
+
+``make handoff-check`` holds the abstract against the kit's technology LEF and
+the die of the routed layout, with one pin for each port on the edge and
+layer given under Outline and pins. It holds the GDS to the top cell
+``wsched`` and the abstract's outline and pins. It times each corner's model
+in a small shader-core harness against the flat routed block with that
+corner's SPEF, and it reads each mode's SDC against the netlist with no
+unmatched object. The differences in the table are the largest over the 1,220
+setup, hold and clock-to-output times of the 611 timed ports at each corner,
+model in the harness less the flat block, in ``runs/signoff-02.rst``; the
+check holds them within 5 ps, twice the table interpolation seen with a port
+driver. The views are written from the routed layout that
+``runs/signoff-02.rst`` signed off.
+
+Outline and pins
+----------------
+
+The die is 208.98 x 139.32 um and the core 202.5 x 135.0 um, which is 500 rows
+of 0.27 um and 3,750 sites of 0.054 um. The core stands 3.24 um in from the
+west and east edges and 2.16 um from the south and north edges, which keeps
+the die at 3:2 and puts the core's origin on the row grid and the M4 tracks.
+The abstract has no ``SYMMETRY`` statement. Place the block in R0, with its
+north edge towards the front end. A rotation by 90 degrees would put the M4
+pins on the north and south edges, across the layer's direction.
+
+Signal pins stand at least 5 um from the corners. The counts below are taken
+from ``build/flow/handoff/wsched.lef``, written by ``make handoff`` from the
+routed layout, and they agree with the pin lists of ``flow/floorplan.tcl``
+and the port widths of ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 8 66
+
+   * - edge
+     - layer
+     - inputs
+     - outputs
+     - ports
+   * - north
+     - M5
+     - 215
+     - 56
+     - ``dec_valid``, ``dec_warp``, ``dec_op``, ``dec_ready``,
+       ``launch_valid``, ``launch_base``, ``launch_mask``, ``launch_ready``,
+       ``fetch_valid``, ``fetch_warp``, ``fetch_addr``
+   * - south
+     - M5
+     - 18
+     - 206
+     - ``clk`` (at the middle of the edge), ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``credit_return``, ``iss_valid``, ``iss_op``, ``iss_mask``,
+       ``iss_pc``, ``iss_warp``
+   * - east
+     - M4
+     - 98
+     - 0
+     - ``wb_valid``, ``wb_warp0``, ``wb_warp1``, ``wb_reg0``, ``wb_reg1``,
+       ``br_valid``, ``br_warp``, ``br_taken``, ``br_target``
+   * - west
+     - M4
+     - 12
+     - 10
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_frame``,
+       ``ring_out_data``, ``ring_out_frame``, ``scan_in[8]``,
+       ``scan_out[8]``
+
+That is 615 signal pins in all. The supply pins are the block's M9 straps:
+38 straps each of ``VDD`` and ``VSS``, 2.0 um wide on a 6.0 um pitch a net,
+and two ``VDDS`` straps 1.6 um wide over the sensor, at x 77.798 to 79.398 um
+and 83.798 to 85.398 um, from y 13.776 to 69.776 um. The abstract obstructs
+M1 to M9 over the whole outline, so no wire of the core crosses the block.
+Signals inside it route on M2 to M7.
+
+Supplies and bumps
+------------------
+
+``VDD`` and ``VSS`` come from the core's grid through the bumps on the block's
+M9 straps. ``VDDS`` feeds the sensor alone and comes from two dedicated bumps
+through its own straps on M9 to M7. ``VSS`` is shared with the sensor. The
+models put ``VDDS`` at the voltage of ``VDD`` at every corner.
+
+The block assumed a bump grid of 40 um pitch with 16 um pads, laid out by
+``flow/bump_sources.tcl`` (``make bumps``) on the routed layout, and the feed
+points of those pads are the ones listed under ``[power]`` in
+``signoff/wsched.toml``. ``make bumps-current`` confirmed in the sign-off run
+that the configuration lists the feed points of this layout. The sites, in
+block coordinates of their centres, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - y \\ x, um
+     - 3.598
+     - 43.598
+     - 83.598
+     - 123.598
+     - 163.598
+     - 203.598
+   * - 141.776
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 101.776
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 61.776
+     - VSS
+     - VDD
+     - VDDS
+     - VDD
+     - VSS
+     - VDD
+   * - 21.776
+     - VDD
+     - VSS
+     - VDDS
+     - VSS
+     - VDD
+     - VSS
+
+That is 11 ``VDD``, 11 ``VSS`` and 2 ``VDDS`` sites, with 133, 133 and 28
+feed points. The column at x 83.598 um runs through the sensor's centre, and
+the two ``VDDS`` sites stand 10 um off its south and north edges. The north
+row stands 2.456 um beyond the north edge and feeds the straps under the
+inner part of its pads. These sites are the block's assumption. Chip
+integration must confirm them, and if the chip's bumps stand elsewhere the
+drop must be analysed again with their feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - limit
+   * - power at TT, testbench workload (estimate)
+     - 165.9 mW
+     - reported
+   * - of it in the macros (estimate)
+     - 148.5 mW
+     - reported
+   * - static drop, ``VDD`` (estimate)
+     - 1.74%
+     - 2%
+   * - static drop, ``VSS`` (estimate)
+     - 1.69%
+     - 2%
+   * - static drop, ``VDDS`` (estimate)
+     - 0.45%
+     - 2%
+   * - drop at the sensor's ``VDDS`` pin (estimate)
+     - 0.45%, 3.2 mV
+     - 2%
+   * - drop at the sensor's ``VSS`` pin (estimate)
+     - 1.56%, 10.9 mV
+     - 2%
+
+The drop is static, from ideal supplies at the feed points, as a share of
+0.700 V. The block's drop adds to the core's own, so the core's grid must
+keep its share below what is left of the chip's budget.
+
+Clock
+-----
+
+``clk`` (1.176 ns) enters at the middle of the south edge and ``ring_clk``
+(5.0 ns) on the west edge. They are asynchronous to each other. The tree
+inside the block adds the insertion below, from the ``clk`` pin to the late
+arrival of the rising edge at every sink. These are the ``clock:`` lines of
+``make clocks`` and its table of macro pins in ``runs/signoff-02.rst``.
+Sign-off's ``clocks`` check gives the mean arrival at the port registers, to
+which the port budgets below refer: ``clk`` 205, 156 and 130 ps at SS, TT and
+FF, and ``ring_clk`` 94, 68 and 54 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 26 18
+
+   * - corner
+     - insertion, 10,665 sinks
+     - skew
+     - 22 SRAMs (estimate)
+     - sensor
+   * - SS
+     - 201.9 to 251.0 ps
+     - 49.1 ps
+     - 204.8 to 230.2 ps
+     - 206.0 ps
+   * - TT
+     - 153.0 to 189.7 ps
+     - 36.7 ps
+     - 156.9 to 179.2 ps
+     - 154.6 ps
+   * - FF
+     - 126.7 to 159.9 ps
+     - 33.3 ps
+     - 131.7 to 152.9 ps
+     - 127.2 ps
+
+The port budgets are counted from the mean clock arrival at the block's
+registers. They hold when the neighbours' registers are clocked at that same
+time, so balance the core's tree so that the ``clk`` pin of the block leads
+the neighbours' sinks by the block's own insertion at each corner. The models'
+clock tree path arcs on ``clk`` give that insertion to your tree builder.
+
+A budget is the time that the neighbour takes outside the block in one
+1.176 ns cycle. For an input it is the latest arrival at the pin after the
+clock edge, and for an output the time that the neighbour needs after the pin
+before the next edge. The hold side of every budget is 0 ps. In the
+functional mode (``constraints/ports.sdc``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 46 12 12
+
+   * - interface
+     - edge
+     - ports
+     - in, ps
+     - out, ps
+   * - decoded ops
+     - north
+     - ``dec_valid``, ``dec_warp``, ``dec_op``, ``dec_ready``
+     - 530
+     - 530
+   * - fetch
+     - north
+     - ``fetch_valid``, ``fetch_warp``, ``fetch_addr``
+     -
+     - 530
+   * - launch
+     - north
+     - ``launch_valid``, ``launch_base``, ``launch_mask``, ``launch_ready``
+     - 470
+     - 470
+   * - issue
+     - south
+     - ``iss_valid``, ``iss_op``, ``iss_mask``, ``iss_pc``, ``iss_warp``
+     -
+     - 590
+   * - credits
+     - south
+     - ``credit_return``
+     - 590
+     -
+   * - writeback
+     - east
+     - ``wb_valid``, ``wb_warp0``, ``wb_warp1``, ``wb_reg0``, ``wb_reg1``
+     - 640
+     -
+   * - branch
+     - east
+     - ``br_valid``, ``br_warp``, ``br_taken``, ``br_target``
+     - 590
+     -
+   * - register ring, on ``ring_clk``
+     - west
+     - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``,
+       ``ring_out_frame``
+     - 2,500
+     - 2,500
+   * - scan inputs
+     - south, west
+     - ``scan_in``
+     - 470
+     -
+
+Fetch takes the budget of the decoded ops because the same front end takes
+both. Every input is registered at the block's edge and every output leaves
+from a register, so the block's side of each path is one register, its port
+buffering and its wires. The resets are bounded by one core period from the pin to their loads
+and carry no hold check.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer. Behind the synchronizer every register is
+reset synchronously, so the clock of the domain must run while its reset is
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - clears the warps, pipeline, scoreboard, credits (to 8 a pipe), fetch
+       state, held launch, error bits and core registers. ``dec_ready``,
+       ``launch_ready``, ``iss_valid`` and ``fetch_valid`` fall with the pin
+       and stay low until the third ``clk`` edge after it rises.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - clears the ring node and its delay line. ``ring_out_frame`` falls
+       with the pin, and the node takes frames again from the third
+       ``ring_clk`` edge after it rises.
+
+The two resets are independent, so either may be asserted or released first.
+The core runs on through a ring reset, and the ring runs on through a core
+reset and answers an access meanwhile with status 1. The front end, the
+operand collectors and the branch unit must share ``rst_n`` with the block,
+so that a core reset also clears the fetches, credits, releases and
+resolutions in flight between them.
+
+Inside the block each reset pin reaches only the asynchronous clear pins of
+its synchronizer. The block's constraints bound that path to one core period
+(1,176 ps, with clock latency ignored) and leave its hold check to the
+synchronizer. The timing models give a recovery arc instead, so constrain
+both reset pins in the core the same way.
+
+Scan
+----
+
+The block has nine chains of SDFH scan flops (drives x1 to x3), stitched by
+location after the first placement. The four flops of the two reset
+synchronizers, which have an asynchronous reset, stay out of the chains.
+``scan_en`` and ``test_mode`` must be 1 for the whole shift and 0 in
+functional operation. They are not synchronized inside
+the block. ``test_mode`` holds the reset synchronizers inactive and the
+sensor's configuration inputs at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - chains
+     - clock
+     - flops
+     - pins
+   * - 0 to 7
+     - ``clk``
+     - 1,327 or 1,328
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, south edge
+   * - 8
+     - ``ring_clk``
+     - 292
+     - ``scan_in[8]``, ``scan_out[8]``, west edge
+
+Shift runs at 100 MHz, with both clocks at 10 ns, and each scan port has
+4.0 ns of the period outside the block (``constraints/shift.sdc``). The
+functional ports keep their functional budgets in shift. The longest chain
+has 1,328 flops, so one load or unload takes 1,328 shift cycles, 13.28 us.
+The flops have only a QN output and repair put inverters on some chain links,
+so a chain inverts its data link by link. The chain order and the inversion
+of each link are written by ``make scan-sim`` into
+``build/flow/scan/chains/chains.txt``, which is not one of the views. That
+shift simulation passed on the routed netlist.
+
+Outside shift, each ``scan_out`` bit carries the state of its chain's last
+flop, which is a functional register, so the bit changes with the block's
+operation. The neighbour must never sample ``scan_out`` in functional mode.
+It is untimed there and is timed only in shift, on the clock of its chain.
+In functional mode ``scan_in`` carries nothing, but it is timed with a 470 ps
+budget, so drive it from a register or a constant.
+
+Rules for the neighbours
+------------------------
+
+- The front end must hold 64 outstanding fetch requests, two for each of the
+  32 warps, and answer the requests of one warp in order. ``dec_ready`` is
+  high whenever the core is out of reset, and every response is accepted.
+- The operand collectors must read an op's sources before any later op of
+  the same warp slot writes back, also across an exit and a new launch into
+  the slot. The scoreboard orders writes after writes and reads after writes
+  but not writes after reads, because credits name only a pipe and releases
+  only a destination.
+- The branch unit sends at most one resolution a cycle, and only for a
+  branch that has issued.
+- Each of the six pipes starts with 8 credits after reset and returns one
+  pulse on ``credit_return`` for each credit.
+
+Sensor
+------
+
+The sensor ``u_throttle.u_sensor`` is 12 x 20 um and stands in R0 at
+(77.598, 31.776) um, centred at (83.598, 41.776) um, which is 40% of the
+die's width and 30% of its height (``flow/floorplan.tcl``). Its keep-out is a
+3 um halo, from (74.598, 28.776) to (92.598, 54.776) um, with no cell in it.
+The sensor's LEF obstructs M1 to M5 over it, so no signal crosses it below M6.
+The logic ``VDD`` straps are cut out over the sensor and its halo, while the
+``VSS`` straps run on and reach its ``VSS`` pins. All of this lies inside the
+block, so the keep-out asks nothing of your layout beyond the two ``VDDS``
+bumps above it.
+
+The sensor's 12 configuration inputs ``cfg[11:0]`` are driven by the
+``SENSOR_CFG`` register (address 0x03, reset 0), which you write over the
+register ring. ``test_mode`` holds them at 0. The droop code, alarm and
+temperature code can be read in ``SENSOR`` (0x04). The alarm stops issue two
+cycles after the sensor launches it, and the throttle, enabled at reset with a
+threshold of 48 and an interval of 4 (``THROTTLE`` at 0x02, reset
+0x00010430), holds op picks to one in N cycles while the droop code is at or
+above the threshold.
+
+The sensor's views are handed off with the block because its netlist
+instantiates the sensor. Its Liberty gives the outputs 280 ps after its clock
+pin at SS. The stub has the ports alone. The simulation model takes its
+outputs from a package ``sensor_bench_pkg`` (``tb/sensor_bench_pkg.sv`` in
+the testbench), so your simulation must compile that package or one with the
+same name and members.
+
+Estimates
+---------
+
+The SRAM macros have only a typical timing view, used at every corner with a
+10% derate. The timing of every SRAM path rests on it, including the worst
+setup path at SS (+38.5 ps, context B's read data into the stage-3
+candidates), and so do the SRAMs' clock pin loads and the insertion at their
+pins. The power figures rest on the same views and on the specification's
+power assumptions, and the drop rests on the power. The timing models inherit
+all of it. Every figure marked estimate in this guide is one of these, and
+each stands until the SRAMs have a timing view at every corner.
