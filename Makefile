@@ -212,8 +212,11 @@ $(DRC_DIR)/s%.done: $(FLOW_DIR)/final.gds
 	@grep 'drc ' $(DRC_DIR)/s$*.log | sed 's/^/seed $*: /'
 	@sha256sum $< > $@
 
+# The finished draws, and the draw of the whole sign-off run where there is one
+DRC_EXTRA ?= $(dir $(wildcard $(SIGNOFF_OUT)/report.json))
 drc-windows:
-	$(PYTHON_EXE) flow/drc_windows.py $(FLOW_DIR)/final.gds $(sort $(wildcard $(DRC_DIR)/s*/))
+	$(PYTHON_EXE) flow/drc_windows.py --def $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(DRC_EXTRA) \
+	  $(patsubst %.done,%/,$(sort $(wildcard $(DRC_DIR)/s*.done)))
 
 # The window count must fail on a draw whose clips are missing
 drc-windows-case: $(FLOW_DIR)/final.gds

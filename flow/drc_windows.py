@@ -69,9 +69,35 @@ def read_draw(folder):
     return report, check["status"], violations, counted, clips
 
 
+# Count the logic cells whose origin lies in each window, taps, fillers and decaps aside
+def logic_cells(def_path, pitch_x, pitch_y):
+    counts = {}
+    units = None
+    with open(def_path) as text:
+        for line in text:
+            if units is None:
+                found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if found:
+                    units = int(found.group(1))
+                continue
+            found = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if found and not re.match(r"(TAPCELL|FILLER|DECAP)", found.group(2)):
+                window = int(int(found.group(3)) / units // pitch_x), int(int(found.group(4)) / units // pitch_y)
+                counts[window] = counts.get(window, 0) + 1
+    if units is None or not counts:
+        raise SystemExit(f"drc-windows: FAIL {def_path} gives no units or no placed cells")
+    return counts
+
+
 def main():
-    if len(sys.argv) < 3:
-        raise SystemExit("usage: drc_windows.py GDS DRAW_FOLDER...")
+    arguments = sys.argv[1:]
+    def_path = None
+    if len(arguments) > 1 and arguments[0] == "--def":
+        def_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        raise SystemExit("usage: drc_windows.py [--def DEF] GDS DRAW_FOLDER...")
+    sys.argv = [sys.argv[0]] + arguments
     layout = db.Layout()
     layout.read(sys.argv[1])
     die = layout.top_cell().dbbox()
@@ -97,6 +123,13 @@ def main():
     print(f"drc-windows: {len(covered)} of {window_count} windows checked, {len(missing)} left")
     if missing:
         print("drc-windows: left (column, row): " + " ".join(f"({c},{r})" for c, r in missing))
+    if missing and def_path:
+        counts = logic_cells(def_path, die.width() / columns, die.height() / rows)
+        left = sorted(counts.get(window, 0) for window in missing)
+        drawn = sorted(counts.get(window, 0) for window in covered)
+        print(f"drc-windows: logic cells in a window left: {left[0]} to {left[-1]}, "
+              f"{sum(1 for count in left if count == 0)} of {len(left)} with none; "
+              f"in a window checked: {drawn[0]} to {drawn[-1]}, median {drawn[len(drawn) // 2]}")
 
 
 main()
