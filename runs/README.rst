@@ -14,3 +14,7 @@ record of its own, ``RUN.rst``.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, as
 ``signoff run --record`` wrote them.
+
+``drc-draws.rst`` records the further draws of the DRC deck over the routed
+layout and the windows that they cover. ``release-1.0.rst`` records the run of
+the release.
