@@ -201,7 +201,7 @@ signoff-run: $(FLOW_DIR)/final.gds
 # the default seeds are those of runs/drc-draws.rst.
 # One make runs every draw (make -j N runs N at a time): makes side by side on one build
 # folder would race on the stage stamps.
-DRC_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 41 42
+DRC_SEEDS   ?= $(shell seq 1 42)
 DRC_THREADS ?= 4
 DRC_DIR     := $(BUILD)/drc
 .PHONY: drc-draws drc-windows drc-windows-case

@@ -4,16 +4,16 @@ DRC draws over the die
 The sign-off DRC deck checks a die of over 36 windows of 10 um on 36 of them or
 a fifth, whichever is more: 59 of this die's 294 windows (21 x 14) in each
 draw. ``signoff run --only drc --seed N`` draws others. These draws ran on the
-routed layout of ``runs/signoff-02.rst`` (final DEF sha256 ``d62e43eda0bd``,
-the same in every draw), with ``make drc-draws`` in the build of the
-checkout (seeds 1 to 24, two or three draws side by side, 4 threads each) and
-in the build of the closure run's clone (seeds 41 and 42), beside the closure
-run's own draw. Each draw took 501 to 635 s. ``make drc-windows``
-(``flow/drc_windows.py``) maps each draw's clips to the grid by the extent of
-their vias and counts the union.
+routed layout of ``runs/signoff-02.rst`` and ``runs/release-1.0.rst`` (final
+DEF sha256 ``d62e43eda0bd``, the same in every draw), with ``make drc-draws``
+in the build of the checkout (seeds 1 to 40, two or three draws side by side,
+4 threads each) and in the build of the closure run's clone (seeds 41 and
+42), beside the closure run's own draw. Each draw took 484 to 635 s.
+``make drc-windows`` (``flow/drc_windows.py``) maps each draw's clips to the
+grid by the extent of their vias and counts the union.
 
 Every draw passed with 0 markers. Each also reported between 91,986 and
-100,527 markers in the 14 rules that stock blocks break too, which sign-off
+104,481 markers in the 14 rules that stock blocks break too, which sign-off
 does not judge.
 
 .. list-table::
@@ -175,44 +175,139 @@ does not judge.
      - 59
      - 0
      - 242
-   * - seed 41
+   * - seed 25
      - pass
      - 0
      - 59
      - 1
      - 243
-   * - seed 42
+   * - seed 26
      - pass
      - 0
      - 59
      - 0
      - 243
+   * - seed 27
+     - pass
+     - 0
+     - 59
+     - 0
+     - 243
+   * - seed 28
+     - pass
+     - 0
+     - 59
+     - 1
+     - 244
+   * - seed 29
+     - pass
+     - 0
+     - 59
+     - 0
+     - 244
+   * - seed 30
+     - pass
+     - 0
+     - 59
+     - 0
+     - 244
+   * - seed 31
+     - pass
+     - 0
+     - 59
+     - 3
+     - 247
+   * - seed 32
+     - pass
+     - 0
+     - 59
+     - 0
+     - 247
+   * - seed 33
+     - pass
+     - 0
+     - 59
+     - 2
+     - 249
+   * - seed 34
+     - pass
+     - 0
+     - 59
+     - 2
+     - 251
+   * - seed 35
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 36
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 37
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 38
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 39
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 40
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 41
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
+   * - seed 42
+     - pass
+     - 0
+     - 59
+     - 0
+     - 251
 
 ::
 
-   left (column, row): (0,0) (0,1) (0,2) (0,3) (0,4) (0,5) (0,6) (0,7)
-   (0,8) (0,9) (0,10) (0,11) (0,12) (1,0) (1,11) (1,12) (1,13) (2,0) (3,0)
-   (3,2) (3,6) (3,9) (3,10) (6,11) (6,12) (6,13) (8,4) (14,2) (14,3) (14,4)
-   (14,6) (14,7) (14,12) (17,1) (17,4) (17,8) (17,9) (19,12) (19,13) (20,0)
-   (20,1) (20,2) (20,4) (20,5) (20,6) (20,7) (20,8) (20,9) (20,10) (20,12)
-   (20,13)
-   logic cells in a window left: 0 to 41, 38 of 51 with none; in a window checked: 0 to 490, median 264
+   left (column, row): (0,0) (0,2) (0,3) (0,4) (0,5) (0,6) (0,7) (0,8)
+   (0,9) (0,10) (0,11) (0,12) (1,0) (1,12) (1,13) (2,0) (3,0) (3,6) (3,9)
+   (6,11) (6,13) (8,4) (14,2) (14,3) (14,4) (14,6) (14,7) (17,4) (17,8)
+   (17,9) (19,12) (19,13) (20,0) (20,2) (20,4) (20,5) (20,6) (20,7) (20,8)
+   (20,9) (20,10) (20,12) (20,13)
+   logic cells in a window left: 0 to 41, 33 of 43 with none; in a window checked: 0 to 490, median 262
 
-So 27 draws checked 243 of the 294 windows at least once, and 51 are left.
-The new windows per draw fell from 45 in the second draw to about one a draw
-over the last 14 (17 new windows in all). The windows left are those of
-little content: 38 of the 51 hold no logic cell and none holds more than 41,
-against a median of 264 in the windows checked. They lie over the SRAM
+So 43 draws checked 251 of the 294 windows at least once, and 43 are left.
+The new windows per draw fell from 45 in the second draw to one every two
+draws over the last 18 (9 new windows in all). The windows left are those of
+little content: 33 of the 43 hold no logic cell and none holds more than 41,
+against a median of 262 in the windows checked. They lie over the SRAM
 columns (PC banks on the west and east edges and at x 30 and 171 um, the
 barrier banks at x 136 um, context A at the north edge), over the sensor, and
 at the die's edges; over the macros, which have no layout in the kit, a window
 holds only the power grid and the routing.
 
-Over the last 14 draws the windows left fell from 68 to 51, about 2% a draw
+Over the last 18 draws the windows left fell from 52 to 43, about 1% a draw
 for each. At that rate, bringing the expected count of windows left below one
-would take some 190 further draws, nearly eight hours at four draws side by
-side, and the rate falls as the draws leave the emptiest windows last. The draws stopped
-there. The windows left are listed above as (column, row), counted from the
-south-west corner in windows of 9.95 um. The router's own check of the
-detailed routes (0 violations, ``runs/signoff-02.rst``) covers every window's
-wiring, but not the deck's rules.
+would take some 350 further draws, about 13 hours at four draws side by side,
+and the rate falls as the draws leave the emptiest windows last. The draws
+stopped there. The windows left are listed above as (column, row), counted
+from the south-west corner in windows of 9.95 um. The router's own check of
+the detailed routes (0 violations, ``runs/signoff-02.rst``) covers every
+window's wiring, but not the deck's rules.
