@@ -14,7 +14,9 @@ are in ``doc/interface.rst``.
 Unless another run is named, every figure here comes from
 ``runs/signoff-02.rst``, which is ``make signoff`` from a clean checkout of
 commit ``4d0b92b``, with the verdict SIGNOFF PASS, on the same layout as the
-earlier ``runs/signoff-01.rst``.
+earlier ``runs/signoff-01.rst``. Release 1.0 is commit ``d166991`` (tag
+``v1.0``): its run, ``runs/release-1.0.rst``, wrote and checked the views
+handed off, with the checksum of each, and repeated every figure here.
 
 Views
 -----

@@ -13,3 +13,4 @@ route-01,2026-12-23,00bfb64,signoff,62.9,0.0,4.5,0,0,15975
 route-02,2026-12-23,312e597,signoff,38.5,0.0,9.8,0,0,15988
 signoff-01,2026-12-23,e6cec73,signoff,38.5,0.0,9.8,0,0,15988
 signoff-02,2026-12-23,4d0b92b,signoff,38.5,0.0,9.8,0,0,15988
+release-1.0,2026-12-23,d166991,signoff,38.5,0.0,9.8,0,0,15988
