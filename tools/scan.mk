@@ -1,6 +1,6 @@
 # Scan shift simulation of the routed netlist in the simulator (poppy)
 
-SCAN_DIR    := $(FLOW_DIR)/scan
+SCAN_DIR    := $(LAYOUT_DIR)/scan
 SCAN_CELLS  := $(SCAN_DIR)/cells
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_VIEWS  := views/fakeregfile_64x64_model.v views/fakeram_256x64_model.v views/droop_temp_sensor_stub.v
@@ -17,9 +17,9 @@ $(SCAN_CELLS)/models.f: $(CELL_MODELS)
 
 # Chains, netlist, bench and run in one folder: $(1) the folder, $(2) a case that damages the netlist
 define scan_run
-$(SCAN_DIR)/$(1)/result: $(FLOW_DIR)/final.odb flow/scan_netlist.tcl flow/scan_bench.py $(SCAN_CELLS)/models.f $(2)
+$(SCAN_DIR)/$(1)/result: $(LAYOUT_DIR)/final.odb flow/scan_netlist.tcl flow/scan_bench.py $(SCAN_CELLS)/models.f $(2)
 	@rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
-	$(FLOW_ENV) CHECK_STAGE=final SCAN_DIR=$(SCAN_DIR)/$(1) $(if $(2),CHECK_CASE=$(2)) $(LAYOUT_RUN) flow/scan_netlist.tcl \
+	$(LAYOUT_ENV) CHECK_STAGE=final SCAN_DIR=$(SCAN_DIR)/$(1) $(if $(2),CHECK_CASE=$(2)) $(LAYOUT_RUN) flow/scan_netlist.tcl \
 	  > $(SCAN_DIR)/$(1)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/$(1)/netlist.log; exit 1; }
 	@grep '^\(scan\|case\): ' $(SCAN_DIR)/$(1)/netlist.log
 	$(PYTHON_EXE) flow/scan_bench.py $(SCAN_DIR)/$(1)/chains.txt $(SCAN_DIR)/$(1)/netlist.v $(SCAN_DIR)/$(1)/scan_shift_tb.sv
