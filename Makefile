@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
+include flow/eco.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
@@ -14,12 +15,12 @@ synth: $(SYNTH_DIR)/wsched.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 picture: $(FLOW_DIR)/place.png
-picture-final: $(FLOW_DIR)/final.png
+picture-final: $(LAYOUT_DIR)/final.png
 timing: $(FLOW_DIR)/reports/timing_func.rpt $(FLOW_DIR)/reports/timing_shift.rpt
 
 # The README's picture, committed from the routed block
 .PHONY: readme-picture
-readme-picture: $(FLOW_DIR)/placement.png
+readme-picture: $(LAYOUT_DIR)/placement.png
 	cp $< runs/placement.png
 
 # Floorplan and scan targets of the placed design
@@ -46,10 +47,9 @@ check-ci-case: $(FLOW_DIR)/place.odb
 # CI: synthesis through placement, with the checks that stop a landing
 flow-ci: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok check-floorplan check-floorplan-case check-ci-case timing
 
-# Early sign-off of the placed DEF
-SIGNOFF_CONFIG ?= signoff/wsched.toml
+# Early sign-off of the placed DEF, which is release 1.0's
 early: $(FLOW_DIR)/place.odb
-	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
+	$(PINNED) $(SIGNOFF) run signoff/wsched.toml --early $(FLOW_DIR)/place.def --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(EQ_DIR)/passed
@@ -61,8 +61,8 @@ ci: lock function flow-commands flow-commands-case xcheck xcheck-case flow-ci eq
 lock:
 	$(SIGNOFF) lock
 
-# Specification checks, testbench, coverage and mutants under the sign-off command
-function:
+# Specification checks, testbench, coverage and mutants of the patched design under the sign-off command
+function: eco-src
 	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/function
 
 # Every testbench run in both simulators
@@ -76,7 +76,7 @@ include tools/scan.mk
 clock_tree: $(FLOW_DIR)/clock_tree.odb
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-bumps: $(FLOW_DIR)/reports/bump_sources.toml
+bumps: $(LAYOUT_DIR)/reports/bump_sources.toml
 
 # Shift a pattern through every chain of the routed netlist
 scan-sim: $(SCAN_DIR)/chains/result
@@ -89,28 +89,28 @@ scan-sim-case: $(SCAN_DIR)/swapped/result
 	@echo "scan: the shift simulation fails on tests/cases/scan_swapped_cells.tcl, as it must"
 
 # Insertion delay and skew at every corner
-clocks: $(FLOW_DIR)/reports/clock_slow.rpt $(FLOW_DIR)/reports/clock_typical.rpt $(FLOW_DIR)/reports/clock_fast.rpt
+clocks: $(LAYOUT_DIR)/reports/clock_slow.rpt $(LAYOUT_DIR)/reports/clock_typical.rpt $(LAYOUT_DIR)/reports/clock_fast.rpt
 
 # The clock check must fail with a macro clocked from the port
-clock-case: $(FLOW_DIR)/final.odb
-	@if $(FLOW_ENV) CLOCK_CORNER=slow CHECK_STAGE=final CHECK_CASE=tests/cases/clock_bad_macro.tcl $(LAYOUT_RUN) flow/report_clock.tcl \
-	  > $(FLOW_DIR)/logs/clock_case.log 2>&1; then echo "clock: passed a macro clocked from the port"; exit 1; fi
-	@grep -q 'FAIL skew' $(FLOW_DIR)/logs/clock_case.log
-	@grep 'FAIL' $(FLOW_DIR)/logs/clock_case.log
+clock-case: $(LAYOUT_DIR)/final.odb
+	@if $(LAYOUT_ENV) CLOCK_CORNER=slow CHECK_STAGE=final CHECK_CASE=tests/cases/clock_bad_macro.tcl $(LAYOUT_RUN) flow/report_clock.tcl \
+	  > $(LAYOUT_DIR)/logs/clock_case.log 2>&1; then echo "clock: passed a macro clocked from the port"; exit 1; fi
+	@grep -q 'FAIL skew' $(LAYOUT_DIR)/logs/clock_case.log
+	@grep 'FAIL' $(LAYOUT_DIR)/logs/clock_case.log
 	@echo "clock: the check fails on tests/cases/clock_bad_macro.tcl, as it must"
 
 # Outline, utilization, SLVT share, macros and chains of the routed block
-check-final: $(FLOW_DIR)/final.odb
-	$(FLOW_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_final.log 2>&1 || { grep 'FAIL' $(FLOW_DIR)/logs/check_final.log; exit 1; }
-	@grep 'SLVT\|utilization\|3:2\|every target' $(FLOW_DIR)/logs/check_final.log
+check-final: $(LAYOUT_DIR)/final.odb
+	$(LAYOUT_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_final.log 2>&1 || { grep 'FAIL' $(LAYOUT_DIR)/logs/check_final.log; exit 1; }
+	@grep 'SLVT\|utilization\|3:2\|every target' $(LAYOUT_DIR)/logs/check_final.log
 
 # The same check must fail on a stretched, crowded block with too many SLVT cells
-check-final-case: $(FLOW_DIR)/final.odb
-	@if $(FLOW_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_bad_mix.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
-	  > $(FLOW_DIR)/logs/check_final_case.log 2>&1; then echo "check-final passed a bad block"; exit 1; fi
+check-final-case: $(LAYOUT_DIR)/final.odb
+	@if $(LAYOUT_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_bad_mix.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/check_final_case.log 2>&1; then echo "check-final passed a bad block"; exit 1; fi
 	@for expected in "is 3:2" "placed utilization" "SLVT on"; do \
-	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/logs/check_final_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(FLOW_DIR)/logs/check_final_case.log
+	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
+	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_case.log
 	@echo "check-final fails on tests/cases/final_bad_mix.tcl, as it must"
 
 # Hand-off views of the routed block
@@ -125,16 +125,16 @@ define handoff_check_steps
 mkdir -p $(CHECK_OUT); rm -f $(CHECK_OUT)/*.tsv; status=0; \
 for corner in $(VIEW_CORNERS); do for drive in none port; do for view in flat model; do \
   log=$(CHECK_OUT)/timing_$${view}_$${corner}_$$drive.log; \
-  $(FLOW_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_DRIVE=$$drive \
+  $(LAYOUT_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_DRIVE=$$drive \
     $(LAYOUT_RUN) flow/handoff_timing.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }; \
   grep '^handoff: ' $$log; \
 done; done; done; \
 for mode in func shift; do \
-  $(FLOW_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_MODE=$$mode $(LAYOUT_RUN) flow/handoff_check_sdc.tcl \
+  $(LAYOUT_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_MODE=$$mode $(LAYOUT_RUN) flow/handoff_check_sdc.tcl \
     > $(CHECK_OUT)/sdc_$$mode.log 2>&1 || status=1; \
   grep '^sdc: \|^  \|^Error' $(CHECK_OUT)/sdc_$$mode.log; \
 done; \
-$(FLOW_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) $(LAYOUT_RUN) flow/handoff_check.tcl \
+$(LAYOUT_ENV) VIEW_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) $(LAYOUT_RUN) flow/handoff_check.tcl \
   > $(CHECK_OUT)/views.log 2>&1 || status=1; \
 grep '^handoff: \|^  \|^Error' $(CHECK_OUT)/views.log; \
 $(GDS_RUN) flow/handoff_check_gds.py $(CHECK_VIEWS) > $(CHECK_OUT)/gds.log 2>&1 || status=1; \
@@ -143,58 +143,59 @@ exit $$status
 endef
 
 handoff-check: CHECK_VIEWS = $(VIEW_DIR)
-handoff-check: CHECK_OUT = $(FLOW_DIR)/handoff_check
+handoff-check: CHECK_OUT = $(LAYOUT_DIR)/handoff_check
 handoff-check: handoff
 	@$(handoff_check_steps)
 
 # The same check must fail on a moved pin, a dropped and a shifted arc, and an unknown cell
-handoff-check-case: CHECK_VIEWS = $(FLOW_DIR)/handoff_case/views
-handoff-check-case: CHECK_OUT = $(FLOW_DIR)/handoff_case/check
+handoff-check-case: CHECK_VIEWS = $(LAYOUT_DIR)/handoff_case/views
+handoff-check-case: CHECK_OUT = $(LAYOUT_DIR)/handoff_case/check
 handoff-check-case: handoff
-	@rm -rf $(FLOW_DIR)/handoff_case
+	@rm -rf $(LAYOUT_DIR)/handoff_case
 	@python3 tests/cases/handoff_bad_views.py $(VIEW_DIR) $(CHECK_VIEWS)
-	@if ( $(handoff_check_steps) ) > $(FLOW_DIR)/handoff_case/case.log 2>&1; then \
+	@if ( $(handoff_check_steps) ) > $(LAYOUT_DIR)/handoff_case/case.log 2>&1; then \
 	  echo "handoff-check passed damaged views"; exit 1; fi
 	@for expected in "dec_valid (east M4, not north M5)" "M5: .*GDS labels each on its LEF pin (dec_valid at" \
 	  "slow .*launch_valid setup (flat only)" "slow .*iss_valid late (+2[0-9]" "no_such_cell/D"; do \
-	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/handoff_case/case.log || { echo "handoff-check missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(FLOW_DIR)/handoff_case/case.log
+	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/handoff_case/case.log || { echo "handoff-check missed: $$expected"; exit 1; }; done
+	@grep 'FAIL' $(LAYOUT_DIR)/handoff_case/case.log
 	@echo "handoff-check fails on tests/cases/handoff_bad_views.py, as it must"
 
 # Drop at the sensor's supply pins, from the whole sign-off run, and its bad case
-SIGNOFF_OUT ?= $(BUILD)/signoff/wsched
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 .PHONY: sensor-ir sensor-ir-case signoff-run signoff
 sensor-ir:
 	$(PYTHON_EXE) flow/sensor_ir.py $(SIGNOFF_OUT)
 
 sensor-ir-case:
+	@mkdir -p $(LAYOUT_DIR)/logs
 	@if $(PYTHON_EXE) flow/sensor_ir.py $(SIGNOFF_OUT) tests/cases/sensor_ir_drop.csv \
-	  > $(FLOW_DIR)/logs/sensor_ir_case.log 2>&1; then echo "sensor-ir passed a sagging VDDS pin"; exit 1; fi
-	@grep 'FAIL .*/VDDS' $(FLOW_DIR)/logs/sensor_ir_case.log
+	  > $(LAYOUT_DIR)/logs/sensor_ir_case.log 2>&1; then echo "sensor-ir passed a sagging VDDS pin"; exit 1; fi
+	@grep 'FAIL .*/VDDS' $(LAYOUT_DIR)/logs/sensor_ir_case.log
 	@echo "sensor-ir fails on tests/cases/sensor_ir_drop.csv, as it must"
 
 # Clock insertion at each macro and corner, as a table for the run record
 .PHONY: clock-table
 clock-table: clocks
-	@python3 flow/clock_table.py $(FLOW_DIR)/reports | tee $(FLOW_DIR)/reports/clock_table.rst
+	@python3 flow/clock_table.py $(LAYOUT_DIR)/reports | tee $(LAYOUT_DIR)/reports/clock_table.rst
 
 # Drop record of the whole sign-off run: power of each macro kind, worst point of each net
 .PHONY: drop-summary drop-summary-case
 drop-summary:
-	@mkdir -p $(FLOW_DIR)/logs
-	@python3 flow/drop_summary.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) signoff/wsched.limits.toml | tee $(FLOW_DIR)/logs/drop_summary.log
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@python3 flow/drop_summary.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) | tee $(LAYOUT_DIR)/logs/drop_summary.log
 
 # The record must fail on a run without drop files
 drop-summary-case:
-	@mkdir -p $(FLOW_DIR)/logs
-	@if python3 flow/drop_summary.py tests/cases/drop_without_ir $(SIGNOFF_CONFIG) signoff/wsched.limits.toml \
-	  > $(FLOW_DIR)/logs/drop_summary_case.log 2>&1; then echo "drop-summary passed a run without drop files"; exit 1; fi
-	@grep 'FAIL no .*VDD.voltage.csv' $(FLOW_DIR)/logs/drop_summary_case.log
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@if python3 flow/drop_summary.py tests/cases/drop_without_ir $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+	  > $(LAYOUT_DIR)/logs/drop_summary_case.log 2>&1; then echo "drop-summary passed a run without drop files"; exit 1; fi
+	@grep 'FAIL no .*VDD.voltage.csv' $(LAYOUT_DIR)/logs/drop_summary_case.log
 	@echo "drop-summary fails on tests/cases/drop_without_ir, as it must"
 
 # The whole sign-off run of the routed block
 SIGNOFF_FLAGS ?=
-signoff-run: $(FLOW_DIR)/final.gds
+signoff-run: $(LAYOUT_DIR)/final.gds
 	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 
 # Further draws of the DRC deck's windows, one sign-off folder a seed, and the windows covered;
@@ -203,41 +204,49 @@ signoff-run: $(FLOW_DIR)/final.gds
 # folder would race on the stage stamps.
 DRC_SEEDS   ?= $(shell seq 1 42)
 DRC_THREADS ?= 4
-DRC_DIR     := $(BUILD)/drc
+DRC_DIR     := $(LAYOUT_DIR)/drc
 .PHONY: drc-draws drc-windows drc-windows-case
 drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/s$(seed).done)
-$(DRC_DIR)/s%.done: $(FLOW_DIR)/final.gds
+$(DRC_DIR)/s%.done: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(DRC_DIR)
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/s$* -j $(DRC_THREADS) \
 	  > $(DRC_DIR)/s$*.log 2>&1 || { tail -5 $(DRC_DIR)/s$*.log; exit 1; }
 	@grep 'drc ' $(DRC_DIR)/s$*.log | sed 's/^/seed $*: /'
 	@sha256sum $< > $@
 
-# The finished draws, and the draw of the whole sign-off run where there is one
+# The finished draws, and the draw of the whole sign-off run where there is one; on the ECO's
+# layout, also which of its windows were drawn
+DRC_LIST ?= $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/reports/eco_windows.txt)
 DRC_EXTRA ?= $(dir $(wildcard $(SIGNOFF_OUT)/report.json))
 drc-windows:
-	$(PYTHON_EXE) flow/drc_windows.py --def $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(DRC_EXTRA) \
+	$(PYTHON_EXE) flow/drc_windows.py --def $(LAYOUT_DIR)/final.def $(if $(DRC_LIST),--windows $(DRC_LIST)) $(LAYOUT_DIR)/final.gds $(DRC_EXTRA) \
 	  $(patsubst %.done,%/,$(sort $(wildcard $(DRC_DIR)/s*.done)))
 
 # The window count must fail on a draw whose clips are missing
-drc-windows-case: $(FLOW_DIR)/final.gds
-	@if $(PYTHON_EXE) flow/drc_windows.py $(FLOW_DIR)/final.gds tests/cases/drc_draw_without_clips \
-	  > $(FLOW_DIR)/logs/drc_windows_case.log 2>&1; then echo "drc-windows passed a draw without clips"; exit 1; fi
-	@grep 'FAIL .*holds 0 clips' $(FLOW_DIR)/logs/drc_windows_case.log
+drc-windows-case: $(LAYOUT_DIR)/final.gds
+	@if $(PYTHON_EXE) flow/drc_windows.py $(LAYOUT_DIR)/final.gds tests/cases/drc_draw_without_clips \
+	  > $(LAYOUT_DIR)/logs/drc_windows_case.log 2>&1; then echo "drc-windows passed a draw without clips"; exit 1; fi
+	@grep 'FAIL .*holds 0 clips' $(LAYOUT_DIR)/logs/drc_windows_case.log
 	@echo "drc-windows fails on tests/cases/drc_draw_without_clips, as it must"
 
 # The feed points in the sign-off configuration must be those of this layout's straps
 .PHONY: bumps-current
-bumps-current: $(FLOW_DIR)/reports/bump_sources.toml
-	@if sed 1d $< | grep -vxFf $(SIGNOFF_CONFIG) | grep -q .; then \
-	  echo "bumps: $(SIGNOFF_CONFIG) lists other feed points than $<; copy them under [power]"; exit 1; fi
-	@echo "bumps: $(SIGNOFF_CONFIG) lists the feed points of this layout"
+bumps-current: $(LAYOUT_DIR)/reports/bump_sources.toml
+	@if sed 1d $< | grep -vxFf signoff/wsched_block.toml | grep -q .; then \
+	  echo "bumps: signoff/wsched_block.toml lists other feed points than $<; copy them under [power]"; exit 1; fi
+	@echo "bumps: signoff/wsched_block.toml lists the feed points of this layout"
 
-# Every result from a clean checkout: layout to GDS, own checks, then sign-off, the drop at the
-# sensor, and the hand-off views read back as the shader core does
-signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case scan-sim scan-sim-case clocks clock-case \
-  check-final check-final-case bumps-current drc-windows-case
+# Every result from a clean checkout: the release 1.0 layout, which must repeat its GDS, the ECO
+# on it, own checks of the ECO's layout, then sign-off, the drop at the sensor, and the hand-off
+# views read back as the shader core does
+signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case base-gds-check base-gds-check-case \
+  eco-windows scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps-current drc-windows-case
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
 	$(MAKE) handoff-check handoff-check-case
 	$(MAKE) clock-table
+
+# Sign-off of the release 1.0 layout again, in a folder of its own
+.PHONY: signoff-base
+signoff-base:
+	$(MAKE) signoff-run SIGNOFF_CONFIG=signoff/wsched.toml LAYOUT_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(BUILD)/signoff/wsched-base

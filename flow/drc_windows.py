@@ -89,14 +89,37 @@ def logic_cells(def_path, pitch_x, pitch_y):
     return counts
 
 
+# Read a list of windows, one "column row" a line
+def read_list(path, columns, rows):
+    listed = set()
+    with open(path) as text:
+        for line in text:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) < 2 or not (fields[0].isdigit() and fields[1].isdigit()):
+                raise SystemExit(f"drc-windows: FAIL cannot read '{line.strip()}' in {path}")
+            window = int(fields[0]), int(fields[1])
+            if window[0] >= columns or window[1] >= rows:
+                raise SystemExit(f"drc-windows: FAIL window {window} of {path} lies off the die")
+            listed.add(window)
+    if not listed:
+        raise SystemExit(f"drc-windows: FAIL {path} lists no window")
+    return listed
+
+
 def main():
     arguments = sys.argv[1:]
     def_path = None
-    if len(arguments) > 1 and arguments[0] == "--def":
-        def_path = arguments[1]
+    list_path = None
+    while len(arguments) > 1 and arguments[0] in ("--def", "--windows"):
+        if arguments[0] == "--def":
+            def_path = arguments[1]
+        else:
+            list_path = arguments[1]
         arguments = arguments[2:]
     if len(arguments) < 2:
-        raise SystemExit("usage: drc_windows.py [--def DEF] GDS DRAW_FOLDER...")
+        raise SystemExit("usage: drc_windows.py [--def DEF] [--windows LIST] GDS DRAW_FOLDER...")
     sys.argv = [sys.argv[0]] + arguments
     layout = db.Layout()
     layout.read(sys.argv[1])
@@ -116,13 +139,18 @@ def main():
         new = len(windows - covered)
         covered |= windows
         inputs = report.get("inputs", {})
-        def_hash = inputs.get("build/flow/final.def", "?")[:12]
+        def_hash = next((value for key, value in inputs.items() if key.endswith("final.def")), "?")[:12]
         print(f"drc-windows: {os.path.basename(folder.rstrip('/'))} {status} {violations} markers, "
               f"{len(windows)} windows, {new} new, {len(covered)} of {window_count} covered, def {def_hash}")
     missing = sorted(set((column, row) for column in range(columns) for row in range(rows)) - covered)
     print(f"drc-windows: {len(covered)} of {window_count} windows checked, {len(missing)} left")
     if missing:
         print("drc-windows: left (column, row): " + " ".join(f"({c},{r})" for c, r in missing))
+    if list_path:
+        listed = read_list(list_path, columns, rows)
+        left = sorted(listed - covered)
+        print(f"drc-windows: {len(listed) - len(left)} of the {len(listed)} windows in {list_path} checked, {len(left)} left"
+              + (": " + " ".join(f"({c},{r})" for c, r in left) if left else ""))
     if missing and def_path:
         counts = logic_cells(def_path, die.width() / columns, die.height() / rows)
         left = sorted(counts.get(window, 0) for window in missing)

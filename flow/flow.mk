@@ -6,6 +6,12 @@ FLOW_DIR   := $(BUILD)/flow
 STAMPS     := $(FLOW_DIR)/stamps
 FLOW_ENV    = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
 
+# The routed layout that checks, views and sign-off read: the ECO's, or LAYOUT_DIR=$(FLOW_DIR) for
+# the release 1.0 layout with SIGNOFF_CONFIG=signoff/wsched.toml
+LAYOUT_DIR     ?= $(BUILD)/eco
+LAYOUT_ENV      = FLOW_BUILD=$(LAYOUT_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
+SIGNOFF_CONFIG ?= signoff/wsched_eco1.toml
+
 # RTL sources: the design's file list, or RTL_LIST=FILE with one source a line
 ifdef RTL_LIST
 RTL_SOURCES := $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
@@ -119,28 +125,29 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	@grep '^gds: ' $(FLOW_DIR)/logs/gds.log | tail -3
 
 # Insertion delay and skew at each corner, and the check's bad case
-$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.odb flow/report_clock.tcl $(SDC_FILES)
-	$(FLOW_ENV) CLOCK_CORNER=$* CHECK_STAGE=final $(LAYOUT_RUN) flow/report_clock.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 || { grep '^clock: ' $(FLOW_DIR)/logs/clock_$*.log | grep -v '   [0-9.]*$$'; exit 1; }
-	@grep '^clock: ' $(FLOW_DIR)/logs/clock_$*.log | grep -v '   [0-9.]*$$'
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/final.odb flow/report_clock.tcl $(SDC_FILES)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) CLOCK_CORNER=$* CHECK_STAGE=final $(LAYOUT_RUN) flow/report_clock.tcl > $(LAYOUT_DIR)/logs/clock_$*.log 2>&1 || { grep '^clock: ' $(LAYOUT_DIR)/logs/clock_$*.log | grep -v '   [0-9.]*$$'; exit 1; }
+	@grep '^clock: ' $(LAYOUT_DIR)/logs/clock_$*.log | grep -v '   [0-9.]*$$'
 
 # Bump feed points for the drop analysis
-$(FLOW_DIR)/reports/bump_sources.toml: $(FLOW_DIR)/final.odb flow/bump_sources.tcl
-	$(FLOW_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/bump_sources.tcl > $(FLOW_DIR)/logs/bump_sources.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/bump_sources.log; exit 1; }
-	@grep '^bump: ' $(FLOW_DIR)/logs/bump_sources.log | tail -3
+$(LAYOUT_DIR)/reports/bump_sources.toml: $(LAYOUT_DIR)/final.odb flow/bump_sources.tcl
+	$(LAYOUT_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/bump_sources.tcl > $(LAYOUT_DIR)/logs/bump_sources.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/bump_sources.log; exit 1; }
+	@grep '^bump: ' $(LAYOUT_DIR)/logs/bump_sources.log | tail -3
 
 # Hand-off views: a session for each corner's model, each mode's constraints, and the rest
 # Each model is timed with its corner's own sign-off extraction, which is copied in beside it.
 # VIEW_RC_DIR can point at the parasitics of a partial sign-off run instead.
-VIEW_DIR := $(FLOW_DIR)/handoff
-SIGNOFF_OUT ?= $(BUILD)/signoff/wsched
+VIEW_DIR := $(LAYOUT_DIR)/handoff
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 VIEW_RC_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEW_CORNERS := slow typical fast
 SENSOR_HANDOFF := $(notdir $(SENSOR_VIEWS)) droop_temp_sensor_stub.v droop_temp_sensor_model.sv
 HANDOFF_VIEWS := wsched.gds wsched.lef wsched.v wsched_pg.v wsched_func.sdc wsched_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),wsched_$(corner).lib wsched_$(corner).spef) $(SENSOR_HANDOFF) views.txt
-view_run = @mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs; \
-  $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$(1).log 2>&1 \
-  || { tail -20 $(FLOW_DIR)/logs/handoff_$(1).log; exit 1; }; grep '^views: ' $(FLOW_DIR)/logs/handoff_$(1).log
+view_run = @mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs; \
+  $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(LAYOUT_DIR)/logs/handoff_$(1).log 2>&1 \
+  || { tail -20 $(LAYOUT_DIR)/logs/handoff_$(1).log; exit 1; }; grep '^views: ' $(LAYOUT_DIR)/logs/handoff_$(1).log
 
 $(VIEW_RC_DIR)/%.spef:
 	@echo "views: $@ is missing; run make signoff-run, or point VIEW_RC_DIR at sign-off's parasitics"; exit 1
@@ -152,17 +159,17 @@ $(VIEW_DIR)/wsched_%.spef:
 	@mkdir -p $(@D)
 	cp $^ $@
 
-$(VIEW_DIR)/wsched_%.lib: $(VIEW_DIR)/wsched_%.spef $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+$(VIEW_DIR)/wsched_%.lib: $(VIEW_DIR)/wsched_%.spef $(LAYOUT_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
 	$(call view_run,$*)
 
 $(VIEW_DIR)/wsched_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wsched_$(corner).spef) \
-  $(FLOW_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+  $(LAYOUT_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
 	$(call view_run,$*)
 
-$(VIEW_DIR)/wsched.lef $(VIEW_DIR)/wsched.v $(VIEW_DIR)/wsched_pg.v &: $(FLOW_DIR)/final.odb flow/handoff.tcl
+$(VIEW_DIR)/wsched.lef $(VIEW_DIR)/wsched.v $(VIEW_DIR)/wsched_pg.v &: $(LAYOUT_DIR)/final.odb flow/handoff.tcl
 	$(call view_run,abstract)
 
-$(VIEW_DIR)/wsched.gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/wsched.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -187,11 +194,11 @@ $(VIEW_DIR)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wsched_$(cor
 	@cat $@
 
 # Placement picture of the routed block, logic density with the macros labelled
-$(FLOW_DIR)/placement.png: $(FLOW_DIR)/final.odb flow/placement_picture.py
-	$(PYTHON_EXE) flow/placement_picture.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/placement_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/placement_picture.log; exit 1; }
-	@grep '^picture: ' $(FLOW_DIR)/logs/placement_picture.log
+$(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/final.odb flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/logs/placement_picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/placement_picture.log; exit 1; }
+	@grep '^picture: ' $(LAYOUT_DIR)/logs/placement_picture.log
 
 # Picture of the routed block, with the signal layers drawn
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_RESOLUTION=0.4 PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_RESOLUTION=0.4 PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1
 	@test -s $@
