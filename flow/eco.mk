@@ -43,9 +43,10 @@ eco-synth: $(ECO_DIR)/synth/wsched.v
 $(eval $(call stamp_rule,$(ECO_DIR)/eco.hash,flow/eco.tcl $(ECO_EDITS) $(FLOW_COMMON) $(FLOW_DIR)/final.odb))
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@cp $(FLOW_DIR)/reports/floorplan.rpt $(ECO_DIR)/reports/floorplan.rpt
 	@start=$$(date +%s); $(ECO_ENV) $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }; \
+	  grep -h '^eco: ' $(ECO_DIR)/logs/eco.log | grep -v 'chain . holds'; \
 	  echo "eco: stage took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/logs/eco.log
-	@grep -h '^eco: ' $(ECO_DIR)/logs/eco.log | grep -v 'chain . holds'
 eco: $(ECO_DIR)/final.odb
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/merge_gds.py
@@ -88,3 +89,17 @@ eco-taps-case: $(ECO_DIR)/taps/base.v
 	  grep -q "FAIL $$expected" $(ECO_DIR)/taps/case.log || { echo "eco-taps missed: $$expected"; exit 1; }; done
 	@grep 'FAIL' $(ECO_DIR)/taps/case.log
 	@echo "eco-taps fails on tests/cases/eco_taps_wrong.txt, as it must"
+
+# Mutants of the new decode, edge detect and set-over-clear rule must each fail the bench
+.PHONY: eco-mutants eco-mutants-case
+eco-mutants: $(ECO_SRC)/design.json
+	python3 eco/mutants.py $(ECO_DIR)/mutants
+
+# The same check must fail on a mutant that changes nothing at the ports
+eco-mutants-case: $(ECO_SRC)/design.json
+	@if python3 eco/mutants.py $(ECO_DIR)/mutants_case --extra tests/cases/eco_mutant_equivalent.txt \
+	  --only set_over_clear_rewritten > $(ECO_DIR)/mutants_case.log 2>&1; then \
+	  echo "eco-mutants passed an equivalent mutant"; exit 1; fi
+	@grep -q 'set_over_clear_rewritten: SURVIVED' $(ECO_DIR)/mutants_case.log || { tail -5 $(ECO_DIR)/mutants_case.log; exit 1; }
+	@grep 'SURVIVED' $(ECO_DIR)/mutants_case.log | head -1
+	@echo "eco-mutants fails on tests/cases/eco_mutant_equivalent.txt, as it must"
