@@ -183,12 +183,12 @@ clock-table: clocks
 .PHONY: drop-summary drop-summary-case
 drop-summary:
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@python3 flow/drop_summary.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) | tee $(LAYOUT_DIR)/logs/drop_summary.log
+	@python3 flow/drop_summary.py $(SIGNOFF_OUT) signoff/wsched_block.toml $(SIGNOFF_CONFIG:.toml=.limits.toml) | tee $(LAYOUT_DIR)/logs/drop_summary.log
 
 # The record must fail on a run without drop files
 drop-summary-case:
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@if python3 flow/drop_summary.py tests/cases/drop_without_ir $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+	@if python3 flow/drop_summary.py tests/cases/drop_without_ir signoff/wsched_block.toml $(SIGNOFF_CONFIG:.toml=.limits.toml) \
 	  > $(LAYOUT_DIR)/logs/drop_summary_case.log 2>&1; then echo "drop-summary passed a run without drop files"; exit 1; fi
 	@grep 'FAIL no .*VDD.voltage.csv' $(LAYOUT_DIR)/logs/drop_summary_case.log
 	@echo "drop-summary fails on tests/cases/drop_without_ir, as it must"
@@ -240,11 +240,12 @@ bumps-current: $(LAYOUT_DIR)/reports/bump_sources.toml
 # on it, own checks of the ECO's layout, then sign-off, the drop at the sensor, and the hand-off
 # views read back as the shader core does
 signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case base-gds-check base-gds-check-case \
-  eco-windows scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps-current drc-windows-case
+  eco-taps eco-taps-case eco-mutants eco-mutants-case eco-windows scan-sim scan-sim-case clocks clock-case \
+  check-final check-final-case bumps-current drc-windows-case
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
 	$(MAKE) handoff-check handoff-check-case
-	$(MAKE) clock-table
+	$(MAKE) clock-table drc-windows
 
 # Sign-off of the release 1.0 layout again, in a folder of its own
 .PHONY: signoff-base

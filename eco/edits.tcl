@@ -32,7 +32,7 @@ add_gate eco_unknown_and AND2x2_ASAP7_75t_R {A _012976_ B eco_select_n Y eco_unk
 move_load _061035_/B2 eco_unknown
 
 # OR the events into read data bits 1:0 ahead of the result register
-add_gate eco_read_and AND2x2_ASAP7_75t_R {A eco_select B _012734_ Y eco_read}
+add_gate eco_read_nor NOR2x1_ASAP7_75t_R {A eco_select_n B _010315_ Y eco_read}
 add_gate eco_events_inv_0 INVx1_ASAP7_75t_R {A eco_events_n_0 Y eco_events_0}
 add_gate eco_events_inv_1 INVx1_ASAP7_75t_R {A eco_events_n_1 Y eco_events_1}
 add_gate eco_read_data_ao_0 AO21x1_ASAP7_75t_R {A1 eco_read A2 eco_events_0 B _025369_ Y eco_read_data_0}

@@ -4,7 +4,7 @@ _012596_ true reg_address[0]
 _012597_ true reg_address[1]
 _012598_ true reg_address[2]
 _012976_ true reg_address > 6
-_012734_ true reg_valid
+_010315_ inverted reg_valid
 _025215_ true reg_valid & reg_write
 _000417_ inverted reg_write_data[0]
 _000418_ inverted reg_write_data[1]

@@ -56,86 +56,36 @@ foreach name $eco_flops {
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
 }
 
-# Put each new cell at the centre of the base cells that it connects to
+# Put each new cell at the centre of the cells that it connects to, clock and scan enable aside
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set added_names [lmap inst $added { $inst getName }]
-foreach pass {1 2 3} {
-  foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-      if {[string match {clknet*} [$net getName]]} continue
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer eq $inst} continue
-        if {[lsearch -exact $added_names [$peer getName]] >= 0 && [$peer getPlacementStatus] eq "NONE"} continue
-        lassign [centre $peer] x y
-        lappend xs $x
-        lappend ys $y
+proc place_at_peers {insts} {
+  foreach pass {1 2 3} {
+    foreach inst $insts {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] in {CLK SE}} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+          lassign [centre $peer] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
-    }
-    if {[llength $xs] == 0} continue
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Clear the fill where each new cell goes, one row above and below and a micron each side
-set units [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill_rows [dict create]
-foreach fill [$block getInsts] {
-  if {[string match FILLER* [[$fill getMaster] getName]]} { dict lappend fill_rows [[$fill getBBox] yMin] $fill }
-}
-set cleared {}
-foreach inst $added {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $units}]
-  set x1 [expr {[$box xMax] + $units}]
-  set y0 [expr {[$box yMin] - $row_height}]
-  set y1 [expr {[$box yMax] + $row_height}]
-  foreach row_y [dict keys $fill_rows] {
-    if {$row_y + $row_height <= $y0 || $row_y >= $y1} continue
-    set kept {}
-    foreach fill [dict get $fill_rows $row_y] {
-      set fill_box [$fill getBBox]
-      if {[$fill_box xMax] > $x0 && [$fill_box xMin] < $x1} {
-        lappend cleared [$fill getName]
-        odb::dbInst_destroy $fill
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_rows $row_y $kept
-  }
-}
-puts "eco: [llength $cleared] fill cells cleared for the new cells"
-
-# Legalize the new cells with every base cell locked
-proc lock_base {} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+      if {[llength $xs] == 0} continue
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setPlacementStatus PLACED
     }
   }
 }
-proc unlock_base {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::base_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [dict get $::base_status $name]
-    }
-  }
-}
-lock_base
-detailed_placement
-unlock_base
+place_at_peers $added
 
 # Walk a scan chain from its input port: its flops, each with the net at its scan input
 proc chain_flops {chain} {
@@ -205,6 +155,60 @@ foreach name $eco_flops {
   puts [format "eco: %s spliced into chain %d ahead of %s, %.1f um away" $name $chain [$member getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Move the new cells again, now that the flops have their scan neighbours
+place_at_peers $added
+
+# Clear the fill where each new cell goes, one row above and below and a micron each side
+set units [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_rows [dict create]
+foreach fill [$block getInsts] {
+  if {[string match FILLER* [[$fill getMaster] getName]]} { dict lappend fill_rows [[$fill getBBox] yMin] $fill }
+}
+set cleared {}
+foreach inst $added {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $units}]
+  set x1 [expr {[$box xMax] + $units}]
+  set y0 [expr {[$box yMin] - $row_height}]
+  set y1 [expr {[$box yMax] + $row_height}]
+  foreach row_y [dict keys $fill_rows] {
+    if {$row_y + $row_height <= $y0 || $row_y >= $y1} continue
+    set kept {}
+    foreach fill [dict get $fill_rows $row_y] {
+      set fill_box [$fill getBBox]
+      if {[$fill_box xMax] > $x0 && [$fill_box xMin] < $x1} {
+        lappend cleared [$fill getName]
+        odb::dbInst_destroy $fill
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fill_rows $row_y $kept
+  }
+}
+puts "eco: [llength $cleared] fill cells cleared for the new cells"
+
+# Legalize the new cells with every base cell locked
+proc lock_base {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_base {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $::base_status $name]
+    }
+  }
+}
+lock_base
+detailed_placement
+unlock_base
 
 # Find the nets whose pins changed
 proc changed_nets {} {

@@ -1,7 +1,7 @@
 release-1.0: make signoff from a clean checkout of the release commit
 ====================================================================
 
-Release 1.0 is commit ``d166991``, tagged ``v1.0``. ``make signoff`` ran in a
+Release 1.0 is commit ``d166991``. ``make signoff`` ran in a
 fresh clone of it, beside the locked limits so that sign-off's ``lock`` check
 compared them, with an empty build folder and ``SIGNOFF_FLAGS=--release``:
 8 threads pinned to cores 8 to 14, while four DRC draws shared cores 0 to 7.
