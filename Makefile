@@ -56,7 +56,7 @@ equivalence: $(EQ_DIR)/passed
 
 # Test command: what every landing must pass
 .PHONY: ci lock function bench
-ci: lock function flow-commands flow-commands-case xcheck xcheck-case flow-ci equivalence early
+ci: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck flow-ci equivalence early
 
 lock:
 	$(SIGNOFF) lock
@@ -239,7 +239,7 @@ bumps-current: $(LAYOUT_DIR)/reports/bump_sources.toml
 # Every result from a clean checkout: the release 1.0 layout, which must repeat its GDS, the ECO
 # on it, own checks of the ECO's layout, then sign-off, the drop at the sensor, and the hand-off
 # views read back as the shader core does
-signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case base-gds-check base-gds-check-case \
+signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case eco-xcheck base-gds-check base-gds-check-case \
   eco-taps eco-taps-case eco-mutants eco-mutants-case eco-windows scan-sim scan-sim-case clocks clock-case \
   check-final check-final-case bumps-current drc-windows-case
 	$(MAKE) signoff-run

@@ -103,3 +103,9 @@ eco-mutants-case: $(ECO_SRC)/design.json
 	@grep -q 'set_over_clear_rewritten: SURVIVED' $(ECO_DIR)/mutants_case.log || { tail -5 $(ECO_DIR)/mutants_case.log; exit 1; }
 	@grep 'SURVIVED' $(ECO_DIR)/mutants_case.log | head -1
 	@echo "eco-mutants fails on tests/cases/eco_mutant_equivalent.txt, as it must"
+
+# The four-state reset check on the patched RTL
+.PHONY: eco-xcheck
+eco-xcheck: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(ECO_DIR)/xcheck \
+	  XCHECK_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')"
