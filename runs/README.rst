@@ -16,5 +16,9 @@ record of its own, ``RUN.rst``.
 ``signoff run --record`` wrote them.
 
 ``drc-draws.rst`` records the further draws of the DRC deck over the routed
-layout and the windows that they cover. ``release-1.0.rst`` records the run of
-the release.
+layout and the windows that they cover, for release 1.0's layout and for the
+ECO's. ``release-1.0.rst`` and ``release-1.1.rst`` record the runs of the
+releases. ``eco-01.rst`` records the ECO stage of release 1.1 and
+``signoff-03.rst`` its whole sign-off run. The ECO's rows give the stage's own
+timing after routing, and its area is that of the placed cells and macros
+as sign-off counts them.

@@ -311,3 +311,30 @@ stopped there. The windows left are listed above as (column, row), counted
 from the south-west corner in windows of 9.95 um. The router's own check of
 the detailed routes (0 violations, ``runs/signoff-02.rst``) covers every
 window's wiring, but not the deck's rules.
+
+Release 1.1: draws on the ECO's layout
+--------------------------------------
+
+The ECO of change request 1 (``runs/eco-01.rst``) changed 15 windows:
+(4,3) (4,4) (5,3) (5,4) (6,3) (6,4) (6,5) (7,3) (7,4) (7,5) (8,3) (8,4) (8,5)
+(9,3) (9,4), listed by ``make eco-windows`` in
+``build/eco/reports/eco_windows.txt``. A draw's windows follow its seed, so
+the draws of release 1.0 showed which seeds reach which of them. Seeds 5, 13
+and 35 together reached 14 of the 15, and none of the 40 seeds reached (8,4),
+which is one of the 43 windows left above. Those three seeds and seeds 43 to
+48 ran on the ECO's layout (final DEF sha256 ``4c661342556f``), two side by
+side at 4 threads each, each in 8 to 12 minutes, with ``signoff run --only
+drc --seed N`` in the same form as ``make drc-draws``. The whole sign-off
+run of ``runs/signoff-03.rst`` added its own draw.
+
+Every draw passed with 0 markers. ``make drc-windows`` on them gave::
+
+   drc-windows: 14 of the 15 windows in build/eco/reports/eco_windows.txt checked, 1 left: (8,4)
+
+Window (8,4) lies over the sensor, which obstructs M1 to M5, and holds no
+logic cell. Its only change is the scan link from ``u_regs.droop_high_seen``
+to the next flop of chain 4, which has to cross the sensor on M6 or above
+because chain 4 passes no nearer than 29 um east of the register block. It
+stays unchecked by the deck, for the reason the 43 windows above do: draws
+reach the emptiest windows about once in a hundred. The router reported no
+violation in it.

@@ -19,3 +19,23 @@ wsched,setup_slack_ns,0.038462
 wsched,synth_cells,59016
 wsched,timed_endpoints,49573
 wsched,wire_length_um,687884
+wsched_eco1,bench_alarm_to_stop_cycles,0
+wsched_eco1,bench_branch_lane_gops,24.177
+wsched_eco1,bench_cycles,9514
+wsched_eco1,bench_lane_gops,27.211
+wsched_eco1,bench_select_to_issue_cycles,6
+wsched_eco1,bench_window_end_ns,3778.2
+wsched_eco1,bench_window_start_ns,250.2
+wsched_eco1,cell_area_um2,9665.02
+wsched_eco1,core_area_um2,27337.5
+wsched_eco1,die_area_um2,29115.1
+wsched_eco1,excepted_endpoints,395
+wsched_eco1,exceptions,21
+wsched_eco1,hold_slack_ns,0.009814
+wsched_eco1,max_delays_ns,11.176
+wsched_eco1,period_ns,1.176
+wsched_eco1,power_mw,165.844
+wsched_eco1,setup_slack_ns,0.038462
+wsched_eco1,synth_cells,59190
+wsched_eco1,timed_endpoints,49585
+wsched_eco1,wire_length_um,688175
