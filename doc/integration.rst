@@ -11,18 +11,19 @@ west edge. This guide gives what you need to place, power, clock, constrain
 and test the block in the shader core. The ports and their cycle behaviour
 are in ``doc/interface.rst``.
 
-Unless another run is named, every figure here comes from
-``runs/signoff-02.rst``, which is ``make signoff`` from a clean checkout of
-commit ``4d0b92b``, with the verdict SIGNOFF PASS, on the same layout as the
-earlier ``runs/signoff-01.rst``. Release 1.0 is commit ``d166991`` (tag
-``v1.0``): its run, ``runs/release-1.0.rst``, wrote and checked the views
-handed off, with the checksum of each, and repeated every figure here.
+Release 1.1 is the layout of release 1.0 with one ECO, change request 1,
+which adds the ``EVENTS`` register at ring address 0x07 (see Release 1.1
+below). Unless another run is named, every figure here comes from
+``runs/signoff-03.rst``, the ECO's whole sign-off run with the verdict
+SIGNOFF PASS, and ``runs/release-1.1.rst`` repeats them from a clean checkout
+of the release commit with the release bars.
+Figures of release 1.0, commit ``d166991``, are in ``runs/release-1.0.rst``.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed block into
-``build/flow/handoff/``, and ``make handoff-check`` reads them back in a
+``build/eco/handoff/``, and ``make handoff-check`` reads them back in a
 session of its own, as a shader-core top would.
 
 .. list-table::
@@ -99,7 +100,7 @@ functional mode alone, so time scan shift at the core with the block flat.
    * - slow
      - 0.63 V, 100 C
      - sign-off's SS extraction; the kit has one set of extraction rules, so the three SPEF files are identical
-     - +0.98 ps (``fetch_valid``, clock to output); +2.53 ps with a port driver
+     - +0.99 ps (``fetch_valid``, clock to output); +2.53 ps with a port driver
    * - typical
      - 0.70 V, 25 C
      - sign-off's TT extraction; the kit has one set of extraction rules, so the three SPEF files are identical
@@ -117,10 +118,11 @@ in a small shader-core harness against the flat routed block with that
 corner's SPEF, and it reads each mode's SDC against the netlist with no
 unmatched object. The differences in the table are the largest over the 1,220
 setup, hold and clock-to-output times of the 611 timed ports at each corner,
-model in the harness less the flat block, in ``runs/signoff-02.rst``; the
-check holds them within 5 ps, twice the table interpolation seen with a port
-driver. The views are written from the routed layout that
-``runs/signoff-02.rst`` signed off.
+model in the harness less the flat block, of release 1.1's views; the check
+holds them within 5 ps, twice the table interpolation seen with a port
+driver. The views are written from the ECO's routed layout that
+``runs/signoff-03.rst`` signed off, and ``runs/release-1.1.rst`` wrote and
+checked them again from a clean checkout.
 
 Outline and pins
 ----------------
@@ -134,7 +136,7 @@ north edge towards the front end. A rotation by 90 degrees would put the M4
 pins on the north and south edges, across the layer's direction.
 
 Signal pins stand at least 5 um from the corners. The counts below are taken
-from ``build/flow/handoff/wsched.lef``, written by ``make handoff`` from the
+from ``build/eco/handoff/wsched.lef``, written by ``make handoff`` from the
 routed layout, and they agree with the pin lists of ``flow/floorplan.tcl``
 and the port widths of ``doc/interface.rst``.
 
@@ -286,7 +288,8 @@ Clock
 (5.0 ns) on the west edge. They are asynchronous to each other. The tree
 inside the block adds the insertion below, from the ``clk`` pin to the late
 arrival of the rising edge at every sink. These are the ``clock:`` lines of
-``make clocks`` and its table of macro pins in ``runs/signoff-02.rst``.
+``make clocks`` and its table of macro pins in ``runs/signoff-02.rst``,
+which release 1.1 repeats.
 Sign-off's ``clocks`` check gives the mean arrival at the port registers, to
 which the port budgets below refer: ``clk`` 205, 156 and 130 ps at SS, TT and
 FF, and ``ring_clk`` 94, 68 and 54 ps.
@@ -451,7 +454,7 @@ sensor's configuration inputs at 0.
      - pins
    * - 0 to 7
      - ``clk``
-     - 1,327 or 1,328
+     - 1,328, and 1,327 in chain 6
      - ``scan_in[7:0]``, ``scan_out[7:0]``, south edge
    * - 8
      - ``ring_clk``
@@ -465,7 +468,7 @@ has 1,328 flops, so one load or unload takes 1,328 shift cycles, 13.28 us.
 The flops have only a QN output and repair put inverters on some chain links,
 so a chain inverts its data link by link. The chain order and the inversion
 of each link are written by ``make scan-sim`` into
-``build/flow/scan/chains/chains.txt``, which is not one of the views. That
+``build/eco/scan/chains/chains.txt``, which is not one of the views. That
 shift simulation passed on the routed netlist.
 
 Outside shift, each ``scan_out`` bit carries the state of its chain's last
@@ -507,7 +510,10 @@ bumps above it.
 The sensor's 12 configuration inputs ``cfg[11:0]`` are driven by the
 ``SENSOR_CFG`` register (address 0x03, reset 0), which you write over the
 register ring. ``test_mode`` holds them at 0. The droop code, alarm and
-temperature code can be read in ``SENSOR`` (0x04). The alarm stops issue two
+temperature code can be read in ``SENSOR`` (0x04), and ``EVENTS`` (0x07)
+records the start of each alarm and throttle episode until firmware clears
+it, so that episodes shorter than the time between two ring reads are seen.
+The alarm stops issue two
 cycles after the sensor launches it, and the throttle, enabled at reset with a
 threshold of 48 and an interval of 4 (``THROTTLE`` at 0x02, reset
 0x00010430), holds op picks to one in N cycles while the droop code is at or
@@ -519,6 +525,48 @@ pin at SS. The stub has the ports alone. The simulation model takes its
 outputs from a package ``sensor_bench_pkg`` (``tb/sensor_bench_pkg.sv`` in
 the testbench), so your simulation must compile that package or one with the
 same name and members.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``EVENTS`` register at ring address 0x07 (change request
+1, ``eco/README.rst``). Bit 0 is set when the registered alarm rises and bit 1
+when the throttle engages, each until firmware writes 1 to clear it. Read
+``EVENTS`` and write back the value that you read, so that an episode that
+starts between the read and the write is kept. A read or write of 0x07 is
+answered with status 0, and 0x08 and above still answer status 2. No port,
+port budget, pin, bump or other register changes.
+
+The change is an ECO on release 1.0's routed layout: three scan flops, 20
+gates and three hold buffers, in free sites beside the register block. No
+cell of release 1.0 moved, and the outline, pins, pin order and clock tree
+are release 1.0's (sign-off's ``frozen`` check). The three flops sit on the
+clock leaf net of the register block and were spliced into chains 0, 2 and
+4, which now hold 1,328 flops each. Chain 6 keeps 1,327.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from release 1.0
+   * - ``wsched.lef``
+     - none, byte for byte
+   * - ``wsched.gds``
+     - the new cells, fill around them and 51 rerouted nets
+   * - ``wsched.v``, ``wsched_pg.v``
+     - the new cells and their connections
+   * - ``wsched_slow.lib``, ``wsched_typical.lib``, ``wsched_fast.lib``
+     - written again from the ECO's layout; the largest difference from the
+       flat block is +0.99 ps at SS (+0.98 ps in release 1.0), and the
+       typical and fast figures are unchanged
+   * - ``wsched_*.spef``, ``wsched_func.sdc``, ``wsched_shift.sdc``
+     - written again from the ECO's layout
+   * - sensor views
+     - none
+
+Every timing, clock and drop figure of this guide is the same in both
+releases, with 10,668 clock sinks in place of 10,665.
 
 Estimates
 ---------
