@@ -322,14 +322,23 @@ The ECO of change request 1 (``runs/eco-01.rst``) changed 15 windows:
 the draws of release 1.0 showed which seeds reach which of them. Seeds 5, 13
 and 35 together reached 14 of the 15, and none of the 40 seeds reached (8,4),
 which is one of the 43 windows left above. Those three seeds and seeds 43 to
-48 ran on the ECO's layout (final DEF sha256 ``4c661342556f``), two side by
+49 ran on the ECO's layout (final DEF sha256 ``4c661342556f``), two side by
 side at 4 threads each, each in 8 to 12 minutes, with ``signoff run --only
 drc --seed N`` in the same form as ``make drc-draws``. The whole sign-off
 run of ``runs/signoff-03.rst`` added its own draw.
 
-Every draw passed with 0 markers. ``make drc-windows`` on them gave::
+Every draw passed with 0 markers. ``make drc-windows`` on them and on the
+sign-off run's draw gave::
 
+   drc-windows: wsched_eco1 pass 0 markers, 59 windows, 59 new, 59 of 294 covered, def 4c661342556f
+   drc-windows: s13 pass 0 markers, 59 windows, 45 new, 104 of 294 covered, def 4c661342556f
+   drc-windows: s35 pass 0 markers, 59 windows, 36 new, 140 of 294 covered, def 4c661342556f
+   ...
+   drc-windows: s5 pass 0 markers, 59 windows, 4 new, 222 of 294 covered, def 4c661342556f
+   drc-windows: 222 of 294 windows checked, 72 left
    drc-windows: 14 of the 15 windows in build/eco/reports/eco_windows.txt checked, 1 left: (8,4)
+
+The windows that the ECO left unchanged keep the draws of release 1.0 above.
 
 Window (8,4) lies over the sensor, which obstructs M1 to M5, and holds no
 logic cell. Its only change is the scan link from ``u_regs.droop_high_seen``
