@@ -195,7 +195,7 @@ drop-summary-case:
 
 # The whole sign-off run of the routed block
 SIGNOFF_FLAGS ?=
-signoff-run: $(LAYOUT_DIR)/final.gds
+signoff-run: $(LAYOUT_DIR)/final.gds $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/synth/wsched.v)
 	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 
 # Further draws of the DRC deck's windows, one sign-off folder a seed, and the windows covered;
