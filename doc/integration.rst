@@ -16,7 +16,7 @@ which adds the ``EVENTS`` register at ring address 0x07 (see Release 1.1
 below). Unless another run is named, every figure here comes from
 ``runs/signoff-03.rst``, the ECO's whole sign-off run with the verdict
 SIGNOFF PASS, and ``runs/release-1.1.rst`` repeats them from a clean checkout
-of the release commit with the release bars.
+of the release commit, ``fdb1482``, with the release bars.
 Figures of release 1.0, commit ``d166991``, are in ``runs/release-1.0.rst``.
 
 Views

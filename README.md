@@ -22,7 +22,7 @@ release 1.1's layout. The routed picture with the power grid is
 | release | commit | record | content |
 |---|---|---|---|
 | 1.0 | `d166991` | `runs/release-1.0.rst` | the block, signed off with `signoff/wsched.toml` |
-| 1.1 | named in `runs/release-1.1.rst` | `runs/release-1.1.rst` | release 1.0's layout with change request 1, the `EVENTS` register at ring address 0x07, made as an ECO and signed off with `signoff/wsched_eco1.toml` |
+| 1.1 | `fdb1482` | `runs/release-1.1.rst` | release 1.0's layout with change request 1, the `EVENTS` register at ring address 0x07, made as an ECO and signed off with `signoff/wsched_eco1.toml` |
 
 Release 1.1 adds a sticky record of alarm and throttle episodes, because
 firmware that polls `SENSOR` over the ring misses episodes shorter than the
@@ -39,11 +39,18 @@ there, or in this checkout run `make gds` and `make signoff-base`, which signs
 off release 1.0's layout again with `signoff/wsched.toml` in
 `build/signoff/wsched-base`.
 
+Release 1.1's run, `make signoff` with `SIGNOFF_FLAGS=--release` from a
+clean checkout of `fdb1482`, rebuilt release 1.0's GDS byte for byte, ran the
+ECO stage in 22 s against 2 min 15 s for the whole flow to GDS, and gave
+SIGNOFF PASS for `wsched_eco1` with 30 checks passed, lock and record among
+them, in 50 min 9 s (`runs/release-1.1.rst`).
+
 ## Targets and results
 
 The figures come from the ECO's whole sign-off run, `runs/signoff-03.rst`
 (verdict SIGNOFF PASS, 29 checks), and from the own checks run on the same
-layout, in the build of commit `e59e466`. Every timing, clock and drop figure
+layout, in the build of commit `e59e466`. The release run of `fdb1482`
+repeated every one of them on a byte-identical layout. Every timing, clock and drop figure
 equals release 1.0's, whose figures are in `runs/release-1.0.rst`. SRAM
 timing, power and drop rest on the kit's typical-only SRAM views and the
 specification's power assumptions, so those figures are estimates.
@@ -121,7 +128,8 @@ Open:
   core must constrain `rst_n` and `ring_rst_n` itself
   (`doc/integration.rst`, Resets).
 
-`signoff/pending` is empty.
+`signoff/pending` is empty. The status above is that of the release commit
+`fdb1482`, and later commits add its record.
 
 ## Using the repository
 
