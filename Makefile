@@ -72,7 +72,8 @@ bench:
 include tools/scan.mk
 
 # Layout after placement
-.PHONY: clock_tree route gds scan-sim scan-sim-case clocks clock-case check-final check-final-case bumps
+.PHONY: clock_tree route gds scan-sim scan-sim-case clocks clock-case check-final check-final-case check-final-scan-case \
+  check-final-spare bumps
 clock_tree: $(FLOW_DIR)/clock_tree.odb
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -102,7 +103,7 @@ clock-case: $(LAYOUT_DIR)/final.odb
 # Outline, utilization, SLVT share, macros and chains of the routed block
 check-final: $(LAYOUT_DIR)/final.odb
 	$(LAYOUT_ENV) CHECK_STAGE=final $(LAYOUT_RUN) flow/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_final.log 2>&1 || { grep 'FAIL' $(LAYOUT_DIR)/logs/check_final.log; exit 1; }
-	@grep 'SLVT\|utilization\|3:2\|every target' $(LAYOUT_DIR)/logs/check_final.log
+	@grep 'SLVT\|utilization\|3:2\|spare flop\|every target' $(LAYOUT_DIR)/logs/check_final.log
 
 # The same check must fail on a stretched, crowded block with too many SLVT cells
 check-final-case: $(LAYOUT_DIR)/final.odb
@@ -112,6 +113,26 @@ check-final-case: $(LAYOUT_DIR)/final.odb
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
 	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_case.log
 	@echo "check-final fails on tests/cases/final_bad_mix.tcl, as it must"
+
+# The same check must fail on a flop off its chain, an enable on a tie cell and a spare-named flop
+# with a live input. The spare-named one still counts as a scan flop, so two are off scan_en and
+# two off the chains.
+check-final-scan-case: $(LAYOUT_DIR)/final.odb
+	@if $(LAYOUT_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_bad_scan.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/check_final_scan_case.log 2>&1; then echo "check-final passed bad scan flops"; exit 1; fi
+	@for expected in "scan flops (.* found, 2 missing: .*spare_999_sdfh_1" "every scan enable on scan_en (2 off it: .*spare_999_sdfh_1" \
+	  "1 spare-named flop kept in with an input not tied: spare_999_sdfh_1 (D)"; do \
+	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_scan_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
+	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_scan_case.log
+	@echo "check-final fails on tests/cases/final_bad_scan.tcl, as it must"
+
+# The same check must pass with one tied spare flop, which it leaves out
+check-final-spare: $(LAYOUT_DIR)/final.odb
+	@$(LAYOUT_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_spare_flop.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/check_final_spare.log 2>&1 || { grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_spare.log; exit 1; }
+	@grep -q 'ok    1 spare flop left out' $(LAYOUT_DIR)/logs/check_final_spare.log || { echo "check-final left no spare flop out"; exit 1; }
+	@grep 'spare flop\|every target' $(LAYOUT_DIR)/logs/check_final_spare.log
+	@echo "check-final passes on tests/cases/final_spare_flop.tcl, leaving its spare flop out"
 
 # Hand-off views of the routed block
 .PHONY: handoff handoff-check handoff-check-case

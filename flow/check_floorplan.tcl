@@ -208,7 +208,9 @@ expect {$bottom >= 1} "signal routing starts at M$bottom"
 
 # Scan flops and chains
 # Every flop but the synchronizers' asynchronous-reset ones is a scan flop with SE on scan_en.
-# Chains are judged once any scan input is connected.
+# Chains are judged once any scan input is connected. Spare flops, named spare_* with every input
+# on a tie cell's net, are left out of both rules. A spare-named flop with an input off a tie cell
+# is judged like the rest and is reported as well.
 puts "check: scan"
 # The enable may pass the buffers and inverter pairs that placement added; trace each SE back
 # through them and count the inversions.
@@ -227,20 +229,48 @@ proc driving_port {net} {
   }
   return ""
 }
+# Name the first four of a list
+proc listed {names} {
+  if {[llength $names] == 0} { return "" }
+  return ": [join [lrange $names 0 3] {, }]"
+}
+# Tell whether a tie cell drives a net
+proc tied {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set plain {}
-set off_enable 0
+set off_enable {}
 set scan_flops {}
+set spares 0
+set untied_spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFASR* $master]} continue
   if {[regexp {^DFF|^DHL|^DLL} $master]} { lappend plain [$inst getName] }
-  if {[string match SDF* $master]} {
-    lappend scan_flops $inst
-    if {[driving_port [[$inst findITerm SE] getNet]] ne {scan_en 0}} { incr off_enable }
+  if {![string match SDF* $master]} continue
+
+  # Leave out spare flops whose inputs are all tied
+  if {[string match spare_* [$inst getName]]} {
+    set untied {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![tied [$iterm getNet]]} { lappend untied [[$iterm getMTerm] getName] }
+    }
+    if {[llength $untied] == 0} { incr spares; continue }
+    lappend untied_spares "[$inst getName] ([join $untied {, }])"
   }
+
+  lappend scan_flops $inst
+  if {[driving_port [[$inst findITerm SE] getNet]] ne {scan_en 0}} { lappend off_enable [$inst getName] }
 }
 expect {[llength $plain] == 0} "[llength $scan_flops] scan flops, [llength $plain] plain flops or latches [lrange $plain 0 3]"
-expect {$off_enable == 0} "every scan enable on scan_en ($off_enable off it)"
+expect {[llength $untied_spares] == 0} [format "%d spare %s left out of the scan rules with every input tied, %d spare-named %s kept in with an input not tied%s" \
+  $spares [expr {$spares == 1 ? "flop" : "flops"}] [llength $untied_spares] [expr {[llength $untied_spares] == 1 ? "flop" : "flops"}] \
+  [listed $untied_spares]]
+expect {[llength $off_enable] == 0} "every scan enable on scan_en ([llength $off_enable] off it[listed $off_enable])"
 set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
@@ -295,6 +325,7 @@ if {$stitched == 0} {
     return ""
   }
   set visited 0
+  set on_chain {}
   set lengths {}
   foreach chain {0 1 2 3 4 5 6 7 8} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -312,6 +343,7 @@ if {$stitched == 0} {
       if {$kind eq "port"} { set ends $item; break }
       incr length
       set last $item
+      dict set on_chain $item 1
       dict set clocks [clock_port_of [[$item findITerm CLK] getNet]] 1
       set net [[$item findITerm QN] getNet]
     }
@@ -326,7 +358,12 @@ if {$stitched == 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   expect {$longest - $shortest <= 2} "core chains hold $shortest to $longest flops"
-  expect {$visited == [llength $scan_flops]} "the chains hold all [llength $scan_flops] scan flops ($visited found)"
+  set missing {}
+  foreach inst $scan_flops {
+    if {![dict exists $on_chain $inst]} { lappend missing [$inst getName] }
+  }
+  expect {$visited == [llength $scan_flops] && [llength $missing] == 0} \
+    "the chains hold all [llength $scan_flops] scan flops ($visited found, [llength $missing] missing[listed $missing])"
 }
 
 if {$failures} {
