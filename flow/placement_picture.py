@@ -16,6 +16,7 @@ lef_paths.append("views/droop_temp_sensor.lef")
 
 bin_um = 3.0
 physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+spare_name = re.compile(r"spare_(\d+)_")
 macro_labels = [
     (r"g_pc_bank\\?\[(\d+)\\?\]", "PC{}"),
     (r"u_ctxa_ram", "ctx A"),
@@ -50,6 +51,7 @@ def read_def(path, sizes):
     die = None
     cells = []
     macros = []
+    spares = {}
     with open(path) as text:
         in_components = False
         for line in text:
@@ -75,16 +77,24 @@ def read_def(path, sizes):
                 box = (float(x) / units, float(y) / units, width, height)
                 if master.startswith(("fakeram", "fakeregfile", "droop_temp_sensor")):
                     macros.append((name, master, box))
+                elif name.startswith("spare_"):
+                    cluster = spare_name.match(name)
+                    spares.setdefault(cluster.group(1) if cluster else name, []).append(box)
                 elif not physical.match(master):
                     cells.append(box)
     if die is None or not cells or not macros:
         raise SystemExit(f"picture: {path} has no die, cells or macros")
-    return die, cells, macros
+    return die, cells, macros, spares
 
 
 sizes = read_sizes(lef_paths)
-die, cells, macros = read_def(def_path, sizes)
-print(f"picture: {len(cells)} logic cells and {len(macros)} macros in {def_path}")
+die, cells, macros, spares = read_def(def_path, sizes)
+if spares:
+    spare_cells = sum(len(boxes) for boxes in spares.values())
+    print(f"picture: {len(cells)} logic cells, {spare_cells} spare cells in {len(spares)} clusters "
+          f"and {len(macros)} macros in {def_path}")
+else:
+    print(f"picture: {len(cells)} logic cells and {len(macros)} macros in {def_path}")
 
 # Spread each cell's area over the bins it covers
 columns = int((die[2] - die[0]) / bin_um) + 1
@@ -136,6 +146,27 @@ for name, master, (x, y, width, height) in macros:
     text = db.DText(label, db.DTrans(db.DVector(x + 0.8, y + height / 2)))
     top.shapes(text_layer).insert(text)
 
+# Draw spare cells, a frame round each cluster and a legend strip below the die
+legend_um = 0.0
+if spares:
+    spare_layer = layout.layer(5, 0)
+    cluster_layer = layout.layer(6, 0)
+    frame_um = 1.0
+    for boxes in spares.values():
+        for x, y, width, height in boxes:
+            top.shapes(spare_layer).insert(box(x, y, x + width, y + height))
+        x0 = min(x for x, _, _, _ in boxes) - frame_um
+        y0 = min(y for _, y, _, _ in boxes) - frame_um
+        x1 = max(x + width for x, _, width, _ in boxes) + frame_um
+        y1 = max(y + height for _, y, _, height in boxes) + frame_um
+        top.shapes(cluster_layer).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1),
+                                                   db.DPoint(x0, y1), db.DPoint(x0, y0)], 0.4))
+    legend_um = 7.0
+    swatch_y = die[1] - legend_um + 1.5
+    top.shapes(cluster_layer).insert(box(die[0], swatch_y, die[0] + 4.0, swatch_y + 3.0))
+    legend = db.DText("spare clusters", db.DTrans(db.DVector(die[0] + 5.5, swatch_y + 1.5)))
+    top.shapes(text_layer).insert(legend)
+
 # Render the picture
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -165,12 +196,17 @@ for band_layer, color in zip(band_layers, (0xd6e4f0, 0x9ecae1, 0x4292c6, 0x08519
     add_layer(band_layer, color, color, 0)
 add_layer(macro_layer, 0xf4b183, 0x7f3f00, 0)
 add_layer(sensor_layer, 0xe34a33, 0x7f0000, 0)
+if spares:
+    add_layer(spare_layer, 0xff00cc, 0xb00090, 0)
+    add_layer(cluster_layer, 0xff00cc, 0xb00090, 0)
 add_layer(text_layer, 0x000000, 0x000000, 0, True)
 view.max_hier()
 margin = 2.0
-view.zoom_box(box(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin))
+view.zoom_box(box(die[0] - margin, die[1] - margin - legend_um, die[2] + margin, die[3] + margin))
 width_px = 1400
-height_px = int(width_px * (die[3] - die[1] + 2 * margin) / (die[2] - die[0] + 2 * margin))
+height_px = int(width_px * (die[3] - die[1] + 2 * margin + legend_um) / (die[2] - die[0] + 2 * margin))
 view.save_image(png_path, width_px, height_px)
 os.remove(drawing)
+if spares:
+    print(f"picture: {len(spares)} spare clusters framed in magenta")
 print(f"picture: {labelled} macros labelled, density in {bin_um:.0f} um bins, wrote {png_path}")

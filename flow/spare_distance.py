@@ -1,0 +1,207 @@
+# Spare cluster reach
+
+import argparse
+import re
+import sys
+
+import numpy as np
+
+CLUSTER_CELLS = 13
+SPREAD_LIMIT_UM = 4.0
+CHUNK_SITES = 100000
+SPARE_NAME = re.compile(r"spare_(\d+)_(?:(?:sdfh|nand2|nor2|inv|buf|ao21|oa21|xor2)_\d+|tie)")
+ROW = re.compile(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (N|S|E|W|FN|FS|FE|FW)"
+                 r"(?: DO (\d+) BY (\d+)(?: STEP (-?\d+) (-?\d+))?)?(?: \+ PROPERTY .*)? ;")
+COMPONENT = re.compile(r"- (\S+) (\S+)((?: \+ .*)?) ;")
+PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW)\b")
+
+
+def fail(text):
+    print(f"spares: FAIL {text}")
+    sys.exit(1)
+
+
+# Collect the statements of interest with their first line number
+def read_statements(path):
+    statements = []
+    try:
+        text = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    with text:
+        pending = None
+        in_components = False
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if pending is None:
+                if not words:
+                    continue
+                if words[0] == "END" and words[1:2] == ["COMPONENTS"]:
+                    return statements
+                if words[0] == "COMPONENTS":
+                    in_components = True
+                elif in_components:
+                    if words[0] != "-":
+                        fail(f"{path} line {number}: cannot read {line.strip()[:120]!r}")
+                elif words[0] not in ("UNITS", "ROW"):
+                    continue
+                pending = (number, [])
+            pending[1].extend(words)
+            if words and words[-1].endswith(";"):
+                statements.append((pending[0], " ".join(pending[1])))
+                pending = None
+    if pending is not None:
+        fail(f"{path} line {pending[0]}: statement not closed")
+    fail(f"{path} has no END COMPONENTS")
+
+
+def parse_def(path):
+    units = None
+    rows = []
+    declared = None
+    components = 0
+    spares = {}
+    for number, statement in read_statements(path):
+        where = f"{path} line {number}"
+        if statement.startswith("UNITS "):
+            found = re.fullmatch(r"UNITS DISTANCE MICRONS (\d+) ;", statement)
+            if not found:
+                fail(f"{where}: cannot read {statement!r}")
+            units = int(found.group(1))
+        elif statement.startswith("ROW "):
+            found = ROW.fullmatch(statement)
+            if not found:
+                fail(f"{where}: cannot read {statement!r}")
+            name, _, x, y, _, columns, lines, step_x, step_y = found.groups()
+            columns, lines = int(columns or 1), int(lines or 1)
+            if step_x is None and (columns > 1 or lines > 1):
+                fail(f"{where}: row {name} repeats its site with no STEP")
+            rows.append((name, int(x), int(y), columns, lines, int(step_x or 0), int(step_y or 0)))
+        elif statement.startswith("COMPONENTS "):
+            found = re.fullmatch(r"COMPONENTS (\d+) ;", statement)
+            if not found:
+                fail(f"{where}: cannot read {statement!r}")
+            declared = int(found.group(1))
+        else:
+            found = COMPONENT.fullmatch(statement)
+            if not found:
+                fail(f"{where}: cannot read component {statement[:120]!r}")
+            components += 1
+            name, _, options = found.groups()
+            placed = PLACEMENT.search(options)
+            if re.search(r"\+ (PLACED|FIXED|COVER)\b", options) and not placed:
+                fail(f"{where}: cannot read the placement of {name}")
+            if not name.startswith("spare_"):
+                continue
+            cluster = SPARE_NAME.fullmatch(name)
+            if not cluster:
+                fail(f"{where}: {name} does not follow spare_C_ROLE_N or spare_C_tie")
+            if not placed or placed.group(1) == "COVER":
+                fail(f"{where}: spare cell {name} is not placed")
+            spares.setdefault(int(cluster.group(1)), []).append((name, int(placed.group(2)), int(placed.group(3))))
+    if units is None:
+        fail(f"{path} has no UNITS DISTANCE MICRONS")
+    if declared is None:
+        fail(f"{path} has no COMPONENTS section")
+    if components != declared:
+        fail(f"{path} declares {declared} components and lists {components}")
+    if not rows:
+        fail(f"{path} has no ROW")
+    if not spares:
+        fail(f"{path} has no spare cluster (no spare_* component)")
+    return units, rows, spares
+
+
+# Derive the site size from the row steps and the row pitch
+def site_size(rows):
+    widths = sorted({step_x for _, _, _, columns, _, step_x, _ in rows if columns > 1})
+    heights = {step_y for _, _, _, _, lines, _, step_y in rows if lines > 1}
+    origins = np.unique([y for _, _, y, _, _, _, _ in rows])
+    heights.update(np.diff(origins).tolist())
+    heights.discard(0)
+    if len(widths) != 1 or not heights:
+        fail(f"cannot derive one site size from the rows (steps {widths}, {len(origins)} row origins)")
+    return widths[0], min(heights)
+
+
+# Centre every site of every row
+def site_centres(rows, width, height):
+    xs, ys, owners = [], [], []
+    for index, (_, x, y, columns, lines, step_x, step_y) in enumerate(rows):
+        column_x = x + width / 2 + step_x * np.arange(columns)
+        line_y = y + height / 2 + step_y * np.arange(lines)
+        grid_x, grid_y = np.meshgrid(column_x, line_y)
+        xs.append(grid_x.ravel())
+        ys.append(grid_y.ravel())
+        owners.append(np.full(columns * lines, index, dtype=np.int32))
+    return np.concatenate(xs), np.concatenate(ys), np.concatenate(owners)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Distance from every row site to its nearest spare cluster")
+    parser.add_argument("def_path")
+    parser.add_argument("--limit", type=float, default=15.0, help="largest allowed distance in um (15)")
+    arguments = parser.parse_args()
+    limit = arguments.limit
+
+    # Read rows and spare cells
+    print(f"spares: reading {arguments.def_path}")
+    units, rows, spares = parse_def(arguments.def_path)
+    width, height = site_size(rows)
+    sites = sum(columns * lines for _, _, _, columns, lines, _, _ in rows)
+    cells = sum(len(members) for members in spares.values())
+    print(f"spares: {len(spares)} clusters, {cells} cells, {len(rows)} rows, {sites} sites "
+          f"of {width / units:.3f} x {height / units:.3f} um")
+
+    # Check each cluster's count and spread
+    failures = []
+    numbers = sorted(spares)
+    centres = np.zeros((len(numbers), 2))
+    for index, cluster in enumerate(numbers):
+        members = spares[cluster]
+        origins = np.array([(x, y) for _, x, y in members], dtype=float) / units
+        centre = origins.mean(axis=0)
+        centres[index] = centre
+        reach = np.hypot(*(origins - centre).T)
+        farthest = int(reach.argmax())
+        print(f"spares: cluster {cluster} at ({centre[0]:.2f}, {centre[1]:.2f}) um, {len(members)} cells, "
+              f"farthest {members[farthest][0]} {reach[farthest]:.2f} um from the centre")
+        if len(members) != CLUSTER_CELLS:
+            failures.append(f"cluster {cluster} holds {len(members)} cells, not {CLUSTER_CELLS}")
+        if reach[farthest] > SPREAD_LIMIT_UM:
+            failures.append(f"{members[farthest][0]} lies {reach[farthest]:.2f} um from the centre of cluster {cluster}, "
+                            f"over {SPREAD_LIMIT_UM:.0f} um")
+
+    # Measure every site against the nearest cluster, a chunk at a time
+    site_x, site_y, owners = site_centres(rows, width, height)
+    site_x /= units
+    site_y /= units
+    distance = np.empty(sites)
+    nearest = np.empty(sites, dtype=np.int32)
+    for start in range(0, sites, CHUNK_SITES):
+        stop = min(start + CHUNK_SITES, sites)
+        squared = (site_x[start:stop, None] - centres[None, :, 0]) ** 2 \
+            + (site_y[start:stop, None] - centres[None, :, 1]) ** 2
+        nearest[start:stop] = squared.argmin(axis=1)
+        distance[start:stop] = np.sqrt(squared[np.arange(stop - start), nearest[start:stop]])
+
+    # Report the worst site and the spread of distances
+    worst = int(distance.argmax())
+    largest = distance[worst]
+    where = f"({site_x[worst]:.3f}, {site_y[worst]:.3f})"
+    print(f"spares: largest distance {largest:.2f} um at site {where} in row {rows[owners[worst]][0]}, "
+          f"nearest cluster {numbers[nearest[worst]]}")
+    print(f"spares: 99th percentile {np.percentile(distance, 99):.2f} um, median {np.median(distance):.2f} um, "
+          f"{int((distance > limit).sum())} sites over {limit:g} um")
+    for text in failures:
+        print(f"spares: FAIL {text}")
+    if largest > limit:
+        print(f"spares: FAIL largest site-to-cluster distance {largest:.2f} um at {where} over {limit:g} um")
+        sys.exit(1)
+    if failures:
+        sys.exit(1)
+    print(f"spares: PASS largest site-to-cluster distance {largest:.2f} um at {where}, within {limit:g} um")
+
+
+if __name__ == "__main__":
+    main()
