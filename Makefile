@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include flow/eco.mk
+include flow/spares.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
@@ -216,7 +217,7 @@ drop-summary-case:
 
 # The whole sign-off run of the routed block
 SIGNOFF_FLAGS ?=
-signoff-run: $(LAYOUT_DIR)/final.gds $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/synth/wsched.v)
+signoff-run: $(LAYOUT_DIR)/final.gds $(if $(filter $(ECO_DIR) $(SPARES_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/synth/wsched.v)
 	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 
 # Further draws of the DRC deck's windows, one sign-off folder a seed, and the windows covered;
@@ -237,7 +238,7 @@ $(DRC_DIR)/s%.done: $(LAYOUT_DIR)/final.gds
 
 # The finished draws, and the draw of the whole sign-off run where there is one; on the ECO's
 # layout, also which of its windows were drawn
-DRC_LIST ?= $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/reports/eco_windows.txt)
+DRC_LIST ?= $(if $(filter $(ECO_DIR) $(SPARES_DIR),$(LAYOUT_DIR)),$(LAYOUT_DIR)/reports/eco_windows.txt)
 DRC_EXTRA ?= $(dir $(wildcard $(SIGNOFF_OUT)/report.json))
 drc-windows:
 	$(PYTHON_EXE) flow/drc_windows.py --def $(LAYOUT_DIR)/final.def $(if $(DRC_LIST),--windows $(DRC_LIST)) $(LAYOUT_DIR)/final.gds $(DRC_EXTRA) \

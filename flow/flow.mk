@@ -6,11 +6,12 @@ FLOW_DIR   := $(BUILD)/flow
 STAMPS     := $(FLOW_DIR)/stamps
 FLOW_ENV    = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
 
-# The routed layout that checks, views and sign-off read: the ECO's, or LAYOUT_DIR=$(FLOW_DIR) for
-# the release 1.0 layout with SIGNOFF_CONFIG=signoff/wsched.toml
-LAYOUT_DIR     ?= $(BUILD)/eco
+# The routed layout that checks, views and sign-off read: the one with spare cells, or
+# LAYOUT_DIR=$(BUILD)/eco with SIGNOFF_CONFIG=signoff/wsched_eco1.toml for release 1.1, or
+# LAYOUT_DIR=$(FLOW_DIR) with SIGNOFF_CONFIG=signoff/wsched.toml for release 1.0
+LAYOUT_DIR     ?= $(BUILD)/spares
 LAYOUT_ENV      = FLOW_BUILD=$(LAYOUT_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
-SIGNOFF_CONFIG ?= signoff/wsched_eco1.toml
+SIGNOFF_CONFIG ?= signoff/wsched_spares.toml
 
 # RTL sources: the design's file list, or RTL_LIST=FILE with one source a line
 ifdef RTL_LIST
