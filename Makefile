@@ -258,18 +258,22 @@ bumps-current: $(LAYOUT_DIR)/reports/bump_sources.toml
 	  echo "bumps: signoff/wsched_block.toml lists other feed points than $<; copy them under [power]"; exit 1; fi
 	@echo "bumps: signoff/wsched_block.toml lists the feed points of this layout"
 
-# Every result from a clean checkout: the release 1.0 layout, which must repeat its GDS, the ECO
-# on it, own checks of the ECO's layout, then sign-off, the drop at the sensor, and the hand-off
-# views read back as the shader core does
+# Every result from a clean checkout: the release 1.0 layout and release 1.1's ECO on it, each of
+# which must repeat its GDS, the spare stage on release 1.1 and own checks of its layout, then
+# sign-off, the drop at the sensor, and the hand-off views read back as the shader core does
 signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case eco-xcheck base-gds-check base-gds-check-case \
-  eco-taps eco-taps-case eco-mutants eco-mutants-case eco-windows scan-sim scan-sim-case clocks clock-case \
-  check-final check-final-case bumps-current drc-windows-case
+  eco-gds-check eco-gds-check-case eco-taps eco-taps-case eco-mutants eco-mutants-case spares-windows \
+  spares-distance spares-distance-case spares-table-check scan-sim scan-sim-case clocks clock-case \
+  check-final check-final-case check-final-scan-case check-final-spare bumps-current drc-windows-case
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
 	$(MAKE) handoff-check handoff-check-case
 	$(MAKE) clock-table drc-windows
 
-# Sign-off of the release 1.0 layout again, in a folder of its own
-.PHONY: signoff-base
+# Sign-off of release 1.1's and release 1.0's layouts again, each in a folder of its own
+.PHONY: signoff-eco1 signoff-base
+signoff-eco1: $(ECO_DIR)/final.gds
+	$(MAKE) signoff-run SIGNOFF_CONFIG=signoff/wsched_eco1.toml LAYOUT_DIR=$(ECO_DIR) SIGNOFF_OUT=$(BUILD)/signoff/wsched_eco1
+
 signoff-base:
 	$(MAKE) signoff-run SIGNOFF_CONFIG=signoff/wsched.toml LAYOUT_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(BUILD)/signoff/wsched-base
