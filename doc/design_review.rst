@@ -6,6 +6,9 @@ concrete cases through it. Each finding below gives its failing case, its
 severity, the fix that went into the plan or the reason for none, and the
 testbench run or layout run that covers it. Runs named ``+test=...`` are runs
 of ``wsched_tb``. A second review of the plan added the findings R12 to R16.
+The review of the spare cells of release 1.2 added S1 to S7. Its table stands
+ahead of the second review's, because the patch of release 1.1 adds that
+release's own review at the end of this file.
 
 First review
 ------------
@@ -140,6 +143,97 @@ First review
      - low
      - Clock-gate enables include the reset.
      - ``+test=resets``
+
+Spare cells review
+------------------
+
+The plan for the spare cells of release 1.2, with its sketch of release 1.3,
+was reviewed against the approach, the flow's scripts and a model of the
+floorplan, and then against its text. The table keeps the seven faults found.
+The plan was fixed before the stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop with ``CLK``, ``SI`` and ``SE`` tied fails the final
+       check twice, since it is on no chain and its scan enable comes from a
+       tie cell, so ``make check-final`` and ``make signoff`` fail.
+     - high
+     - Both scan rules leave out a flop only when it is named as a spare and
+       every input is tied.
+     - ``make check-final`` on the spare layout (88 spare flops left out);
+       ``make check-final-scan-case``, where a functional flop off its chain,
+       one with its enable on a tie cell and a spare-named flop with a live
+       input must fail; ``make check-final-spare``
+   * - S2
+     - The ECO stage cannot carry spares. It hangs every new flop on one
+       clock leaf, splices only into the shortest chains, one flop each, so
+       the second spare stops it, and places a cell at the centre of its
+       placed neighbours, which a tied spare does not have.
+     - high
+     - A stage of its own, ``flow/spares.tcl``, with targets chosen by
+       coverage and placed with the base locked, and tied clock and scan
+       pins.
+     - the stage's log of each cluster's target and place;
+       ``make check-final``
+   * - S3
+     - The count did not meet the coverage. At 20 um about half the sites are
+       over 10 um from a spare, a 10 um rule needs about 150 clusters, and
+       centroid placement misses it at 10.2 um before legalization.
+     - medium
+     - Clusters by the control units, then at the farthest site until every
+       site is within 14 um, against a rule of 15 um; those by the register
+       block and the throttle lie within 10 um of the nets that release 1.3
+       taps.
+     - ``make spares-distance`` on the final DEF (14.96 um) and
+       ``make spares-distance-case``; the stage's log of the distances to the
+       tapped nets (4.22 um at most)
+   * - S4
+     - A metal-only release cannot be shown with release 1.1's frozen table,
+       because hold repair inserts buffers, refill moves fill, and placement
+       compares only base cells by name.
+     - medium
+     - Release 1.3 keeps base layers with fill, inserts and refills nothing,
+       and fixes hold through spare buffers, two a cluster.
+     - release 1.3's frozen check with base layers, and a copy with one fill
+       cell moved that must fail it; not run in release 1.2
+   * - S5
+     - A used spare keeps its spare name, so equivalence by name cannot pair
+       it, and renamed, it counts as one cell removed and one added, which
+       release 1.1's goal of none removed fails.
+     - medium
+     - Release 1.3's goals bound cells added and removed at the number
+       renamed, and resized and moved at 0.
+     - release 1.3's frozen, goals, equiv and rtl checks; not run in
+       release 1.2
+   * - S6
+     - Clusters in the windows that no draw of release 1.0 reached would be
+       drawn about 1% of the time per draw, and the tie nets change the wire
+       counts that rank the draw, so release 1.1's seeds draw other windows.
+     - medium
+     - No cluster in those windows where the coverage allows, each one that
+       must go there listed, and a full set of draws on the spare layout.
+     - the stage keeps every cell half a micron out of those windows; one
+       cluster, at the north-east corner, had to go in (20,13);
+       ``make drc-windows`` on the draws of the spare layout
+   * - S7
+     - One ``[frozen]`` table has one except list. A renamed spare must be
+       excepted for placement and the clock tree, and that except then hides
+       it from base layers, so a used spare moved by one site passes.
+     - medium
+     - Base layers are held with no except, either with the spares keeping
+       their names where equivalence pairs them by function, or by a second
+       configuration that holds base layers alone; release 1.3 settles
+       which.
+     - release 1.3, a bad case that moves one used spare by one site and
+       must fail; not run in release 1.2
 
 Second review
 -------------

@@ -262,6 +262,39 @@ logic. It has a 3 um placement halo, and its LEF obstructs M1 to M5 over it,
 so no signal crosses it below M6. The west bank's result crosses above it on
 M6 and M7 or passes around the halo.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries clusters of unused cells, so that a change
+after the base layers are taped out can be made in metal alone. A cluster
+holds a scan flop, two each of ``NAND2``, ``NOR2``, inverter and buffer, one
+each of ``AO21``, ``OA21`` and ``XOR2``, and a tie cell that holds every input
+low: 4.97 um of row, 1.34 um2. Two clusters stand by the register block and
+one each by the throttle, select, the scoreboard, the barrier control, the
+credit counters and the ring node. The others fill in until every row site
+lies within 15 um of a cluster, so that a metal-only change reaches one over
+a short wire. A 14 um target leaves room for the cells' final places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - clusters
+     - 88, 1,144 cells
+   * - spare area
+     - 118 um2, 0.4% of the core
+   * - fill of release 1.1 before the spares
+     - 8,311 um2
+   * - largest distance from a row site to a cluster
+     - 14.96 um
+
+A spare flop has M2 across its whole width, and the spares are added after
+routing without moving a base wire, so each flop needs 1.35 um of free row
+with no M2 of the base above it. The dense logic just south of context B's
+macro has none within 10 um, which is why the largest distance lies there.
+
 Power grid
 ----------
 
