@@ -39,3 +39,23 @@ wsched_eco1,setup_slack_ns,0.038462
 wsched_eco1,synth_cells,59190
 wsched_eco1,timed_endpoints,49585
 wsched_eco1,wire_length_um,688175
+wsched_spares,bench_alarm_to_stop_cycles,0
+wsched_spares,bench_branch_lane_gops,24.177
+wsched_spares,bench_cycles,9514
+wsched_spares,bench_lane_gops,27.211
+wsched_spares,bench_select_to_issue_cycles,6
+wsched_spares,bench_window_end_ns,3778.2
+wsched_spares,bench_window_start_ns,250.2
+wsched_spares,cell_area_um2,9783.06
+wsched_spares,core_area_um2,27337.5
+wsched_spares,die_area_um2,29115.1
+wsched_spares,excepted_endpoints,395
+wsched_spares,exceptions,21
+wsched_spares,hold_slack_ns,0.009814
+wsched_spares,max_delays_ns,11.176
+wsched_spares,period_ns,1.176
+wsched_spares,power_mw,165.845
+wsched_spares,setup_slack_ns,0.03846
+wsched_spares,synth_cells,59190
+wsched_spares,timed_endpoints,49585
+wsched_spares,wire_length_um,688811
