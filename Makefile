@@ -267,7 +267,7 @@ signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case eco-xcheck 
   check-final check-final-case check-final-scan-case check-final-spare bumps-current drc-windows-case
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
-	$(MAKE) handoff-check handoff-check-case
+	$(MAKE) handoff-check handoff-check-case views-compare views-compare-case
 	$(MAKE) clock-table drc-windows
 
 # Sign-off of release 1.1's and release 1.0's layouts again, each in a folder of its own
