@@ -11,19 +11,22 @@ west edge. This guide gives what you need to place, power, clock, constrain
 and test the block in the shader core. The ports and their cycle behaviour
 are in ``doc/interface.rst``.
 
-Release 1.1 is the layout of release 1.0 with one ECO, change request 1,
-which adds the ``EVENTS`` register at ring address 0x07 (see Release 1.1
-below). Unless another run is named, every figure here comes from
-``runs/signoff-03.rst``, the ECO's whole sign-off run with the verdict
-SIGNOFF PASS, and ``runs/release-1.1.rst`` repeats them from a clean checkout
-of the release commit, ``fdb1482``, with the release bars.
-Figures of release 1.0, commit ``d166991``, are in ``runs/release-1.0.rst``.
+Release 1.2 is the layout of release 1.0 with one ECO, change request 1,
+which adds the ``EVENTS`` register at ring address 0x07 (release 1.1), and
+with 88 clusters of spare cells for changes made in metal alone (release
+1.2). See the sections of those names below. Unless another run is named,
+every figure here comes from ``runs/signoff-04.rst``, the whole sign-off run
+of the spare layout with the verdict SIGNOFF PASS, and
+``runs/release-1.2.rst`` repeats them from a clean checkout of the release
+commit with the release bars. Figures of release 1.1, commit ``fdb1482``,
+are in ``runs/release-1.1.rst``, and of release 1.0, commit ``d166991``, in
+``runs/release-1.0.rst``.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed block into
-``build/eco/handoff/``, and ``make handoff-check`` reads them back in a
+``build/spares/handoff/``, and ``make handoff-check`` reads them back in a
 session of its own, as a shader-core top would.
 
 .. list-table::
@@ -100,7 +103,7 @@ functional mode alone, so time scan shift at the core with the block flat.
    * - slow
      - 0.63 V, 100 C
      - sign-off's SS extraction; the kit has one set of extraction rules, so the three SPEF files are identical
-     - +0.99 ps (``fetch_valid``, clock to output); +2.53 ps with a port driver
+     - +0.99 ps (``fetch_valid``, clock to output); +2.54 ps with a port driver
    * - typical
      - 0.70 V, 25 C
      - sign-off's TT extraction; the kit has one set of extraction rules, so the three SPEF files are identical
@@ -118,10 +121,10 @@ in a small shader-core harness against the flat routed block with that
 corner's SPEF, and it reads each mode's SDC against the netlist with no
 unmatched object. The differences in the table are the largest over the 1,220
 setup, hold and clock-to-output times of the 611 timed ports at each corner,
-model in the harness less the flat block, of release 1.1's views; the check
+model in the harness less the flat block, of release 1.2's views; the check
 holds them within 5 ps, twice the table interpolation seen with a port
-driver. The views are written from the ECO's routed layout that
-``runs/signoff-03.rst`` signed off, and ``runs/release-1.1.rst`` wrote and
+driver. The views are written from the spare layout that
+``runs/signoff-04.rst`` signed off, and ``runs/release-1.2.rst`` wrote and
 checked them again from a clean checkout.
 
 Outline and pins
@@ -136,7 +139,7 @@ north edge towards the front end. A rotation by 90 degrees would put the M4
 pins on the north and south edges, across the layer's direction.
 
 Signal pins stand at least 5 um from the corners. The counts below are taken
-from ``build/eco/handoff/wsched.lef``, written by ``make handoff`` from the
+from ``build/spares/handoff/wsched.lef``, written by ``make handoff`` from the
 routed layout, and they agree with the pin lists of ``flow/floorplan.tcl``
 and the port widths of ``doc/interface.rst``.
 
@@ -289,7 +292,7 @@ Clock
 inside the block adds the insertion below, from the ``clk`` pin to the late
 arrival of the rising edge at every sink. These are the ``clock:`` lines of
 ``make clocks`` and its table of macro pins in ``runs/signoff-02.rst``,
-which release 1.1 repeats.
+which releases 1.1 and 1.2 repeat within 0.1 ps.
 Sign-off's ``clocks`` check gives the mean arrival at the port registers, to
 which the port budgets below refer: ``clk`` 205, 156 and 130 ps at SS, TT and
 FF, and ``ring_clk`` 94, 68 and 54 ps.
@@ -299,13 +302,13 @@ FF, and ``ring_clk`` 94, 68 and 54 ps.
    :widths: 12 30 14 26 18
 
    * - corner
-     - insertion, 10,665 sinks
+     - insertion, 10,668 sinks
      - skew
      - 22 SRAMs (estimate)
      - sensor
    * - SS
      - 201.9 to 251.0 ps
-     - 49.1 ps
+     - 49.2 ps
      - 204.8 to 230.2 ps
      - 206.0 ps
    * - TT
@@ -468,7 +471,7 @@ has 1,328 flops, so one load or unload takes 1,328 shift cycles, 13.28 us.
 The flops have only a QN output and repair put inverters on some chain links,
 so a chain inverts its data link by link. The chain order and the inversion
 of each link are written by ``make scan-sim`` into
-``build/eco/scan/chains/chains.txt``, which is not one of the views. That
+``build/spares/scan/chains/chains.txt``, which is not one of the views. That
 shift simulation passed on the routed netlist.
 
 Outside shift, each ``scan_out`` bit carries the state of its chain's last
@@ -567,6 +570,102 @@ clock leaf net of the register block and were spliced into chains 0, 2 and
 
 Every timing, clock and drop figure of this guide is the same in both
 releases, with 10,668 clock sinks in place of 10,665.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 is release 1.1's layout with 88 clusters of unused cells, so that
+a later change can be made in metal and vias alone once the base layers are
+taped out. Nothing else changes: no cell of release 1.1 is moved, resized or
+removed, no existing net gains a pin or loses a wire, and the function,
+ports, pins, clock tree and scan chains are release 1.1's.
+
+Each cluster holds 13 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - cell
+     - count
+     - typical use in a metal-only change
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register bit, with a ``NOR2`` for its synchronous reset
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - decode and enables, or a multiplexer from three ``NAND2``
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - polarity
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - a hold or drive fix, since no cell can be added
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 1 each
+     - a read-data OR, a set-over-clear
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - an edge detect or a compare
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the cluster low
+
+The cells of cluster C are named ``spare_C_ROLE_N`` (for example
+``spare_17_nand2_1``) and ``spare_C_tie``, and its tie net ``spare_C_low``.
+Every input, the flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is on the
+tie net, and every output is open. A spare flop is therefore neither a clock
+sink nor on a scan chain. ``doc/spare_cells.csv`` lists each cell with its
+master, the lower-left corner of its place in um and its orientation. It is
+written by the spare stage (``flow/spares.tcl``).
+
+Two clusters lie beside the register block, between the address decode, the
+write strobe and the read-data register, and one beside the throttle and the
+registered alarm, each within 4.3 um of those nets. One cluster each lies by
+select, the scoreboard, the barrier control, the credit counters and the ring
+node, and the rest were added at the row site farthest from any cluster until
+every site lies within 15 um of one (14.96 um at worst, ``make
+spares-distance``). The spare flop's M2 and the cells' pins must keep clear of
+release 1.1's wiring, so no cluster lies in the dense logic just south of
+context B's macro. No spare cell lies in a macro's or the sensor's halo.
+
+To use a spare in a metal-only change, take the input off the tie net and
+route it to its signal, and route the output to its loads. A spare flop also
+needs its ``CLK`` on the nearest leaf net of its clock (``clk``, or
+``ring_clk`` by the ring node), a link into the nearest chain of that clock,
+so that the core chains stay within two flops of each other, its ``SE`` on
+the chain's enable, and a ``NOR2`` from the same cluster for a synchronous
+reset, because no scan flop of the kit has one. The spares are not tested by
+scan until they are used, and an unused spare draws only leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from release 1.1
+   * - ``wsched.lef``
+     - none, byte for byte (``make views-compare``)
+   * - ``wsched.gds``
+     - the spare cells, their tie nets and the fill around them
+   * - ``wsched.v``, ``wsched_pg.v``
+     - the spare cells and their tie nets
+   * - ``wsched_slow.lib``, ``wsched_typical.lib``, ``wsched_fast.lib``
+     - written again from the spare layout, with release 1.1's pins and arcs;
+       at the index points that both releases' tables share, figures moved
+       by 1.0 ps at most at SS, 0.65 ps at TT and 0.46 ps at FF, all on
+       ``iss_mask[23]``'s clock to output (``make views-compare``); the
+       largest difference from the flat block is +0.99 ps at SS, +2.54 ps
+       with a port driver
+   * - ``wsched_*.spef``, ``wsched_func.sdc``, ``wsched_shift.sdc``
+     - written again from the spare layout
+   * - sensor views
+     - none
+
+The tie wires add a fraction of a femtofarad to some base nets beside them,
+so the setup slack at TT and FF and the recovery slack of ``rst_n`` moved by
+at most 0.8 ps, and the clock skew at SS by 0.1 ps (``runs/signoff-04.rst``).
+Hold, the drop and every other figure of this guide are release 1.1's.
 
 Estimates
 ---------
