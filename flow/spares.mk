@@ -53,7 +53,7 @@ eco-gds-check-case: $(ECO_DIR)/final.gds
 
 # Every row site of the spare layout must lie within 15 um of a spare cluster
 .PHONY: spares-distance spares-distance-case
-spares-distance:
+spares-distance: $(SPARES_DIR)/final.odb
 	python3 flow/spare_distance.py $(SPARES_DIR)/final.def
 
 # The reach check must fail on a copy of the spare layout with one cluster taken out.
@@ -61,7 +61,7 @@ spares-distance:
 # within 15 um of some 5,400 sites there, which are then up to 20.4 um from another. Not every
 # cluster would serve: some could be taken out with every site still within 15 um.
 SPARE_CASE_CLUSTER ?= 18
-spares-distance-case:
+spares-distance-case: $(SPARES_DIR)/final.odb
 	@mkdir -p $(SPARES_DIR)/case
 	@python3 tests/cases/spare_drop_cluster.py $(SPARES_DIR)/final.def $(SPARES_DIR)/case/final.def $(SPARE_CASE_CLUSTER) \
 	  > $(SPARES_DIR)/case/drop.log 2>&1 || { cat $(SPARES_DIR)/case/drop.log; exit 1; }
