@@ -54,6 +54,18 @@ Against release 1.1
    * - hold WNS, ``shift``, SS / TT / FF
      - +22.1 / +19.5 / +9.8 ps
      - +22.1 / +19.5 / +9.8 ps
+   * - clock insertion over 10,668 sinks, SS / TT / FF (``make clocks``)
+     - 201.9-251.0 / 153.0-189.7 / 126.7-159.9 ps
+     - the same
+   * - clock skew, SS / TT / FF (``make clocks``)
+     - 49.1 / 36.7 / 33.3 ps
+     - 49.2 / 36.7 / 33.3 ps
+   * - hand-off models less the flat block, SS / TT / FF (``make handoff-check``)
+     - +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver
+     - +0.99 / -0.43 / +0.38 ps, +2.54 ps with a port driver
+   * - Liberty figures against release 1.1's at common index points, SS / TT / FF (``make views-compare``)
+     -
+     - 1.0 / 0.65 / 0.46 ps at most, all on ``iss_mask[23]`` clock to output; LEF equal byte for byte
    * - mean arrival at the port registers, ``clk`` / ``ring_clk``
      - 205 / 94, 156 / 68, 130 / 54 ps
      - the same
@@ -83,7 +95,11 @@ neighbour there before. Comparing the SS extraction of both layouts, 2,909
 base nets changed, 71 clock leaf nets among them: 2,763 gained up to 0.17 fF
 each, and 146 lost up to 0.08 fF where a tie wire came between them and a
 base neighbour. The paths' delays and their clocks' arrivals
-moved by those fractions of a picosecond. The spare cells are neither clock
+moved by those fractions of a picosecond, and so did the clock skew at SS
+and the models' clock-to-output times. The largest model change, 1.0 ps on
+``iss_mask[23]`` at SS, is a port output whose wire gained coupling to a tie
+wire; the models still agree with the flat block of this layout within the
+figures above. The spare cells are neither clock
 sinks nor on any timed path, since every input is tied and every output open.
 The power and drop figures do not move at the shown precision: 88 tie cells
 and 1,056 logic cells with constant inputs add only leakage.
