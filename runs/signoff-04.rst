@@ -97,8 +97,9 @@ each, and 146 lost up to 0.08 fF where a tie wire came between them and a
 base neighbour. The paths' delays and their clocks' arrivals
 moved by those fractions of a picosecond, and so did the clock skew at SS
 and the models' clock-to-output times. The largest model change, 1.0 ps on
-``iss_mask[23]`` at SS, is a port output whose wire gained coupling to a tie
-wire; the models still agree with the flat block of this layout within the
+``iss_mask[23]`` at SS, is the clock to output of a port whose register's
+output net (``_000574_``) gained 0.08 fF, 12% of its capacitance, beside a
+tie wire; the models still agree with the flat block of this layout within the
 figures above. The spare cells are neither clock
 sinks nor on any timed path, since every input is tied and every output open.
 The power and drop figures do not move at the shown precision: 88 tie cells
