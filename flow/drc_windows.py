@@ -139,7 +139,11 @@ def main():
         new = len(windows - covered)
         covered |= windows
         inputs = report.get("inputs", {})
-        def_hash = next((value for key, value in inputs.items() if key.endswith("final.def")), "?")[:12]
+        # Name the layout's own DEF, not the start DEF that a frozen table also lists
+        def_hash = inputs.get(os.path.normpath(def_path)) if def_path else None
+        if def_hash is None:
+            def_hash = next((value for key, value in inputs.items() if key.endswith("final.def")), "?")
+        def_hash = def_hash[:12]
         print(f"drc-windows: {os.path.basename(folder.rstrip('/'))} {status} {violations} markers, "
               f"{len(windows)} windows, {new} new, {len(covered)} of {window_count} covered, def {def_hash}")
     missing = sorted(set((column, row) for column in range(columns) for row in range(rows)) - covered)
