@@ -127,13 +127,16 @@ check-final-scan-case: $(LAYOUT_DIR)/final.odb
 	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_scan_case.log
 	@echo "check-final fails on tests/cases/final_bad_scan.tcl, as it must"
 
-# The same check must pass with one tied spare flop, which it leaves out
-check-final-spare: $(LAYOUT_DIR)/final.odb
+# The same check must pass with one tied spare flop more, which it leaves out with the rest
+check-final-spare: $(LAYOUT_DIR)/final.odb check-final
 	@$(LAYOUT_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_spare_flop.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/logs/check_final_spare.log 2>&1 || { grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_spare.log; exit 1; }
-	@grep -q 'ok    1 spare flop left out' $(LAYOUT_DIR)/logs/check_final_spare.log || { echo "check-final left no spare flop out"; exit 1; }
+	@layout=$$(sed -n 's/^  ok    \([0-9]*\) spare flops\{0,1\} left out.*/\1/p' $(LAYOUT_DIR)/logs/check_final.log); \
+	  with_case=$$(sed -n 's/^  ok    \([0-9]*\) spare flops\{0,1\} left out.*/\1/p' $(LAYOUT_DIR)/logs/check_final_spare.log); \
+	  test -n "$$layout" && test "$$with_case" = "$$((layout + 1))" || \
+	  { echo "check-final left out $$with_case spare flops with the case, not one more than the layout's $$layout"; exit 1; }
 	@grep 'spare flop\|every target' $(LAYOUT_DIR)/logs/check_final_spare.log
-	@echo "check-final passes on tests/cases/final_spare_flop.tcl, leaving its spare flop out"
+	@echo "check-final passes on tests/cases/final_spare_flop.tcl, leaving its spare flop out with the layout's"
 
 # Hand-off views of the routed block
 .PHONY: handoff handoff-check handoff-check-case
