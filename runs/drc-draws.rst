@@ -356,11 +356,13 @@ The spare stage (``runs/spares-01.rst``) changed 113 windows, listed by
 nets change each window's wire count, on which the draw's ranking rests, so
 the seeds that reached release 1.1's windows draw others here, and a fresh
 set of draws ran on the spare layout (final DEF sha256 ``3873d4bf50f7``):
-seeds 1 to 22 with ``make drc-draws`` two side by side at 3 threads, and
+seeds 1 to 28 with ``make drc-draws`` two side by side at 3 threads, and
 seeds 46 to 61 two side by side at 4 threads, beside the sign-off runs of
-``runs/signoff-04.rst``, whose draw counts too. Each draw took 504 to 899 s.
+``runs/signoff-04.rst``, whose draw counts too. Each draw took 504 to
+1,039 s. The draws of seeds 29, 30, 62 and 63 were stopped unfinished to
+free the cores for the release run, and are not counted.
 
-Every draw passed with 0 markers. ``make drc-windows`` on the 39 draws gave::
+Every draw passed with 0 markers. ``make drc-windows`` on the 45 draws gave::
 
    drc-windows: wsched_spares pass 0 markers, 59 windows, 59 new, 59 of 294 covered, def
         3873d4bf50f7
@@ -379,40 +381,46 @@ Every draw passed with 0 markers. ``make drc-windows`` on the 39 draws gave::
    drc-windows: s20 pass 0 markers, 59 windows, 0 new, 226 of 294 covered, def 3873d4bf50f7
    drc-windows: s21 pass 0 markers, 59 windows, 1 new, 227 of 294 covered, def 3873d4bf50f7
    drc-windows: s22 pass 0 markers, 59 windows, 1 new, 228 of 294 covered, def 3873d4bf50f7
-   drc-windows: s3 pass 0 markers, 59 windows, 1 new, 229 of 294 covered, def 3873d4bf50f7
-   drc-windows: s4 pass 0 markers, 59 windows, 4 new, 233 of 294 covered, def 3873d4bf50f7
-   drc-windows: s46 pass 0 markers, 59 windows, 0 new, 233 of 294 covered, def 3873d4bf50f7
-   drc-windows: s47 pass 0 markers, 59 windows, 5 new, 238 of 294 covered, def 3873d4bf50f7
-   drc-windows: s48 pass 0 markers, 59 windows, 1 new, 239 of 294 covered, def 3873d4bf50f7
-   drc-windows: s49 pass 0 markers, 59 windows, 2 new, 241 of 294 covered, def 3873d4bf50f7
-   drc-windows: s5 pass 0 markers, 59 windows, 2 new, 243 of 294 covered, def 3873d4bf50f7
-   drc-windows: s50 pass 0 markers, 59 windows, 1 new, 244 of 294 covered, def 3873d4bf50f7
-   drc-windows: s51 pass 0 markers, 59 windows, 0 new, 244 of 294 covered, def 3873d4bf50f7
-   drc-windows: s52 pass 0 markers, 59 windows, 0 new, 244 of 294 covered, def 3873d4bf50f7
-   drc-windows: s53 pass 0 markers, 59 windows, 1 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s54 pass 0 markers, 59 windows, 0 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s55 pass 0 markers, 59 windows, 0 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s56 pass 0 markers, 59 windows, 0 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s57 pass 0 markers, 59 windows, 0 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s58 pass 0 markers, 59 windows, 0 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s59 pass 0 markers, 59 windows, 0 new, 245 of 294 covered, def 3873d4bf50f7
-   drc-windows: s6 pass 0 markers, 59 windows, 1 new, 246 of 294 covered, def 3873d4bf50f7
-   drc-windows: s60 pass 0 markers, 59 windows, 1 new, 247 of 294 covered, def 3873d4bf50f7
-   drc-windows: s61 pass 0 markers, 59 windows, 0 new, 247 of 294 covered, def 3873d4bf50f7
-   drc-windows: s7 pass 0 markers, 59 windows, 0 new, 247 of 294 covered, def 3873d4bf50f7
-   drc-windows: s8 pass 0 markers, 59 windows, 0 new, 247 of 294 covered, def 3873d4bf50f7
-   drc-windows: s9 pass 0 markers, 59 windows, 1 new, 248 of 294 covered, def 3873d4bf50f7
-   drc-windows: 248 of 294 windows checked, 46 left
+   drc-windows: s23 pass 0 markers, 59 windows, 3 new, 231 of 294 covered, def 3873d4bf50f7
+   drc-windows: s24 pass 0 markers, 59 windows, 2 new, 233 of 294 covered, def 3873d4bf50f7
+   drc-windows: s25 pass 0 markers, 59 windows, 2 new, 235 of 294 covered, def 3873d4bf50f7
+   drc-windows: s26 pass 0 markers, 59 windows, 0 new, 235 of 294 covered, def 3873d4bf50f7
+   drc-windows: s27 pass 0 markers, 59 windows, 0 new, 235 of 294 covered, def 3873d4bf50f7
+   drc-windows: s28 pass 0 markers, 59 windows, 1 new, 236 of 294 covered, def 3873d4bf50f7
+   drc-windows: s3 pass 0 markers, 59 windows, 1 new, 237 of 294 covered, def 3873d4bf50f7
+   drc-windows: s4 pass 0 markers, 59 windows, 3 new, 240 of 294 covered, def 3873d4bf50f7
+   drc-windows: s46 pass 0 markers, 59 windows, 0 new, 240 of 294 covered, def 3873d4bf50f7
+   drc-windows: s47 pass 0 markers, 59 windows, 4 new, 244 of 294 covered, def 3873d4bf50f7
+   drc-windows: s48 pass 0 markers, 59 windows, 0 new, 244 of 294 covered, def 3873d4bf50f7
+   drc-windows: s49 pass 0 markers, 59 windows, 2 new, 246 of 294 covered, def 3873d4bf50f7
+   drc-windows: s5 pass 0 markers, 59 windows, 1 new, 247 of 294 covered, def 3873d4bf50f7
+   drc-windows: s50 pass 0 markers, 59 windows, 0 new, 247 of 294 covered, def 3873d4bf50f7
+   drc-windows: s51 pass 0 markers, 59 windows, 0 new, 247 of 294 covered, def 3873d4bf50f7
+   drc-windows: s52 pass 0 markers, 59 windows, 0 new, 247 of 294 covered, def 3873d4bf50f7
+   drc-windows: s53 pass 0 markers, 59 windows, 1 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s54 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s55 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s56 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s57 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s58 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s59 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s6 pass 0 markers, 59 windows, 0 new, 248 of 294 covered, def 3873d4bf50f7
+   drc-windows: s60 pass 0 markers, 59 windows, 1 new, 249 of 294 covered, def 3873d4bf50f7
+   drc-windows: s61 pass 0 markers, 59 windows, 0 new, 249 of 294 covered, def 3873d4bf50f7
+   drc-windows: s7 pass 0 markers, 59 windows, 0 new, 249 of 294 covered, def 3873d4bf50f7
+   drc-windows: s8 pass 0 markers, 59 windows, 0 new, 249 of 294 covered, def 3873d4bf50f7
+   drc-windows: s9 pass 0 markers, 59 windows, 1 new, 250 of 294 covered, def 3873d4bf50f7
+   drc-windows: 250 of 294 windows checked, 44 left
    drc-windows: left (column, row): (0,0) (0,1) (0,3) (0,4) (0,5) (0,6) (0,7) (0,8) (0,9) (0,10)
-        (0,11) (1,0) (1,11) (1,12) (1,13) (2,0) (3,0) (3,2) (3,6) (3,8) (3,9) (3,10) (6,11) (6,12)
-        (6,13) (8,4) (14,2) (14,3) (14,4) (14,6) (14,7) (17,4) (17,9) (19,12) (19,13) (20,0) (20,1)
-        (20,2) (20,4) (20,5) (20,6) (20,7) (20,8) (20,9) (20,10) (20,13)
+        (0,11) (1,0) (1,11) (1,12) (1,13) (2,0) (3,0) (3,2) (3,6) (3,8) (3,9) (3,10) (6,11) (6,13)
+        (8,4) (14,2) (14,3) (14,4) (14,6) (14,7) (17,4) (17,9) (19,12) (19,13) (20,0) (20,2) (20,4)
+        (20,5) (20,6) (20,7) (20,8) (20,9) (20,10) (20,13)
    drc-windows: 111 of the 113 windows in build/spares/reports/eco_windows.txt checked, 2 left:
         (0,1) (20,13)
-   drc-windows: logic cells in a window left: 0 to 41, 33 of 46 with none; in a window checked: 0
-        to 498, median 266
+   drc-windows: logic cells in a window left: 0 to 41, 31 of 44 with none; in a window checked: 0
+        to 498, median 265
 
-The draws reached 111 of the 113 changed windows and 248 of the die's 294.
+The draws reached 111 of the 113 changed windows and 250 of the die's 294.
 Two changed windows are left. (0,1) holds cluster 14, at (6.2, 10.7) um on
 the die's west edge just below PC0's macro. The window is mostly macro, which
 the draws reach rarely, and no draw of this set reached it. (20,13), at the

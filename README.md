@@ -96,7 +96,7 @@ assumptions, so those figures are estimates.
 | cells | 48,000 planned, 96,000 ceiling | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
 | outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
 | router violations, DRC, LVS | none | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| DRC windows of the change | every window with a change | 111 of 113 in 39 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
+| DRC windows of the change | every window with a change | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
 | timing exceptions | each with a reason | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
 | hand-off models | within 5 ps of the flat block | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
 | power at TT, workload | reported | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
@@ -133,8 +133,8 @@ own sign-off, both SIGNOFF PASS.
 
 Open:
 
-- The spare stage changed 113 of the die's 294 windows. 39 DRC draws on its
-  layout, the sign-off run's and seeds 1 to 22 and 46 to 61, all with 0
+- The spare stage changed 113 of the die's 294 windows. 45 DRC draws on its
+  layout, the sign-off run's and seeds 1 to 28 and 46 to 61, all with 0
   markers, reached 111 of them; (0,1) and (20,13) are left
   (`runs/drc-draws.rst`). (0,1) lies mostly over PC0's macro at the die's
   west edge, and (20,13) is one of the windows that no draw of release 1.0
