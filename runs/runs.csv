@@ -19,3 +19,4 @@ signoff-03,2026-12-23,e59e466,signoff,38.5,0.0,9.8,0,0,15991
 release-1.1,2026-12-23,fdb1482,signoff,38.5,0.0,9.8,0,0,15991
 spares-01,2026-12-24,c10904a,spares,32.2,0.0,10.8,0,0,16109
 signoff-04,2026-12-24,c28acf1,signoff,38.5,0.0,9.8,0,0,16109
+release-1.2,2026-12-24,2272577,signoff,38.5,0.0,9.8,0,0,16109

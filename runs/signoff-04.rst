@@ -3,7 +3,7 @@ Sign-off of the spare layout
 
 ``make signoff-run`` with ``signoff/wsched_spares.toml`` ran on the layout of
 ``runs/spares-01.rst`` (final DEF sha256 ``3873d4bf50f7``, GDS md5
-``a2ad1fefad7f375f59a604bad1f081fb``), in the build of the checkout on 8
+``e273001a44a142b3122bf8c258571aa3``), in the build of the checkout on 8
 threads. The first run, of commit ``c28acf1``, gave::
 
    PASS  frozen       8 of 8 items passed, 320 s

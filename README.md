@@ -24,7 +24,7 @@ layout, which releases 1.1 and 1.2 keep.
 |---|---|---|---|
 | 1.0 | `d166991` | `runs/release-1.0.rst` | the block, signed off with `signoff/wsched.toml` |
 | 1.1 | `fdb1482` | `runs/release-1.1.rst` | release 1.0's layout with change request 1, the `EVENTS` register at ring address 0x07, made as an ECO and signed off with `signoff/wsched_eco1.toml` |
-| 1.2 | named in `runs/release-1.2.rst` | `runs/release-1.2.rst` | release 1.1's layout with 88 clusters of spare cells for metal-only changes, signed off with `signoff/wsched_spares.toml` |
+| 1.2 | `2272577` | `runs/release-1.2.rst` | release 1.1's layout with 88 clusters of spare cells for metal-only changes, signed off with `signoff/wsched_spares.toml` |
 
 Release 1.1 adds a sticky record of alarm and throttle episodes, because
 firmware that polls `SENSOR` over the ring misses episodes shorter than the
@@ -60,8 +60,11 @@ release 1.1's with `signoff/wsched_eco1.toml` in `build/signoff/wsched_eco1`.
 
 Release 1.1's run, `make signoff` with `SIGNOFF_FLAGS=--release` from a
 clean checkout of `fdb1482`, gave SIGNOFF PASS for `wsched_eco1` with 30
-checks passed in 50 min 9 s (`runs/release-1.1.rst`). Release 1.2's run is
-recorded in `runs/release-1.2.rst`.
+checks passed in 50 min 9 s (`runs/release-1.1.rst`). Release 1.2's run,
+the same from a clean checkout of `2272577`, rebuilt the GDS of releases 1.0
+and 1.1 byte for byte, ran the spare stage in 55 s, and gave SIGNOFF PASS for
+`wsched_spares` with 30 checks passed, lock and record among them, in 57 min
+24 s (`runs/release-1.2.rst`).
 
 ## Targets and results
 
@@ -168,9 +171,8 @@ Open:
   core must constrain `rst_n` and `ring_rst_n` itself
   (`doc/integration.rst`, Resets).
 
-`signoff/pending` is empty. The status above is that of release 1.2's
-release commit, which `runs/release-1.2.rst` names, and later commits add
-its record.
+`signoff/pending` is empty. The status above is that of the release commit
+`2272577`, and later commits add its record and the last DRC draws.
 
 ## Using the repository
 
