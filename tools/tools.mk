@@ -45,7 +45,7 @@ COMMAND_CHECK = $(PINNED) python3 tools/check_commands.py --openroad '$(PICTURE)
 .PHONY: flow-commands flow-commands-case
 flow-commands:
 	@mkdir -p $(FLOW_DIR)/logs
-	@status=0; $(COMMAND_CHECK) flow constraints eco/edits.tcl eco/taps.py > $(FLOW_DIR)/logs/flow_commands.log 2>&1 || status=$$?; \
+	@status=0; $(COMMAND_CHECK) flow constraints eco/edits.tcl eco/edits2.tcl eco/taps.py > $(FLOW_DIR)/logs/flow_commands.log 2>&1 || status=$$?; \
 	  cat $(FLOW_DIR)/logs/flow_commands.log; exit $$status
 
 # The same check must fail on a command and an option that OpenROAD lacks, an open quote, and a
