@@ -8,6 +8,8 @@ include tools/equivalence.mk
 include tools/xcheck.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/eco2.mk
+include flow/base_layers.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
@@ -57,13 +59,13 @@ equivalence: $(EQ_DIR)/passed
 
 # Test command: what every landing must pass
 .PHONY: ci lock function bench
-ci: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck flow-ci equivalence early
+ci: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck eco2-xcheck flow-ci equivalence early
 
 lock:
 	$(SIGNOFF) lock
 
 # Specification checks, testbench, coverage and mutants of the patched design under the sign-off command
-function: eco-src
+function: eco2-src
 	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/function
 
 # Every testbench run in both simulators
@@ -126,6 +128,17 @@ check-final-scan-case: $(LAYOUT_DIR)/final.odb
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_scan_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
 	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_scan_case.log
 	@echo "check-final fails on tests/cases/final_bad_scan.tcl, as it must"
+
+# On the layout of a metal-only change, the same check must fail on a used spare flop off its chain
+# and on an unlisted spare flop with a live input
+.PHONY: check-final-used-case
+check-final-used-case: $(LAYOUT_DIR)/final.odb
+	@if $(LAYOUT_ENV) CHECK_STAGE=final CHECK_CASE=tests/cases/final_bad_used_spare.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/check_final_used_case.log 2>&1; then echo "check-final passed bad used spares"; exit 1; fi
+	@for expected in "the chains hold all .* missing: .*u_regs.stop_disable" "1 spare-named flop kept in with an input not tied: spare_5_sdfh_1 (D)"; do \
+	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_used_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
+	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_used_case.log
+	@echo "check-final fails on tests/cases/final_bad_used_spare.tcl, as it must"
 
 # The same check must pass with one tied spare flop more, which it leaves out with the rest
 check-final-spare: $(LAYOUT_DIR)/final.odb check-final
@@ -220,7 +233,8 @@ drop-summary-case:
 
 # The whole sign-off run of the routed block
 SIGNOFF_FLAGS ?=
-signoff-run: $(LAYOUT_DIR)/final.gds $(if $(filter $(ECO_DIR) $(SPARES_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/synth/wsched.v)
+signoff-run: $(LAYOUT_DIR)/final.gds $(if $(filter $(ECO_DIR) $(SPARES_DIR),$(LAYOUT_DIR)),$(ECO_DIR)/synth/wsched.v) \
+  $(if $(filter $(ECO2_DIR),$(LAYOUT_DIR)),$(ECO2_DIR)/synth/wsched.v)
 	$(PINNED) $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 
 # Further draws of the DRC deck's windows, one sign-off folder a seed, and the windows covered;
@@ -241,7 +255,7 @@ $(DRC_DIR)/s%.done: $(LAYOUT_DIR)/final.gds
 
 # The finished draws, and the draw of the whole sign-off run where there is one; on the ECO's
 # layout, also which of its windows were drawn
-DRC_LIST ?= $(if $(filter $(ECO_DIR) $(SPARES_DIR),$(LAYOUT_DIR)),$(LAYOUT_DIR)/reports/eco_windows.txt)
+DRC_LIST ?= $(if $(filter $(ECO_DIR) $(SPARES_DIR) $(ECO2_DIR),$(LAYOUT_DIR)),$(LAYOUT_DIR)/reports/eco_windows.txt)
 DRC_EXTRA ?= $(dir $(wildcard $(SIGNOFF_OUT)/report.json))
 drc-windows:
 	$(PYTHON_EXE) flow/drc_windows.py --def $(LAYOUT_DIR)/final.def $(if $(DRC_LIST),--windows $(DRC_LIST)) $(LAYOUT_DIR)/final.gds $(DRC_EXTRA) \
@@ -261,20 +275,26 @@ bumps-current: $(LAYOUT_DIR)/reports/bump_sources.toml
 	  echo "bumps: signoff/wsched_block.toml lists other feed points than $<; copy them under [power]"; exit 1; fi
 	@echo "bumps: signoff/wsched_block.toml lists the feed points of this layout"
 
-# Every result from a clean checkout: the release 1.0 layout and release 1.1's ECO on it, each of
-# which must repeat its GDS, the spare stage on release 1.1 and own checks of its layout, then
-# sign-off, the drop at the sensor, and the hand-off views read back as the shader core does
-signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case eco-xcheck base-gds-check base-gds-check-case \
+# Every result from a clean checkout: the release 1.0 layout, release 1.1's ECO on it and release
+# 1.2's spare stage on that, each of which must repeat its GDS, then release 1.3's metal-only stage
+# and own checks of its layout, sign-off, the drop at the sensor, and the hand-off views read back
+# as the shader core does
+signoff: flow-commands flow-commands-case flow-ci xcheck xcheck-case eco-xcheck eco2-xcheck base-gds-check base-gds-check-case \
   eco-gds-check eco-gds-check-case eco-taps eco-taps-case eco-mutants eco-mutants-case spares-windows \
-  spares-distance spares-distance-case spares-table-check scan-sim scan-sim-case clocks clock-case \
-  check-final check-final-case check-final-scan-case check-final-spare bumps-current drc-windows-case
+  spares-distance spares-distance-case spares-table-check spares-gds-check spares-gds-check-case \
+  eco2-taps eco2-taps-case eco2-mutants eco2-mutants-case eco2-windows used-spares-table-check spares-distance-unused \
+  base-layers base-layers-case scan-sim scan-sim-case clocks clock-case \
+  check-final check-final-case check-final-scan-case check-final-used-case check-final-spare bumps-current drc-windows-case
 	$(MAKE) signoff-run
 	$(MAKE) sensor-ir sensor-ir-case drop-summary drop-summary-case
 	$(MAKE) handoff-check handoff-check-case views-compare views-compare-case
 	$(MAKE) clock-table drc-windows
 
-# Sign-off of release 1.1's and release 1.0's layouts again, each in a folder of its own
-.PHONY: signoff-eco1 signoff-base
+# Sign-off of release 1.2's, 1.1's and 1.0's layouts again, each in a folder of its own
+.PHONY: signoff-spares signoff-eco1 signoff-base
+signoff-spares: $(SPARES_DIR)/final.gds
+	$(MAKE) signoff-run SIGNOFF_CONFIG=signoff/wsched_spares.toml LAYOUT_DIR=$(SPARES_DIR) SIGNOFF_OUT=$(BUILD)/signoff/wsched_spares
+
 signoff-eco1: $(ECO_DIR)/final.gds
 	$(MAKE) signoff-run SIGNOFF_CONFIG=signoff/wsched_eco1.toml LAYOUT_DIR=$(ECO_DIR) SIGNOFF_OUT=$(BUILD)/signoff/wsched_eco1
 

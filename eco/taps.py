@@ -119,7 +119,12 @@ def signals(netlist):
         if code >= level:
             at_or_above |= 1 << vector
     reset = netlist.value(netlist.flops["u_core_reset.stage_two$_DFF_PN0_"]["QN"]) & (mask ^ netlist.value("test_mode"))
+    address_two = high_zero & (mask ^ address[0]) & address[1] & (mask ^ address[2])
+    throttle_write = valid & netlist.register("u_ring.u_cdc.reg_write") & address_two
     return {
+        "reg_address == 2": address_two,
+        "THROTTLE write": throttle_write & (mask ^ reset),
+        "THROTTLE held": (mask ^ throttle_write) & (mask ^ reset),
         "reg_address[7:3] == 0": high_zero,
         "reg_address > 6": mask ^ (high_zero & (mask ^ (address[0] & address[1] & address[2]))),
         "reg_address[0]": address[0],
@@ -155,9 +160,20 @@ def main():
                 raise SystemExit(f"taps: FAIL cannot read '{line.strip()}'")
             net, polarity, signal = fields[0], fields[1], fields[2].strip()
             rows += 1
+            enable = re.fullmatch(r"enable of (\S+) with (\S+)", signal)
             if signal.startswith("next state of "):
                 flop = netlist.flops.get(signal[len("next state of "):])
                 ok = flop is not None and flop.get("D") == net
+            elif enable:
+                # The register must take the data where the net is high and hold where it is low
+                held = netlist.register(enable.group(1))
+                data = netlist.register(enable.group(2))
+                found = [pins for name, pins in netlist.flops.items() if name.split("$")[0] == enable.group(1)]
+                select = netlist.value(net) if polarity == "true" else mask ^ netlist.value(net)
+                ok = len(found) == 1 and netlist.value(found[0]["D"]) == (select & data) | ((mask ^ select) & held)
+            elif signal.startswith("register "):
+                want = netlist.register(signal[len("register "):])
+                ok = netlist.value(net) == (want if polarity == "true" else mask ^ want)
             elif signal not in expected:
                 raise SystemExit(f"taps: FAIL no reference for '{signal}'")
             elif net not in netlist.driver and not any(pins.get("QN") == net for pins in netlist.flops.values()):

@@ -6,12 +6,13 @@ FLOW_DIR   := $(BUILD)/flow
 STAMPS     := $(FLOW_DIR)/stamps
 FLOW_ENV    = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
 
-# The routed layout that checks, views and sign-off read: the one with spare cells, or
+# The routed layout that checks, views and sign-off read: release 1.3's, or
+# LAYOUT_DIR=$(BUILD)/spares with SIGNOFF_CONFIG=signoff/wsched_spares.toml for release 1.2,
 # LAYOUT_DIR=$(BUILD)/eco with SIGNOFF_CONFIG=signoff/wsched_eco1.toml for release 1.1, or
 # LAYOUT_DIR=$(FLOW_DIR) with SIGNOFF_CONFIG=signoff/wsched.toml for release 1.0
-LAYOUT_DIR     ?= $(BUILD)/spares
+LAYOUT_DIR     ?= $(BUILD)/eco2
 LAYOUT_ENV      = FLOW_BUILD=$(LAYOUT_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_DIR)/wsched.v
-SIGNOFF_CONFIG ?= signoff/wsched_spares.toml
+SIGNOFF_CONFIG ?= signoff/wsched_eco2.toml
 
 # RTL sources: the design's file list, or RTL_LIST=FILE with one source a line
 ifdef RTL_LIST

@@ -72,23 +72,31 @@ spares-distance-case: $(SPARES_DIR)/final.odb
 	@grep 'FAIL' $(SPARES_DIR)/case/distance.log
 	@echo "spares-distance fails on a DEF without cluster $(SPARE_CASE_CLUSTER), as it must"
 
-# The LEF must be release 1.1's byte for byte, and the timing views must keep release 1.1's arcs.
-# Release 1.1's views are written from its own layout and its own sign-off extraction.
+# The LEF must be the previous release's byte for byte, and the timing views must keep its arcs.
+# The previous release's views are written from its own layout and its own sign-off extraction:
+# release 1.2's by default, or release 1.1's with PREVIOUS_DIR=$(ECO_DIR), PREVIOUS_RC_DIR=$(ECO_RC_DIR).
 ECO_RC_DIR := $(BUILD)/signoff/wsched_eco1-rc
 .PHONY: views-compare views-compare-case
 $(ECO_RC_DIR)/parasitics/SS.spef: $(ECO_DIR)/final.gds
 	$(PINNED) $(SIGNOFF) run signoff/wsched_eco1.toml --only parasitics --out $(ECO_RC_DIR) -j $(FLOW_THREADS) \
 	  > $(BUILD)/signoff/wsched_eco1-rc.log 2>&1 || { tail -5 $(BUILD)/signoff/wsched_eco1-rc.log; exit 1; }
 	@grep 'parasitics' $(BUILD)/signoff/wsched_eco1-rc.log
-views-compare: handoff $(ECO_RC_DIR)/parasitics/SS.spef
-	$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(ECO_DIR) VIEW_RC_DIR=$(ECO_RC_DIR)/parasitics
-	python3 flow/compare_views.py $(ECO_DIR)/handoff $(VIEW_DIR)
+SPARES_RC_DIR := $(BUILD)/signoff/wsched_spares-rc
+$(SPARES_RC_DIR)/parasitics/SS.spef: $(SPARES_DIR)/final.gds
+	$(PINNED) $(SIGNOFF) run signoff/wsched_spares.toml --only parasitics --out $(SPARES_RC_DIR) -j $(FLOW_THREADS) \
+	  > $(BUILD)/signoff/wsched_spares-rc.log 2>&1 || { tail -5 $(BUILD)/signoff/wsched_spares-rc.log; exit 1; }
+	@grep 'parasitics' $(BUILD)/signoff/wsched_spares-rc.log
+PREVIOUS_DIR    ?= $(SPARES_DIR)
+PREVIOUS_RC_DIR ?= $(SPARES_RC_DIR)
+views-compare: handoff $(PREVIOUS_RC_DIR)/parasitics/SS.spef
+	$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(PREVIOUS_DIR) VIEW_RC_DIR=$(PREVIOUS_RC_DIR)/parasitics
+	python3 flow/compare_views.py $(PREVIOUS_DIR)/handoff $(VIEW_DIR)
 
 # The same comparison must fail on views with a moved pin and a dropped arc
 views-compare-case: views-compare
 	@rm -rf $(LAYOUT_DIR)/views_case && mkdir -p $(LAYOUT_DIR)/views_case
 	@python3 tests/cases/handoff_bad_views.py $(VIEW_DIR) $(LAYOUT_DIR)/views_case
-	@if python3 flow/compare_views.py $(ECO_DIR)/handoff $(LAYOUT_DIR)/views_case > $(LAYOUT_DIR)/views_case/compare.log 2>&1; then \
+	@if python3 flow/compare_views.py $(PREVIOUS_DIR)/handoff $(LAYOUT_DIR)/views_case > $(LAYOUT_DIR)/views_case/compare.log 2>&1; then \
 	  echo "views-compare passed damaged views"; exit 1; fi
 	@for expected in "wsched.lef differs from" "wsched_slow.lib differs from .* in its pins or arcs: 2 missing"; do \
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/views_case/compare.log || { echo "views-compare missed: $$expected"; exit 1; }; done
