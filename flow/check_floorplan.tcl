@@ -210,7 +210,8 @@ expect {$bottom >= 1} "signal routing starts at M$bottom"
 # Every flop but the synchronizers' asynchronous-reset ones is a scan flop with SE on scan_en.
 # Chains are judged once any scan input is connected. Spare flops, named spare_* with every input
 # on a tie cell's net, are left out of both rules. A spare-named flop with an input off a tie cell
-# is judged like the rest and is reported as well.
+# is judged like the rest and is reported as well, unless the layout's table of used spares lists
+# it, which makes it a functional flop.
 puts "check: scan"
 # The enable may pass the buffers and inverter pairs that placement added; trace each SE back
 # through them and count the inversions.
@@ -242,6 +243,21 @@ proc tied {net} {
   }
   return 0
 }
+# Spare flops that a metal-only change wired up, from its table of used spares
+set used_spares {}
+if {[file exists $build_dir/reports/used_spares.csv]} {
+  set table [open $build_dir/reports/used_spares.csv]
+  set lines [split [string trim [read $table]] "\n"]
+  close $table
+  set header [split [lindex $lines 0] ,]
+  set name_column [lsearch -exact $header name]
+  set master_column [lsearch -exact $header master]
+  if {$name_column < 0 || $master_column < 0} { error "check: the table of used spares has no name or master column" }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[string match SDF* [lindex $fields $master_column]]} { dict set used_spares [lindex $fields $name_column] 1 }
+  }
+}
 set plain {}
 set off_enable {}
 set scan_flops {}
@@ -253,8 +269,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFF|^DHL|^DLL} $master]} { lappend plain [$inst getName] }
   if {![string match SDF* $master]} continue
 
-  # Leave out spare flops whose inputs are all tied
-  if {[string match spare_* [$inst getName]]} {
+  # Leave out spare flops whose inputs are all tied, unless the table of used spares lists them
+  if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
     set untied {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ![tied [$iterm getNet]]} { lappend untied [[$iterm getMTerm] getName] }
@@ -270,6 +286,9 @@ expect {[llength $plain] == 0} "[llength $scan_flops] scan flops, [llength $plai
 expect {[llength $untied_spares] == 0} [format "%d spare %s left out of the scan rules with every input tied, %d spare-named %s kept in with an input not tied%s" \
   $spares [expr {$spares == 1 ? "flop" : "flops"}] [llength $untied_spares] [expr {[llength $untied_spares] == 1 ? "flop" : "flops"}] \
   [listed $untied_spares]]
+if {[dict size $used_spares]} {
+  puts "  info  [dict size $used_spares] used spare flops judged as functional flops: [join [dict keys $used_spares] {, }]"
+}
 expect {[llength $off_enable] == 0} "every scan enable on scan_en ([llength $off_enable] off it[listed $off_enable])"
 set stitched 0
 foreach inst $scan_flops {

@@ -9,6 +9,7 @@ import numpy as np
 CLUSTER_CELLS = 13
 SPREAD_LIMIT_UM = 4.0
 CHUNK_SITES = 100000
+SPARE_KIND = re.compile(r"spare_\d+_(sdfh|nand2|nor2|inv|buf|ao21|oa21|xor2)_\d+")
 SPARE_NAME = re.compile(r"spare_(\d+)_(?:(?:sdfh|nand2|nor2|inv|buf|ao21|oa21|xor2)_\d+|tie)")
 ROW = re.compile(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (N|S|E|W|FN|FS|FE|FW)"
                  r"(?: DO (\d+) BY (\d+)(?: STEP (-?\d+) (-?\d+))?)?(?: \+ PROPERTY .*)? ;")
@@ -137,10 +138,69 @@ def site_centres(rows, width, height):
     return np.concatenate(xs), np.concatenate(ys), np.concatenate(owners)
 
 
+# Measure each kind of cell to the nearest cluster that still holds one unused
+# A site may lie farther than the limit from a kind only where a used cell of that kind was its
+# nearest, so every such site must lie within the limit of a cluster whose cell of that kind is used.
+def unused_reach(table_path, spares, numbers, centres, site_x, site_y, limit):
+    try:
+        with open(table_path) as table:
+            lines = [line for line in table if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {table_path}: {error.strerror}")
+    header = lines[0].strip().split(",") if lines else []
+    if "cell" not in header:
+        fail(f"{table_path} has no cell column")
+    used = {line.split(",")[header.index("cell")] for line in lines[1:]}
+    if not used:
+        fail(f"{table_path} lists no used spare")
+    names = {name for members in spares.values() for name, _, _ in members}
+    unknown = sorted(used - names)
+    if unknown:
+        fail(f"{table_path} lists cells that the DEF lacks: {', '.join(unknown[:4])}")
+    kinds = sorted({SPARE_KIND.fullmatch(name).group(1) for name in names if SPARE_KIND.fullmatch(name)})
+    failures = []
+    print(f"spares: {len(used)} used spare cells left out")
+    for kind in kinds:
+        free = [index for index, cluster in enumerate(numbers)
+                if any(SPARE_KIND.fullmatch(name).group(1) == kind and name not in used
+                       for name, _, _ in spares[cluster] if SPARE_KIND.fullmatch(name))]
+        spent = [index for index, cluster in enumerate(numbers)
+                 if any(SPARE_KIND.fullmatch(name) and SPARE_KIND.fullmatch(name).group(1) == kind and name in used
+                        for name, _, _ in spares[cluster])]
+        distance = nearest_distance(site_x, site_y, centres[free])
+        worst = int(distance.argmax())
+        over = distance > limit
+        text = (f"spares: unused {kind} in {len(free)} clusters, largest distance {distance[worst]:.2f} um "
+                f"at ({site_x[worst]:.3f}, {site_y[worst]:.3f}), {int(over.sum())} sites over {limit:g} um")
+        if over.any():
+            if not spent:
+                failures.append(f"{int(over.sum())} sites lie over {limit:g} um from an unused {kind} with none used")
+            else:
+                near_used = nearest_distance(site_x[over], site_y[over], centres[spent]) <= limit
+                text += f", {int(near_used.sum())} of them within {limit:g} um of a cluster whose {kind} is used " \
+                        f"({', '.join(str(numbers[index]) for index in spent)})"
+                if not near_used.all():
+                    failures.append(f"{int((~near_used).sum())} sites lie over {limit:g} um from an unused {kind} "
+                                    f"and from every cluster whose {kind} is used")
+        print(text)
+    return failures
+
+
+def nearest_distance(site_x, site_y, points):
+    distance = np.empty(len(site_x))
+    for start in range(0, len(site_x), CHUNK_SITES):
+        stop = min(start + CHUNK_SITES, len(site_x))
+        squared = (site_x[start:stop, None] - points[None, :, 0]) ** 2 + (site_y[start:stop, None] - points[None, :, 1]) ** 2
+        distance[start:stop] = np.sqrt(squared.min(axis=1))
+    return distance
+
+
 def main():
     parser = argparse.ArgumentParser(description="Distance from every row site to its nearest spare cluster")
     parser.add_argument("def_path")
     parser.add_argument("--limit", type=float, default=15.0, help="largest allowed distance in um (15)")
+    parser.add_argument("--used", help="table of used spares (CSV with a cell column); each kind of cell is then "
+                        "measured to the nearest cluster that still holds one unused")
     arguments = parser.parse_args()
     limit = arguments.limit
 
@@ -193,6 +253,8 @@ def main():
           f"nearest cluster {numbers[nearest[worst]]}")
     print(f"spares: 99th percentile {np.percentile(distance, 99):.2f} um, median {np.median(distance):.2f} um, "
           f"{int((distance > limit).sum())} sites over {limit:g} um")
+    if arguments.used:
+        failures += unused_reach(arguments.used, spares, numbers, centres, site_x, site_y, limit)
     for text in failures:
         print(f"spares: FAIL {text}")
     if largest > limit:
