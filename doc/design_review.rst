@@ -6,9 +6,10 @@ concrete cases through it. Each finding below gives its failing case, its
 severity, the fix that went into the plan or the reason for none, and the
 testbench run or layout run that covers it. Runs named ``+test=...`` are runs
 of ``wsched_tb``. A second review of the plan added the findings R12 to R16.
-The review of the spare cells of release 1.2 added S1 to S7. Its table stands
-ahead of the second review's, because the patch of release 1.1 adds that
-release's own review at the end of this file.
+The review of the spare cells of release 1.2 added S1 to S7, and that of
+release 1.3's metal-only change T1 to T4. Their tables stand ahead of the
+second review's, because the patch of release 1.1 adds that release's own
+review at the end of this file.
 
 First review
 ------------
@@ -150,7 +151,12 @@ Spare cells review
 The plan for the spare cells of release 1.2, with its sketch of release 1.3,
 was reviewed against the approach, the flow's scripts and a model of the
 floorplan, and then against its text. The table keeps the seven faults found.
-The plan was fixed before the stage was written.
+The plan was fixed before the stage was written. Two of its rows were
+corrected with the plan of release 1.3. The plan's stage paragraph had asked
+for every site within 10 um of a cluster, against the 15 um rule of its own
+count paragraph and of S3, and 15 um is the rule. The covers of S4 and S7 had
+asked for bad cases of the sign-off command's frozen check, which the project
+does not write, and they are the release 1.3 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +208,9 @@ The plan was fixed before the stage was written.
      - medium
      - Release 1.3 keeps base layers with fill, inserts and refills nothing,
        and fixes hold through spare buffers, two a cluster.
-     - release 1.3's frozen check with base layers, and a copy with one fill
-       cell moved that must fail it; not run in release 1.2
+     - release 1.3's sign-off run, whose frozen check holds base layers
+       with fill and whose goals hold cells added, removed, moved and resized
+       at 0; the project writes no bad case of the command's own checks
    * - S5
      - A used spare keeps its spare name, so equivalence by name cannot pair
        it, and renamed, it counts as one cell removed and one added, which
@@ -211,8 +218,9 @@ The plan was fixed before the stage was written.
      - medium
      - Release 1.3's goals bound cells added and removed at the number
        renamed, and resized and moved at 0.
-     - release 1.3's frozen, goals, equiv and rtl checks; not run in
-       release 1.2
+     - release 1.3's frozen, goals, equiv and rtl checks. The used spares
+       keep their names, and each used flop's output net takes its
+       register's name, so no goal counts a rename.
    * - S6
      - Clusters in the windows that no draw of release 1.0 reached would be
        drawn about 1% of the time per draw, and the tie nets change the wire
@@ -232,8 +240,75 @@ The plan was fixed before the stage was written.
        their names where equivalence pairs them by function, or by a second
        configuration that holds base layers alone; release 1.3 settles
        which.
-     - release 1.3, a bad case that moves one used spare by one site and
-       must fail; not run in release 1.2
+     - release 1.3's sign-off run. The used spares keep their names, so
+       ``cells_moved`` and ``cells_resized``, which count every cell by
+       name, excepted ones included, are held at 0, and base layers hold the
+       rest; equivalence pairs each new flop by its output net's name.
+
+Metal-only change review
+------------------------
+
+The plan of release 1.3, change request 2 made in metal only, was reviewed
+against the requirements, the RTL, the spare table, the run records and the
+sign-off command's rules for the frozen table and for pairing registers. The
+table keeps the four faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The alarm flop is on a core chain, and the next flop's ``SI`` hangs
+       on its output net or behind a buffer of that net's tree. With the
+       gate driving the tree, that flop shifts in the gated value, so with
+       the bit at 1 the chain breaks, the final check's walk ends at no scan
+       input and the shift simulation fails. The tree cells whose driver
+       changes also fail the frozen netlist item unless excepted.
+     - high
+     - The alarm flop's link is traced before any edit and stays on the raw
+       output with the observing loads, and the tree cells whose driver
+       changes are on the except list.
+     - the stage's log of the link before and after the edits;
+       ``make check-final`` and ``make scan-sim`` on the 1.3 layout; the
+       frozen netlist item
+   * - T2
+     - A bit flop from a register-block cluster, some 20 um from the gate,
+       puts the bit's own path through an inverter and 25 um of wire into
+       the stop tree, which can lose 15 to 25 ps that a slack table of
+       release 1.2's paths never shows, and sign-off setup fails after the
+       stage is built.
+     - medium
+     - The bit's flop and multiplexer come from the throttle's cluster by the
+       alarm flop, and the bit's new paths are estimated with the alarm's
+       before the structure is chosen.
+     - the run record's slack table before the edit; setup at SS in the 1.3
+       sign-off run
+   * - T3
+     - In the fallback, a second flop that registers ``alarm AND NOT bit``
+       from the bit's flop shifts every edge of the bit by one cycle against
+       the specification, which the bench catches while equivalence passes,
+       and two new flops spliced by distance can both land in chain 2,
+       leaving 1,330 flops against 1,327.
+     - medium
+     - The fallback's gate takes the bit's next state, the output of its
+       write multiplexer, and no core chain takes more than one new flop.
+     - ``+test=alarm_disable`` cases that set and clear the bit during an
+       alarm; ``make check-final`` chain lengths
+   * - T4
+     - The spare stage cleared M2 tracks only over tied inputs and tie
+       outputs, so a chosen spare's output may have no free track, and
+       routing with every other wire held stops on a pin without access.
+     - low
+     - Every used output is first shown reachable by the pin-access test
+       against release 1.2's wiring, and an unreachable cell is passed over
+       for another.
+     - the stage's log of the test for each used output; the table of used
+       spares
 
 Second review
 -------------

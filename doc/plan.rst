@@ -295,6 +295,56 @@ routing without moving a base wire, so each flop needs 1.35 um of free row
 with no M2 of the base above it. The dense logic just south of context B's
 macro has none within 10 um, which is why the largest distance lies there.
 
+Metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 wires 23 spares of five clusters into ``THROTTLE`` bit 17 in
+metal and vias. The plan expected about 12 cells around the alarm flop, but
+bit 17 of the write data is missing from the layout, since synthesis of
+release 1.0 dropped every write data bit that no register took. The ring's
+frame and request registers and the core's capture register for that bit are
+therefore built again from spare flops by the ring node and the register
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - register
+     - cluster
+     - cells
+   * - ``u_ring.frame_data[17]``
+     - 7
+     - flop on ``ring_clk``, enable multiplexer from ``OA21``, ``NAND2`` and
+       inverter
+   * - ``u_ring.request_data[17]``
+     - 0
+     - the same, on the request launch
+   * - ``u_ring.u_cdc.reg_write_data[17]``
+     - 1
+     - the same, on the synchronized request start
+   * - ``u_regs.stop_disable`` (bit 17)
+     - 2
+     - flop, write multiplexer with synchronous reset from ``AO21``, ``NOR2``
+       and inverter
+   * - ``u_throttle.alarm_stop``
+     - 57
+     - flop that registers the sensor's alarm with the bit's next state, from
+       an inverter and ``NOR2``, and an inverter that takes the raw alarm to
+       the SENSOR sample and the EVENTS set
+   * - read-back
+     - 0
+     - ``NOR2`` read decode, inverter and ``AO21`` into read-data bit 17
+
+The stop register is the plan's second structure. A gate at the alarm flop,
+the first structure, made the flop's x1 output drive three loads 7 um away,
+and the stop paths lost 130 ps at the slow corner against 124 ps of slack in
+release 1.2. The stop register drives the alarm's buffer tree as the alarm
+flop did, and the stop paths keep 59 ps by the stage's own timing. The five
+new flops go into chains 1, 2, 3 and twice into chain 8, the only chain of
+``ring_clk``, so the core chains hold 1,327 to 1,329 flops. Chain 6, the
+shortest, passes 58 um from the nearest new flop.
+
 Power grid
 ----------
 
