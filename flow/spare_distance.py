@@ -56,7 +56,7 @@ def read_statements(path):
     fail(f"{path} has no END COMPONENTS")
 
 
-def parse_def(path):
+def parse_def(path, renames):
     units = None
     rows = []
     declared = None
@@ -89,6 +89,7 @@ def parse_def(path):
                 fail(f"{where}: cannot read component {statement[:120]!r}")
             components += 1
             name, _, options = found.groups()
+            name = renames.get(name.replace("\\", ""), name)
             placed = PLACEMENT.search(options)
             if re.search(r"\+ (PLACED|FIXED|COVER)\b", options) and not placed:
                 fail(f"{where}: cannot read the placement of {name}")
@@ -136,6 +137,27 @@ def site_centres(rows, width, height):
         ys.append(grid_y.ravel())
         owners.append(np.full(columns * lines, index, dtype=np.int32))
     return np.concatenate(xs), np.concatenate(ys), np.concatenate(owners)
+
+
+# Spare cells that a change renamed, from the name column of the table of used spares
+def read_renames(table_path):
+    try:
+        with open(table_path) as table:
+            lines = [line.rstrip("\n") for line in table if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {table_path}: {error.strerror}")
+    header = lines[0].split(",") if lines else []
+    if "cell" not in header or "name" not in header:
+        fail(f"{table_path} has no cell or name column")
+    renames = {}
+    for line in lines[1:]:
+        fields = line.split(",")
+        cell, name = fields[header.index("cell")], fields[header.index("name")]
+        if name != cell:
+            renames[name] = cell
+    if renames:
+        print(f"spares: {len(renames)} used spare cells renamed: {', '.join(sorted(renames.values()))}")
+    return renames
 
 
 # Measure each kind of cell to the nearest cluster that still holds one unused
@@ -206,7 +228,8 @@ def main():
 
     # Read rows and spare cells
     print(f"spares: reading {arguments.def_path}")
-    units, rows, spares = parse_def(arguments.def_path)
+    renames = read_renames(arguments.used) if arguments.used else {}
+    units, rows, spares = parse_def(arguments.def_path, renames)
     width, height = site_size(rows)
     sites = sum(columns * lines for _, _, _, columns, lines, _, _ in rows)
     cells = sum(len(members) for members in spares.values())
