@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# EVENTS mutant check
+# ECO mutant check
 
 import argparse
 import json
@@ -92,16 +92,18 @@ def parse_mutants(text, origin):
     return mutants
 
 
-def source_files(design_path):
-    design = json.loads((ROOT / design_path).read_text())
-    config = tomllib.loads((ROOT / "signoff/wsched_block.toml").read_text())
-    files = list(design["bench"]["files"])
+# Map each source name to the file it is copied from: the design's own files from the sources
+# folder, the macro models and the clock gate model from the repository
+def source_files(design_path, repository, sources):
+    design = json.loads((repository / design_path).read_text())
+    config = tomllib.loads((repository / "signoff/wsched_block.toml").read_text())
+    files = {name: sources / name for name in design["bench"]["files"]}
     for macro in config.get("macro", []):
-        files += macro.get("model", [])
+        files.update({name: repository / name for name in macro.get("model", [])})
 
     # The RTL places the kit's clock gate cell; use the bench's own model of it, as tools/sim.mk does.
-    files.append("tb/icg_cell_model.sv")
-    files += design["files"]
+    files["tb/icg_cell_model.sv"] = repository / "tb/icg_cell_model.sv"
+    files.update({name: sources / name for name in design["files"]})
     return design, files
 
 
@@ -110,10 +112,10 @@ def prepare(folder, files, mutant):
     source = folder / "src"
     if source.exists():
         shutil.rmtree(source)
-    for name in files:
+    for name, origin in files.items():
         target = source / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copyfile(ROOT / name, target)
+        shutil.copyfile(origin, target)
     if mutant is None:
         return None
     matches = [name for name in files if name == mutant["file"] or name.endswith("/" + mutant["file"])]
@@ -136,7 +138,7 @@ def build(folder, files, top):
     command = ["taskset", "-c", CPUS, "verilator", "--binary", "--timing", "-j", THREADS,
                "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "-Mdir", str(obj)] + files
+               "-Mdir", str(obj)] + list(files)
     with open(folder / "build.log", "w") as log:
         result = subprocess.run(command, cwd=folder / "src", stdout=log, stderr=subprocess.STDOUT)
     binary = obj / f"V{top}"
@@ -165,17 +167,28 @@ def run(folder, binary, test, period_ns):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Build the bench with each EVENTS mutant and run it")
+    parser = argparse.ArgumentParser(description="Build the bench with each ECO mutant and run it")
     parser.add_argument("build", help="folder for the copies and the Verilator builds, outside the repository")
     parser.add_argument("--extra", action="append", default=[], help="file of more mutants in the same format")
     parser.add_argument("--only", nargs="+", help="names of the mutants to take")
+    parser.add_argument("--list", help="file of mutants to take instead of the list in this script")
     parser.add_argument("--design", default="build/eco/src/design.json", help="design.json of the patched copy")
+    parser.add_argument("--repository", default=str(ROOT),
+                        help="repository with the sign-off configuration and the macro models")
+    parser.add_argument("--sources", help="folder that the paths in design.json start from, the repository if not given")
+    parser.add_argument("--every-run", action="store_true", help="run every test of a mutant, also after one fails")
     arguments = parser.parse_args()
 
+    repository = Path(arguments.repository).resolve()
+    sources = Path(arguments.sources).resolve() if arguments.sources else repository
     build_dir = Path(arguments.build).resolve()
-    if build_dir == ROOT or ROOT in build_dir.parents:
-        sys.exit(f"the build folder {build_dir} is inside the repository")
-    mutants = parse_mutants(MUTANTS, "eco/mutants.py")
+    for folder in {repository, sources}:
+        if build_dir == folder or folder in build_dir.parents:
+            sys.exit(f"the build folder {build_dir} is inside {folder}")
+    if arguments.list:
+        mutants = parse_mutants(Path(arguments.list).read_text(), arguments.list)
+    else:
+        mutants = parse_mutants(MUTANTS, "eco/mutants.py")
     for name in arguments.extra:
         mutants += parse_mutants(Path(name).read_text(), name)
     if arguments.only:
@@ -187,7 +200,7 @@ def main():
     if len(set(names)) != len(names) or "none" in names:
         sys.exit("mutant names must be unique and other than none")
 
-    design, files = source_files(arguments.design)
+    design, files = source_files(arguments.design, repository, sources)
     top = design["bench"]["top"]
     period_ns = design["clocks"][0]["period_ns"]
     tests = sorted({test for mutant in mutants for test in mutant["runs"]}) or ["events"]
@@ -224,8 +237,11 @@ def main():
         verdict, reason = "SURVIVED", "every run passes"
         for test in mutant["runs"]:
             problem = run(folder, binary, test, period_ns)
-            if problem is not None:
+            if arguments.every_run:
+                print(f"{mutant['name']}: {test} {'passes' if problem is None else 'fails: ' + problem}", flush=True)
+            if problem is not None and verdict == "SURVIVED":
                 verdict, reason = "KILLED", problem
+            if problem is not None and not arguments.every_run:
                 break
         rows.append((mutant, verdict, reason))
         print(f"{mutant['name']}: {verdict} ({reason})", flush=True)
