@@ -286,7 +286,9 @@ table keeps the four faults found.
      - The bit's flop and multiplexer come from the throttle's cluster by the
        alarm flop, and the bit's new paths are estimated with the alarm's
        before the structure is chosen.
-     - the run record's slack table before the edit; setup at SS in the 1.3
+     - the run record's slack table before the edit and the stage's timing
+       of both structures (``runs/eco2-01.rst``): the gate at the alarm flop
+       cost 128.5 ps, so the stop register was built; setup at SS in the 1.3
        sign-off run
    * - T3
      - In the fallback, a second flop that registers ``alarm AND NOT bit``
@@ -297,8 +299,10 @@ table keeps the four faults found.
      - medium
      - The fallback's gate takes the bit's next state, the output of its
        write multiplexer, and no core chain takes more than one new flop.
-     - ``+test=alarm_disable`` cases that set and clear the bit during an
-       alarm; ``make check-final`` chain lengths
+     - the cases of ``+test=alarm`` that set and clear the bit during an
+       alarm, and at the alarm's rise and fall; ``make check-final`` chain
+       lengths (1,327 to 1,329); the stop register of release 1.3 takes the
+       bit's next state
    * - T4
      - The spare stage cleared M2 tracks only over tied inputs and tie
        outputs, so a chosen spare's output may have no free track, and

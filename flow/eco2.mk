@@ -84,7 +84,7 @@ spares-gds-check-case: $(SPARES_DIR)/final.gds
 
 # Paths through the nets that the change taps, from release 1.2's sign-off extraction, before the edit
 # The extraction is release 1.2's own, from a partial sign-off run (flow/spares.mk).
-ECO2_PATH_NETS := _009192_ net9228 _014248_ _033059_ _032794_ _032653_ _025210_ _010315_ _013189_ net4458 net3722 _000512_
+ECO2_PATH_NETS := _009192_ net9228 _014248_ _032820_ _033059_ _032794_ _032653_ _025210_ _010315_ _013189_ net4458 net3722 _000512_
 .PHONY: eco2-paths
 eco2-paths: $(SPARES_RC_DIR)/parasitics/SS.spef
 	@mkdir -p $(ECO2_DIR)/paths
