@@ -122,12 +122,14 @@ set eco2_edits [concat $bit_register $stop_register $read_back $write_data]
 # The register-level check against the RTL pairs a flop by its instance name or by its output
 # net's name, and takes a net of that name as the register's value. A spare flop has only an
 # inverted output, so each used flop takes its register's name from the resynthesized netlist.
+# The names keep the escaped brackets of the netlist's other bus registers, as the extraction and
+# the power analysis look them up that way.
 set eco2_renames {
-  spare_2_sdfh_1    u_regs.stop_disable$_SDFF_PP0_
-  spare_57_sdfh_1   u_throttle.alarm_stop$_SDFF_PP0_
-  spare_7_sdfh_1    u_ring.frame_data[17]$_DFFE_PP_
-  spare_0_sdfh_1    u_ring.request_data[17]$_DFFE_PP_
-  spare_1_sdfh_1    u_ring.u_cdc.reg_write_data[17]$_DFFE_PP_
+  spare_2_sdfh_1    {u_regs.stop_disable$_SDFF_PP0_}
+  spare_57_sdfh_1   {u_throttle.alarm_stop$_SDFF_PP0_}
+  spare_7_sdfh_1    {u_ring.frame_data\[17\]$_DFFE_PP_}
+  spare_0_sdfh_1    {u_ring.request_data\[17\]$_DFFE_PP_}
+  spare_1_sdfh_1    {u_ring.u_cdc.reg_write_data\[17\]$_DFFE_PP_}
 }
 
 # Spares passed over, whose output the pin-access test found without a free M2 track

@@ -197,7 +197,7 @@ $(VIEW_DIR)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wsched_$(cor
 
 # Placement picture of the routed block, logic density with the macros labelled
 $(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/final.odb flow/placement_picture.py
-	$(PYTHON_EXE) flow/placement_picture.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/logs/placement_picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/placement_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/placement_picture.py $(LAYOUT_DIR)/final.def $@ $(wildcard $(LAYOUT_DIR)/reports/used_spares.csv) > $(LAYOUT_DIR)/logs/placement_picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/placement_picture.log; exit 1; }
 	@grep '^picture: ' $(LAYOUT_DIR)/logs/placement_picture.log
 
 # Picture of the routed block, with the signal layers drawn

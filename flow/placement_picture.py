@@ -9,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path = sys.argv[1], sys.argv[2]
+used_path = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_paths = [os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in "R L SL".split()]
 lef_paths += [os.path.join(platform, name) for name in ("fakeregfile_64x64.lef", "fakeram_256x64.lef")]
@@ -45,6 +46,20 @@ def read_sizes(paths):
     return sizes
 
 
+# Read the used spares, by their name in the layout and their spare name
+def read_used(path):
+    with open(path) as text:
+        lines = [line.rstrip("\n") for line in text if line.strip() and not line.startswith("#")]
+    header = lines[0].split(",") if lines else []
+    if "cell" not in header or "name" not in header:
+        raise SystemExit(f"picture: {path} has no cell or name column")
+    return {fields[header.index("name")]: fields[header.index("cell")] for fields in (line.split(",") for line in lines[1:])}
+
+
+used = read_used(used_path) if used_path else {}
+used_boxes = []
+
+
 # Read the die and the placed components of the DEF
 def read_def(path, sizes):
     units = 1000.0
@@ -77,9 +92,11 @@ def read_def(path, sizes):
                 box = (float(x) / units, float(y) / units, width, height)
                 if master.startswith(("fakeram", "fakeregfile", "droop_temp_sensor")):
                     macros.append((name, master, box))
-                elif name.startswith("spare_"):
-                    cluster = spare_name.match(name)
+                elif name.startswith("spare_") or name in used:
+                    cluster = spare_name.match(used.get(name, name))
                     spares.setdefault(cluster.group(1) if cluster else name, []).append(box)
+                    if name in used:
+                        used_boxes.append(box)
                 elif not physical.match(master):
                     cells.append(box)
     if die is None or not cells or not macros:
@@ -166,6 +183,13 @@ if spares:
     top.shapes(cluster_layer).insert(box(die[0], swatch_y, die[0] + 4.0, swatch_y + 3.0))
     legend = db.DText("spare clusters", db.DTrans(db.DVector(die[0] + 5.5, swatch_y + 1.5)))
     top.shapes(text_layer).insert(legend)
+if used_boxes:
+    used_layer = layout.layer(7, 0)
+    for x, y, width, height in used_boxes:
+        top.shapes(used_layer).insert(box(x, y, x + width, y + height))
+    top.shapes(used_layer).insert(box(die[0] + 40.0, swatch_y, die[0] + 44.0, swatch_y + 3.0))
+    legend = db.DText("used spares", db.DTrans(db.DVector(die[0] + 45.5, swatch_y + 1.5)))
+    top.shapes(text_layer).insert(legend)
 
 # Render the picture
 view = lay.LayoutView()
@@ -199,6 +223,8 @@ add_layer(sensor_layer, 0xe34a33, 0x7f0000, 0)
 if spares:
     add_layer(spare_layer, 0xff00cc, 0xb00090, 0)
     add_layer(cluster_layer, 0xff00cc, 0xb00090, 0)
+if used_boxes:
+    add_layer(used_layer, 0x00c000, 0x006000, 0)
 add_layer(text_layer, 0x000000, 0x000000, 0, True)
 view.max_hier()
 margin = 2.0
@@ -209,4 +235,8 @@ view.save_image(png_path, width_px, height_px)
 os.remove(drawing)
 if spares:
     print(f"picture: {len(spares)} spare clusters framed in magenta")
+if used_path:
+    print(f"picture: {len(used_boxes)} of the {len(used)} used spares of {used_path} in green")
+    if len(used_boxes) != len(used):
+        raise SystemExit("picture: the DEF lacks some used spares")
 print(f"picture: {labelled} macros labelled, density in {bin_um:.0f} um bins, wrote {png_path}")
