@@ -16,11 +16,13 @@ record of its own, ``RUN.rst``.
 ``signoff run --record`` wrote them.
 
 ``drc-draws.rst`` records the further draws of the DRC deck over the routed
-layout and the windows that they cover, for the layouts of releases 1.0, 1.1
-and 1.2. ``release-1.0.rst``, ``release-1.1.rst`` and ``release-1.2.rst`` record the
-runs of the releases. ``eco-01.rst`` records the ECO stage of release 1.1 and
+layout and the windows that they cover, for the layouts of releases 1.0 to
+1.3. ``release-1.0.rst`` to ``release-1.3.rst`` record the runs of the
+releases. ``eco-01.rst`` records the ECO stage of release 1.1 and
 ``signoff-03.rst`` its whole sign-off run. ``spares-01.rst`` records the
 spare stage of release 1.2 and ``signoff-04.rst`` its whole sign-off run.
-The rows of the ECO and of the spare stage give the stage's own timing after
+``eco2-01.rst`` records the metal-only stage of release 1.3 and
+``signoff-05.rst`` its whole sign-off run. The rows of the ECO, the spare
+stage and the metal-only stage give the stage's own timing after
 routing, and its area is that of the placed cells and macros
 as sign-off counts them.

@@ -39,6 +39,26 @@ wsched_eco1,setup_slack_ns,0.038462
 wsched_eco1,synth_cells,59190
 wsched_eco1,timed_endpoints,49585
 wsched_eco1,wire_length_um,688175
+wsched_eco2,bench_alarm_to_stop_cycles,0
+wsched_eco2,bench_branch_lane_gops,24.177
+wsched_eco2,bench_cycles,9514
+wsched_eco2,bench_lane_gops,27.211
+wsched_eco2,bench_select_to_issue_cycles,6
+wsched_eco2,bench_window_end_ns,3778.2
+wsched_eco2,bench_window_start_ns,250.2
+wsched_eco2,cell_area_um2,9783.06
+wsched_eco2,core_area_um2,27337.5
+wsched_eco2,die_area_um2,29115.1
+wsched_eco2,excepted_endpoints,399
+wsched_eco2,exceptions,21
+wsched_eco2,hold_slack_ns,0.009813
+wsched_eco2,max_delays_ns,11.176
+wsched_eco2,period_ns,1.176
+wsched_eco2,power_mw,165.851
+wsched_eco2,setup_slack_ns,0.038459
+wsched_eco2,synth_cells,59562
+wsched_eco2,timed_endpoints,49605
+wsched_eco2,wire_length_um,689102
 wsched_spares,bench_alarm_to_stop_cycles,0
 wsched_spares,bench_branch_lane_gops,24.177
 wsched_spares,bench_cycles,9514
