@@ -11,22 +11,24 @@ west edge. This guide gives what you need to place, power, clock, constrain
 and test the block in the shader core. The ports and their cycle behaviour
 are in ``doc/interface.rst``.
 
-Release 1.2 is the layout of release 1.0 with one ECO, change request 1,
-which adds the ``EVENTS`` register at ring address 0x07 (release 1.1), and
-with 88 clusters of spare cells for changes made in metal alone (release
-1.2). See the sections of those names below. Unless another run is named,
-every figure here comes from ``runs/signoff-04.rst``, the whole sign-off run
-of the spare layout with the verdict SIGNOFF PASS, and
-``runs/release-1.2.rst`` repeats them from a clean checkout of the release
-commit with the release bars. Figures of release 1.1, commit ``fdb1482``,
-are in ``runs/release-1.1.rst``, and of release 1.0, commit ``d166991``, in
-``runs/release-1.0.rst``.
+Release 1.3 is the layout of release 1.0 with one ECO, change request 1,
+which adds the ``EVENTS`` register at ring address 0x07 (release 1.1), with
+88 clusters of spare cells for changes made in metal alone (release 1.2),
+and with change request 2, the alarm-stop disable in ``THROTTLE`` bit 17,
+wired from those spares in metal and vias (release 1.3). See the sections of
+those names below. Unless another run is named, every figure here comes from
+``runs/signoff-05.rst``, the whole sign-off run of the metal-only layout with
+the verdict SIGNOFF PASS, and ``runs/release-1.3.rst`` repeats them from a
+clean checkout of the release commit with the release bars. Figures of
+release 1.2, commit ``2272577``, are in ``runs/release-1.2.rst``, of release
+1.1, commit ``fdb1482``, in ``runs/release-1.1.rst``, and of release 1.0,
+commit ``d166991``, in ``runs/release-1.0.rst``.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed block into
-``build/spares/handoff/``, and ``make handoff-check`` reads them back in a
+``build/eco2/handoff/``, and ``make handoff-check`` reads them back in a
 session of its own, as a shader-core top would.
 
 .. list-table::
@@ -103,7 +105,7 @@ functional mode alone, so time scan shift at the core with the block flat.
    * - slow
      - 0.63 V, 100 C
      - sign-off's SS extraction; the kit has one set of extraction rules, so the three SPEF files are identical
-     - +0.99 ps (``fetch_valid``, clock to output); +2.54 ps with a port driver
+     - +0.99 ps (``fetch_valid``, clock to output); +2.53 ps with a port driver
    * - typical
      - 0.70 V, 25 C
      - sign-off's TT extraction; the kit has one set of extraction rules, so the three SPEF files are identical
@@ -121,10 +123,10 @@ in a small shader-core harness against the flat routed block with that
 corner's SPEF, and it reads each mode's SDC against the netlist with no
 unmatched object. The differences in the table are the largest over the 1,220
 setup, hold and clock-to-output times of the 611 timed ports at each corner,
-model in the harness less the flat block, of release 1.2's views; the check
+model in the harness less the flat block, of release 1.3's views; the check
 holds them within 5 ps, twice the table interpolation seen with a port
-driver. The views are written from the spare layout that
-``runs/signoff-04.rst`` signed off, and ``runs/release-1.2.rst`` wrote and
+driver. The views are written from the metal-only layout that
+``runs/signoff-05.rst`` signed off, and ``runs/release-1.3.rst`` wrote and
 checked them again from a clean checkout.
 
 Outline and pins
@@ -139,7 +141,7 @@ north edge towards the front end. A rotation by 90 degrees would put the M4
 pins on the north and south edges, across the layer's direction.
 
 Signal pins stand at least 5 um from the corners. The counts below are taken
-from ``build/spares/handoff/wsched.lef``, written by ``make handoff`` from the
+from ``build/eco2/handoff/wsched.lef``, written by ``make handoff`` from the
 routed layout, and they agree with the pin lists of ``flow/floorplan.tcl``
 and the port widths of ``doc/interface.rst``.
 
@@ -457,21 +459,21 @@ sensor's configuration inputs at 0.
      - pins
    * - 0 to 7
      - ``clk``
-     - 1,328, and 1,327 in chain 6
+     - 1,329 in chains 1 to 3, 1,327 in chain 6, 1,328 in the others
      - ``scan_in[7:0]``, ``scan_out[7:0]``, south edge
    * - 8
      - ``ring_clk``
-     - 292
+     - 294
      - ``scan_in[8]``, ``scan_out[8]``, west edge
 
 Shift runs at 100 MHz, with both clocks at 10 ns, and each scan port has
 4.0 ns of the period outside the block (``constraints/shift.sdc``). The
 functional ports keep their functional budgets in shift. The longest chain
-has 1,328 flops, so one load or unload takes 1,328 shift cycles, 13.28 us.
+has 1,329 flops, so one load or unload takes 1,329 shift cycles, 13.29 us.
 The flops have only a QN output and repair put inverters on some chain links,
 so a chain inverts its data link by link. The chain order and the inversion
 of each link are written by ``make scan-sim`` into
-``build/spares/scan/chains/chains.txt``, which is not one of the views. That
+``build/eco2/scan/chains/chains.txt``, which is not one of the views. That
 shift simulation passed on the routed netlist.
 
 Outside shift, each ``scan_out`` bit carries the state of its chain's last
@@ -517,7 +519,8 @@ temperature code can be read in ``SENSOR`` (0x04), and ``EVENTS`` (0x07)
 records the start of each alarm and throttle episode until firmware clears
 it, so that episodes shorter than the time between two ring reads are seen.
 The alarm stops issue two
-cycles after the sensor launches it, and the throttle, enabled at reset with a
+cycles after the sensor launches it, unless ``THROTTLE`` bit 17 is set
+(release 1.3), and the throttle, enabled at reset with a
 threshold of 48 and an interval of 4 (``THROTTLE`` at 0x02, reset
 0x00010430), holds op picks to one in N cycles while the droop code is at or
 above the threshold.
@@ -666,6 +669,91 @@ The tie wires add a fraction of a femtofarad to some base nets beside them,
 so the setup slack at TT and FF and the recovery slack of ``rst_n`` moved by
 at most 0.8 ps, and the clock skew at SS by 0.1 ps (``runs/signoff-04.rst``).
 Hold, the drop and every other figure of this guide are release 1.1's.
+
+Release 1.3: alarm-stop disable in metal only
+---------------------------------------------
+
+Release 1.3 adds bit 17 of ``THROTTLE`` (0x02), alarm-stop disable, read and
+write, reset 0, so the register still resets to 0x00010430. While the bit is
+set, the registered alarm neither holds op picks nor cancels ops, and the
+throttle, SENSOR bit 6, the EVENTS alarm bit and the sensor behave as before.
+Set it during bring-up if a falsely tripping alarm stops issue. A core reset
+clears it, and a ring write during a core reset is answered with status 1
+and leaves it 0. ``doc/interface.rst`` gives the cycle of each edge. No port,
+port budget, pin, bump or other register changes.
+
+The change is made from release 1.2's spare cells in metal and vias only. No
+cell was inserted, removed, moved or resized and no filler touched, and
+every layer below M1 of the GDS equals release 1.2's: ``make base-layers``
+compares the two by XOR on the 16 layers that the kit's layer map lists
+below M1 and the cells draw, from the wells to V0 and the cell boundary, and
+found no difference in 13.9 million polygons. M2 to M7 and V1 to V6 differ,
+M1 does not. If the base layers of release 1.2 are taped out, release 1.3
+needs new masks for M2 to M7 and V1 to V6 alone.
+
+23 spare cells of clusters 0, 1, 2, 7 and 57 are used, listed by cluster,
+spare name, name in the layout, role and nets in ``doc/used_spares.csv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - register, name in the layout
+     - cluster
+     - use
+   * - ``u_regs.stop_disable$_SDFF_PP0_``
+     - 2
+     - ``THROTTLE`` bit 17, with its write multiplexer and synchronous reset
+   * - ``u_throttle.alarm_stop$_SDFF_PP0_``
+     - 57
+     - the stop of picks and ops: the sensor's alarm with bit 17's next
+       state, registered, into the alarm's buffer tree toward select and
+       issue
+   * - ``u_ring.frame_data\[17\]$_DFFE_PP_``, ``u_ring.request_data\[17\]$_DFFE_PP_``
+     - 7, 0
+     - write data bit 17 on ``ring_clk``, which synthesis of release 1.0 had
+       dropped
+   * - ``u_ring.u_cdc.reg_write_data\[17\]$_DFFE_PP_``
+     - 1
+     - write data bit 17, taken into the core domain
+   * - read-back
+     - 0
+     - bit 17 into read-data bit 17 of ``THROTTLE``
+
+The five flops took their registers' names, so a netlist reader finds them
+as it finds every other register. They are clock sinks of leaves 53, 85 and
+89 of ``clk`` and 6 and 8 of ``ring_clk``, and sit on chains 1, 2, 3 and 8.
+The other 1,121 spares and 83 spare flops stay tied and unused, and every
+row site still lies within 14.96 um of a cluster with unused cells. For a
+flop, an inverter or an ``OA21``, the nearest unused one can now lie up to
+19.6 um away near the five used clusters (``make spares-distance-unused``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from release 1.2
+   * - ``wsched.lef``
+     - none, byte for byte (``make views-compare``)
+   * - ``wsched.gds``
+     - metal and vias of 56 nets, and five instance names
+   * - ``wsched.v``, ``wsched_pg.v``
+     - the connections of the used spares and the five flops' names
+   * - ``wsched_slow.lib``, ``wsched_typical.lib``, ``wsched_fast.lib``
+     - written again, with release 1.2's pins and arcs; at the index points
+       that both releases' tables share, figures moved by 3.16 ps at most at
+       SS (``ring_out_data[1]`` clock to output) and by 5.36 and 6.26 ps at
+       TT and FF (``ring_clk``'s minimum period, about 0.52 ns against its
+       5 ns period)
+   * - ``wsched_*.spef``, ``wsched_func.sdc``, ``wsched_shift.sdc``
+     - written again from the metal-only layout
+   * - sensor views
+     - none
+
+Timing at SS, hold at every corner, clock insertion and skew and the drop
+are release 1.2's. Setup at TT and FF moved by +3.3 and +1.9 ps
+(``runs/signoff-05.rst``).
 
 Estimates
 ---------
