@@ -89,7 +89,7 @@ def parse_def(path, renames):
                 fail(f"{where}: cannot read component {statement[:120]!r}")
             components += 1
             name, _, options = found.groups()
-            name = renames.get(name.replace("\\", ""), name)
+            name = renames.get(name, name)
             placed = PLACEMENT.search(options)
             if re.search(r"\+ (PLACED|FIXED|COVER)\b", options) and not placed:
                 fail(f"{where}: cannot read the placement of {name}")
