@@ -428,3 +428,42 @@ die's north-east corner, holds cluster 13, which had to go there because the
 four corner windows are all among those that no draw of release 1.0 reached
 and the corner's sites need a cluster within 15 um. The router reported no
 violation in either window, but the deck has not checked them.
+
+Release 1.3: draws on the metal-only layout
+-------------------------------------------
+
+The metal-only stage (``runs/eco2-01.rst``) changed 20 windows, listed by
+``make eco2-windows`` in ``build/eco2/reports/eco_windows.txt``:
+
+::
+
+   (1,2) (2,2) (3,2) (4,2) (4,3) (5,2) (5,3) (5,4) (6,2) (6,3) (6,4) (6,5)
+   (7,3) (7,4) (7,5) (8,4) (8,5) (8,6) (9,5) (10,5)
+
+Draws with seeds 1 to 10 ran first on a GDS whose used flops had other
+instance names, which the GDS carries, and were set aside when the names
+changed. The draws below all read the final GDS (md5 ``caa095a5``, DEF
+sha256 ``4ebe7fcbe798``), two at a time on 3 threads each
+(``make -j 2 drc-draws DRC_THREADS=3``), beside other jobs. Every draw
+passed with 0 markers. With the sign-off run's own draw, ``make
+drc-windows`` gave::
+
+   drc-windows: wsched_eco2 pass 0 markers, 59 windows, 59 new, 59 of 294 covered, def 4ebe7fcbe798
+   drc-windows: s1 pass 0 markers, 59 windows, 45 new, 104 of 294 covered, def 4ebe7fcbe798
+   ...   (seeds 2 to 20, between 0 and 34 new windows each)
+   drc-windows: s9 pass 0 markers, 59 windows, 2 new, 238 of 294 covered, def 4ebe7fcbe798
+   drc-windows: 238 of 294 windows checked, 56 left
+   drc-windows: 18 of the 20 windows in build/eco2/reports/eco_windows.txt checked, 2 left: (3,2) (8,4)
+
+The last four draws added 2, 0, 0 and 2 windows and none of the change's.
+Draws with seeds 21 to 26 were stopped unfinished, to leave the machine to
+the release run, and are not counted.
+
+The two windows left hold one rerouted net each and no used spare.
+(3,2) holds part of ``_000512_``, ring byte 1 bit 1, which the change routed
+again to the frame register of write data bit 17; no draw of release 1.0 or
+of release 1.2's 45 reached that window either. (8,4) lies over the sensor,
+which obstructs M1 to M5, and holds part of ``eco2_alarm``, the raw alarm on
+its way to the SENSOR sample and the EVENTS set, above M5, beside release
+1.1's chain link; no draw of any release has reached it. The router reported
+no violation in either window, but the deck has not checked them.
