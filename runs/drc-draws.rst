@@ -455,7 +455,6 @@ drc-windows`` gave::
    drc-windows: 238 of 294 windows checked, 56 left
    drc-windows: 18 of the 20 windows in build/eco2/reports/eco_windows.txt checked, 2 left: (3,2) (8,4)
 
-The last four draws added 2, 0, 0 and 2 windows and none of the change's.
 Draws with seeds 21 to 26 were stopped unfinished, to leave the machine to
 the release run, and are not counted.
 
