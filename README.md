@@ -121,7 +121,7 @@ assumptions, so those figures are estimates.
 | cells | 48,000 planned, 96,000 ceiling | 71,190 placed, 23 of the 1,144 spares used | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
 | outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | the same, frozen | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
 | router violations, DRC, LVS | none | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| DRC windows of the change | every window with a change | 15 of 20 in the sign-off run's draw and 8 more (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
+| DRC windows of the change | every window with a change | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
 | timing exceptions | each with a reason | 21 | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
 | hand-off models | within 5 ps of the flat block | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver; LEF equal to 1.2's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
 | power at TT, workload | reported | 165.85 mW | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
@@ -181,13 +181,12 @@ Release 1.3 departs from its plan in these points, each recorded in
 Open:
 
 - Release 1.3 changed 20 of the die's 294 windows. The sign-off run's DRC
-  draw and eight further draws, all with 0 markers, reached 15 of them; (2,2),
-  (3,2), (6,2), (7,3) and (8,4) are not yet drawn. Further draws run on the
-  layout (`runs/drc-draws.rst`).
-- Window (8,4), over the sensor, holds the ECO's scan link to chain 4 and now
-  a wire of release 1.3 on M6 or above, and no logic cell. No DRC draw of any
-  release has reached it, so the deck has not checked it; the router
-  reported no violation there.
+  draw and 20 further draws, all with 0 markers, reached 18 of them
+  (`runs/drc-draws.rst`). (3,2) holds part of the rerouted net `_000512_`
+  and (8,4), over the sensor, part of the new net `eco2_alarm` above M5
+  beside release 1.1's scan link. No draw of any release has reached either
+  window, so the deck has not checked them; the router reported no violation
+  there.
 - Of release 1.2's changed windows, (0,1) and (20,13) were left undrawn, and
   43 of the die's windows were drawn by none of release 1.0's 43 draws
   (`runs/drc-draws.rst`).
