@@ -26,7 +26,7 @@ of release 1.0's layout, which the later releases keep.
 | 1.0 | `d166991` | `runs/release-1.0.rst` | the block, signed off with `signoff/wsched.toml` |
 | 1.1 | `fdb1482` | `runs/release-1.1.rst` | release 1.0's layout with change request 1, the `EVENTS` register at ring address 0x07, made as an ECO and signed off with `signoff/wsched_eco1.toml` |
 | 1.2 | `2272577` | `runs/release-1.2.rst` | release 1.1's layout with 88 clusters of spare cells for metal-only changes, signed off with `signoff/wsched_spares.toml` |
-| 1.3 (candidate) | `3a82014`, clean-checkout release run not finished | `runs/release-1.3.rst` | release 1.2's layout with change request 2, `THROTTLE` bit 17 (alarm-stop disable), wired from 23 spare cells in metal and vias only, signed off with `signoff/wsched_eco2.toml` |
+| 1.3 | `21125ba` | `runs/release-1.3.rst` | release 1.2's layout with change request 2, `THROTTLE` bit 17 (alarm-stop disable), wired from 23 spare cells in metal and vias only, signed off with `signoff/wsched_eco2.toml` |
 
 Release 1.1 adds a sticky record of alarm and throttle episodes, because
 firmware that polls `SENSOR` over the ring misses episodes shorter than the
@@ -79,15 +79,15 @@ release 1.1's with `signoff/wsched_eco1.toml` in `build/signoff/wsched_eco1`,
 and `make spares-gds signoff-spares` signs off release 1.2's with
 `signoff/wsched_spares.toml` in `build/signoff/wsched_spares`.
 
-Release 1.3's candidate is commit `3a82014`. Its clean-checkout release run
+Release 1.3 is commit `21125ba`, whose sources, scripts and limits are
+those of the candidate `3a82014`. Its run, `make signoff` with
+`SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
 rebuilt the GDS of releases 1.0, 1.1 and 1.2 byte for byte, ran the
-metal-only stage to the same GDS as the working build (md5
-`caa095a5d3e8f032ce878adb8f741af4`) and passed the own checks up to the
-base-layer comparison, but the first attempt ended when the disk filled and
-the second had not reached the whole sign-off run at the stop. `signoff run
-signoff/wsched_eco2.toml --release` on that same layout in the working build
-gave SIGNOFF PASS with 30 checks passed, lock and record among them
-(`runs/release-1.3.rst`).
+metal-only stage to the GDS that `runs/signoff-05.rst` signed off (md5
+`caa095a5d3e8f032ce878adb8f741af4`), passed the own checks, and gave SIGNOFF
+PASS for `wsched_eco2` with 30 checks passed, lock and record among them;
+the hand-off views and their comparison with release 1.2's followed, all in
+96 min (`runs/release-1.3.rst`).
 
 Release 1.1's run, `make signoff` with `SIGNOFF_FLAGS=--release` from a
 clean checkout of `fdb1482`, gave SIGNOFF PASS for `wsched_eco1` with 30
@@ -219,11 +219,8 @@ Open:
   against its own 15 um rule; the project follows 15 um, as the corrected
   plan and review now say.
 
-- The clean-checkout release run of `3a82014` has not finished
-  (`runs/release-1.3.rst`), so release 1.3 is a candidate, not a release.
-
-`signoff/pending` is empty. The status above is that of the candidate
-`3a82014`; later commits add records and the DRC draws.
+`signoff/pending` is empty. The status above is that of release 1.3,
+commit `21125ba`; later commits add only records.
 
 ## Using the repository
 
