@@ -185,7 +185,15 @@ diff -ruN a/rtl/wsched.sv b/rtl/wsched.sv
    logic        commit_op;
    logic        commit_slot;
    logic [2:0]  commit_class;
-@@ -315,6 +317,7 @@
+@@ -268,6 +270,7 @@
+   wsched_issue u_issue (
+     .clk              (clk),
+     .reset            (reset),
++    .scan_en          (scan_en),
+     .launch_valid     (launch_valid),
+     .launch_base      (launch_base),
+     .launch_mask      (launch_mask),
+@@ -315,6 +318,7 @@
      .stage2_resolve   (stage2_resolve),
      .stage3_search    (stage3_search),
      .stage4_search    (stage4_search),
@@ -193,7 +201,7 @@ diff -ruN a/rtl/wsched.sv b/rtl/wsched.sv
      .stage5_valid     (stage5_valid),
      .stage5_launch    (stage5_launch),
      .stage5_advance   (stage5_advance),
-@@ -323,6 +326,7 @@
+@@ -323,6 +327,7 @@
      .stage5_slot      (stage5_slot),
      .stage6_pc_write  (stage6_pc_write),
      .stage6_warp      (stage6_warp),
@@ -201,7 +209,7 @@ diff -ruN a/rtl/wsched.sv b/rtl/wsched.sv
      .commit_op        (commit_op),
      .commit_slot      (commit_slot),
      .commit_class     (commit_class),
-@@ -340,6 +344,7 @@
+@@ -340,6 +345,7 @@
    wsched_intake u_intake (
      .clk              (clk),
      .reset            (reset),
@@ -209,7 +217,7 @@ diff -ruN a/rtl/wsched.sv b/rtl/wsched.sv
      .dec_valid        (dec_valid_q),
      .dec_warp         (dec_warp_q),
      .dec_op           (dec_op_q),
-@@ -420,11 +425,13 @@
+@@ -420,11 +426,13 @@
      .branch_next_pc  (branch_next_pc),
      .stage3_search   (stage3_search),
      .stage4_search   (stage4_search),
@@ -223,7 +231,7 @@ diff -ruN a/rtl/wsched.sv b/rtl/wsched.sv
      .lane_mask       (lane_mask),
      .lowest_pc       (lowest_pc),
      .next_pc         (next_pc)
-@@ -433,6 +440,7 @@
+@@ -433,6 +441,7 @@
    wsched_branch u_branch (
      .clk             (clk),
      .reset           (reset),
@@ -231,7 +239,7 @@ diff -ruN a/rtl/wsched.sv b/rtl/wsched.sv
      .resolve_valid   (br_valid_q),
      .resolve_warp    (br_warp_q),
      .live            (live),
-@@ -454,6 +462,7 @@
+@@ -454,6 +463,7 @@
    wsched_barrier u_barrier (
      .clk          (clk),
      .reset        (reset),
@@ -323,10 +331,79 @@ diff -ruN a/rtl/wsched_intake.sv b/rtl/wsched_intake.sv
      .read_enable   (read_enable),
      .read_address  ({read_warp, read_slot}),
      .read_data     (op_data[127:64]),
+@@ -233,13 +239,24 @@
+     .write_data    (dec_op[127:64])
+   );
+ 
+-  always_ff @(posedge clk) begin
+-    for (int w = 0; w < 32; w++) begin
+-      for (int s = 0; s < 2; s++) begin
+-        if (response_fill && (dec_warp == 5'(w)) && (dec_response_slot == 1'(s))) begin
+-          operands[w][s] <= dec_operands;
+-        end
++  // Clock each buffer slot's fields only when its response arrives
++  for (genvar w = 0; w < 32; w++) begin : g_operand_warp
++    for (genvar s = 0; s < 2; s++) begin : g_slot
++      logic        slot_clk;
++      logic [14:0] slot_operands;
++
++      clock_gate u_slot_gate (
++        .clk         (clk),
++        .enable      (response_fill && (dec_warp == 5'(w)) && (dec_response_slot == 1'(s))),
++        .test_enable (scan_en),
++        .gated_clk   (slot_clk)
++      );
++
++      always_ff @(posedge slot_clk) begin
++        slot_operands <= dec_operands;
+       end
++
++      assign operands[w][s] = slot_operands;
+     end
+   end
+ 
+@@ -340,13 +357,23 @@
+     end
+   end
+ 
+-  // Hold the fields of a checked head
+-  always_ff @(posedge clk) begin
+-    for (int w = 0; w < 32; w++) begin
+-      if (check[w]) begin
+-        head_info[w] <= operands[w][head_pointer[w]];
+-      end
++  // Hold the fields of a checked head, clocked only for its check
++  for (genvar w = 0; w < 32; w++) begin : g_head_warp
++    logic        head_clk;
++    logic [14:0] head_word;
++
++    clock_gate u_head_gate (
++      .clk         (clk),
++      .enable      (check[w]),
++      .test_enable (scan_en),
++      .gated_clk   (head_clk)
++    );
++
++    always_ff @(posedge head_clk) begin
++      head_word <= operands[w][head_pointer[w]];
+     end
++
++    assign head_info[w] = head_word;
+   end
+ 
+   always_comb begin
 diff -ruN a/rtl/wsched_issue.sv b/rtl/wsched_issue.sv
 --- a/rtl/wsched_issue.sv
 +++ b/rtl/wsched_issue.sv
-@@ -50,6 +50,7 @@
+@@ -3,6 +3,7 @@
+ module wsched_issue (
+   input  logic              clk,
+   input  logic              reset,
++  input  logic              scan_en,
+   input  logic              launch_valid,
+   input  logic [47:0]       launch_base,
+   input  logic [31:0]       launch_mask,
+@@ -50,6 +51,7 @@
    output logic              stage2_resolve,
    output logic              stage3_search,
    output logic              stage4_search,
@@ -334,7 +411,7 @@ diff -ruN a/rtl/wsched_issue.sv b/rtl/wsched_issue.sv
    output logic              stage5_valid,
    output logic              stage5_launch,
    output logic              stage5_advance,
-@@ -58,6 +59,7 @@
+@@ -58,6 +60,7 @@
    output logic              stage5_slot,
    output logic              stage6_pc_write,
    output logic [4:0]        stage6_warp,
@@ -342,7 +419,7 @@ diff -ruN a/rtl/wsched_issue.sv b/rtl/wsched_issue.sv
    output logic              commit_op,
    output logic              commit_slot,
    output logic [2:0]        commit_class,
-@@ -176,6 +178,7 @@
+@@ -176,6 +179,7 @@
    assign stage2_resolve  = (pass_kind[2] == PASS_RESOLVE);
    assign stage3_search   = search_stage[3] && !cancel_stage[3];
    assign stage4_search   = search_stage[4] && !cancel_stage[4];
@@ -350,7 +427,7 @@ diff -ruN a/rtl/wsched_issue.sv b/rtl/wsched_issue.sv
    assign stage5_valid    = (op_valid[5] && !alarm) || (pass_kind[5] != PASS_NONE);
    assign stage5_launch   = (pass_kind[5] == PASS_LAUNCH);
    assign stage5_advance  = op_valid[5] && ((op_class[5] == CLASS_PLAIN) || (op_class[5] == CLASS_SETUP) ||
-@@ -200,7 +203,8 @@
+@@ -200,7 +204,8 @@
    assign flush_launch    = (pass_kind[6] == PASS_LAUNCH);
    assign flush_pc        = flush_launch ? 32'd0 : lowest_pc;
    assign fetch_start     = flush_launch && (active[warp[6]] != 32'd0);
@@ -360,6 +437,47 @@ diff -ruN a/rtl/wsched_issue.sv b/rtl/wsched_issue.sv
  
    always_comb begin
      for (int w = 0; w < 32; w++) begin
+@@ -306,19 +311,29 @@
+     end
+   end
+ 
+-  // Set and clear active lanes
+-  always_ff @(posedge clk) begin
+-    if (reset) begin
+-      active <= '0;
+-    end else begin
+-      for (int w = 0; w < 32; w++) begin
+-        if (launch_vector[w]) begin
+-          active[w] <= hold_mask;
+-        end else if (commit_exit && (warp[6] == 5'(w))) begin
+-          active[w] <= active[w] & ~lane_mask;
+-        end
++  // Set and clear active lanes, clocked only for a launch or an exit of the warp
++  for (genvar w = 0; w < 32; w++) begin : g_active_warp
++    logic        active_clk;
++    logic [31:0] active_lanes;
++
++    clock_gate u_active_gate (
++      .clk         (clk),
++      .enable      (launch_vector[w] || (commit_exit && (warp[6] == 5'(w))) || reset),
++      .test_enable (scan_en),
++      .gated_clk   (active_clk)
++    );
++
++    always_ff @(posedge active_clk) begin
++      if (reset) begin
++        active_lanes <= '0;
++      end else if (launch_vector[w]) begin
++        active_lanes <= hold_mask;
++      end else begin
++        active_lanes <= active_lanes & ~lane_mask;
+       end
+     end
++
++    assign active[w] = active_lanes;
+   end
+ 
+   always_comb begin
 diff -ruN a/rtl/wsched_lanes.sv b/rtl/wsched_lanes.sv
 --- a/rtl/wsched_lanes.sv
 +++ b/rtl/wsched_lanes.sv
