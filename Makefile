@@ -14,6 +14,12 @@ include flow/fast.mk
 include flow/fast_checks.mk
 include flow/fast_spares.mk
 include flow/fast_ci.mk
+include flow/lp.mk
+include flow/lp_checks.mk
+include flow/lp_ci.mk
+include tools/lp_tools.mk
+include tools/lp_xcheck.mk
+include flow/lp_views.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
