@@ -621,7 +621,7 @@ diff -ruN a/rtl/wsched_lanes.sv b/rtl/wsched_lanes.sv
    // Drive the write data under the lane mask
    always_comb begin
      for (int l = 0; l < 32; l++) begin
-@@ -289,4 +343,42 @@
+@@ -289,4 +343,41 @@
      end
    end
  
@@ -647,16 +647,15 @@ diff -ruN a/rtl/wsched_lanes.sv b/rtl/wsched_lanes.sv
 +      .gated_clk   (warp_clk)
 +    );
 +
++    // Reset the PC too, so that a chain ending on it shifts out no unknown
 +    always_ff @(posedge warp_clk) begin
 +      if (reset) begin
 +        uniform_bit <= 1'b0;
++        pc_word     <= 32'd0;
 +      end else begin
 +        uniform_bit <= warp_set;
++        pc_word     <= warp_pc_next;
 +      end
-+    end
-+
-+    always_ff @(posedge warp_clk) begin
-+      pc_word <= warp_pc_next;
 +    end
 +
 +    assign uniform[w] = uniform_bit;
