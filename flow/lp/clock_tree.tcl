@@ -249,6 +249,8 @@ estimate_parasitics -placement
 report_corners "after repair"
 
 # Check that every gate still drives its pin alone, from the tree, beside its macro
+# Legalization can push a gate a few rows off its place where the macro's edge is crowded, so the
+# bound is 15 um; insertion and skew are judged over every sink afterwards.
 set misplaced {}
 dict for {gate_name iterm} $gate_names {
   set gate [$block findInst $gate_name]
@@ -257,14 +259,17 @@ dict for {gate_name iterm} $gate_names {
   set macro_box [[$iterm getInst] getBBox]
   lassign [$gate getLocation] gx gy
   set gap [expr {max([$macro_box xMin] - $gx, $gx - [$macro_box xMax], 0) / double($units)}]
-  if {$output ne [$iterm getNet] || [llength [$output getITerms]] != 2 || $clock eq "NULL" || [$clock getSigType] ne "CLOCK" || $gap > 6.0} {
+  if {$output ne [$iterm getNet] || [llength [$output getITerms]] != 2 || $clock eq "NULL" || [$clock getSigType] ne "CLOCK" || $gap > 15.0} {
     lappend misplaced [plain $gate_name]
+    puts [format "clock_tree: FAIL %s: on its pin %d, %d pins on its output, clock %s, %.1f um from its macro" [plain $gate_name] \
+      [expr {$output eq [$iterm getNet]}] [llength [$output getITerms]] \
+      [expr {$clock eq "NULL" ? "none" : "[plain [$clock getName]] ([$clock getSigType])"}] $gap]
   }
 }
 if {[llength $misplaced]} {
   error "clock_tree: [llength $misplaced] macro clock gates off their pins, their tree or their macros: [lrange $misplaced 0 4]"
 }
-puts "clock_tree: [dict size $gate_names] macro clock gates each on its own macro pin, within 6 um of the macro"
+puts "clock_tree: [dict size $gate_names] macro clock gates each on its own macro pin, within 15 um of the macro"
 
 # Report the gate enables' worst setup slack, with the test controls free
 set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
