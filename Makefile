@@ -18,6 +18,7 @@ include flow/lp.mk
 include flow/lp_checks.mk
 include flow/lp_ci.mk
 include tools/lp_tools.mk
+include tools/lp_verify.mk
 include tools/lp_xcheck.mk
 include flow/lp_views.mk
 
@@ -69,7 +70,8 @@ equivalence: $(EQ_DIR)/passed
 
 # Test command: what every landing must pass
 # CI runs the 850 MHz checks and those of the 950 MHz grade side by side, each half on cores of its
-# own and one step at a time. Both halves read release 1.3's patched sources, so these are made
+# own and one step at a time. The lower-power level's flow steps follow the 850 MHz ones on their
+# cores, and its lane-PC harness follows the grade's steps. Both halves read release 1.3's patched sources, so these are made
 # first and neither half may remake them while the other reads them.
 .PHONY: ci ci-850 ci-fast ci-850-steps ci-fast-steps lock function bench
 CI_850_CPUS    ?= 0-7
@@ -102,8 +104,9 @@ ci-fast:
 	  status=$$?; echo "fast: ci steps $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s on cores $(FAST_CPUS)"; \
 	  exit $$status
 
-ci-850-steps: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck eco2-xcheck flow-ci equivalence early
-ci-fast-steps: fast-function fast-flow-ci fast-equivalence fast-equivalence-case fast-early
+ci-850-steps: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck eco2-xcheck flow-ci equivalence early \
+  $(LP_CI_STEPS)
+ci-fast-steps: fast-function fast-flow-ci fast-equivalence fast-equivalence-case fast-early lp-verify-ci
 
 lock:
 	$(SIGNOFF) lock
@@ -329,13 +332,18 @@ signoff:
 	$(MAKE) --no-print-directory eco2-src
 	$(MAKE) --no-print-directory -j2 signoff-side-850 signoff-side-fast
 	$(MAKE) --no-print-directory fast-pin-check fast-pin-check-case fast-views-compare
+	$(MAKE) --no-print-directory lp-pin-check lp-pin-check-case lp-views-compare lp-views-compare-case -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 
+# The lower-power level follows release 1.3's chain on its cores, since the grade keeps its 7 threads
 signoff-side-850:
 	$(MAKE) --no-print-directory -j1 signoff-850 -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
+	$(MAKE) --no-print-directory -j1 signoff-lp -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 
+# The lower-power level's lane-PC harness follows the grade on its cores
 signoff-side-fast:
 	$(MAKE) --no-print-directory -j1 signoff-fast -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json \
 	  FLOW_CPUS=$(FAST_CPUS) FLOW_THREADS=$(FAST_THREADS)
+	$(MAKE) --no-print-directory -j1 lp-verify -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 
 # The 850 MHz grade: the release 1.0 layout, release 1.1's ECO on it and release 1.2's spare stage
 # on that, each of which must repeat its GDS, then release 1.3's metal-only stage, which must
@@ -353,11 +361,22 @@ signoff-850: configs-same configs-same-case eco2-gds-check eco2-gds-check-case f
 	$(MAKE) clock-table drc-windows
 
 # The 950 MHz grade from synthesis: its layout, own checks, sign-off, drop, and hand-off views
-signoff-fast: fast-gds fast-check-final fast-check-final-case fast-check-final-scan-case fast-spares-checks \
+signoff-fast: fast-gds fast-gds-check fast-gds-check-case fast-check-final fast-check-final-case fast-check-final-scan-case fast-spares-checks \
   fast-scan-sim fast-scan-sim-case fast-clocks fast-clock-case fast-bumps-current fast-xcheck fast-xcheck-case \
   fast-grid-case fast-grid-windows
 	$(MAKE) signoff-run $(FAST_AS_LAYOUT)
 	$(MAKE) fast-after-signoff
+
+# The lower-power level from synthesis: its layout, own checks, sign-off, drop, and hand-off views
+.PHONY: signoff-lp lp-after-signoff
+signoff-lp: lp-gds lp-checks lp-bumps-current lp-xcheck lp-xcheck-case
+	$(MAKE) signoff-run $(LP_AS_LAYOUT)
+	$(MAKE) lp-after-signoff
+
+lp-after-signoff:
+	$(MAKE) sensor-ir sensor-ir-case drop-summary unit-paths $(LP_AS_LAYOUT)
+	$(MAKE) handoff-check handoff-check-case $(LP_AS_LAYOUT)
+	$(MAKE) clock-table drc-windows $(LP_AS_LAYOUT)
 
 # The grade's steps that read its whole sign-off run
 .PHONY: fast-after-signoff

@@ -7,8 +7,9 @@ severity, the fix that went into the plan or the reason for none, and the
 testbench run or layout run that covers it. Runs named ``+test=...`` are runs
 of ``wsched_tb``. A second review of the plan added the findings R12 to R16.
 The review of the spare cells of release 1.2 added S1 to S7, and that of
-release 1.3's metal-only change T1 to T4, and that of the 950 MHz grade G1
-to G5. Their tables stand ahead of the
+release 1.3's metal-only change T1 to T4, that of the 950 MHz grade G1
+to G5, and that of the lower-power level P1 to P5. Their tables stand ahead
+of the
 second review's, because the patch of release 1.1 adds that release's own
 review at the end of this file.
 
@@ -395,6 +396,103 @@ ring crossing at the new clock ratio held. These five findings did not.
        1.0's steps on cores of their own.
      - ``.ci/run``; ``make fast-equivalence-case`` fails on a netlist with
        ``iss_valid`` inverted
+
+Lower-power level review
+------------------------
+
+The plan of the lower-power 850 MHz level (release 1.5, ``wsched_lp``) and
+its limits were reviewed against the requirements, release 1.3's RTL with
+both patches, the SRAM models and Liberty, the clock and sign-off records and
+the model. The views' clock-pin power (1.345 pJ an edge, 4.57 mW per 64x64
+macro at 850 MHz), the 49.5 mW of fixed macro power, the estimate of about
+80 mW, the absence of partial arrives and exits in a uniform warp, and the
+cancel before commit held. These five findings did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A uniform warp's resolution pass took the warp PC at S5, but a branch
+       op's S6 writes no PC, so a loop branch at PC 20 taken by every lane
+       to PC 8 left the warp at 20 and fetch restarted at the branch, and
+       ``branch_loop`` would hang. A split that set the bit with the lowest
+       PC also left the warp PC one behind what release 1.3 writes.
+     - high
+     - A resolution pass of a uniform warp searches the pending-branch word
+       and S5 takes the search result. The bit stays only when the taken
+       bits under the branch mask are all set or all clear. Every S6 writes
+       into the warp PC what release 1.3 writes into the issued lanes.
+     - ``+test=branch_loop``, ``make lp-trace`` (port traces against release
+       1.3's RTL), and ``make lp-directed`` with the lane-PC check on uniform
+       taken and not-taken resolutions
+   * - P2
+     - A gate beside each macro's clock pins adds 91 to 102 ps (``ICGx2`` at
+       SS into 25 fF) on 42 sinks that release 1.3 pulls 80 ps early with a
+       ``BUFx12f``, so skew reaches about 130 ps and context B's read
+       (+38.5 ps) goes negative. Balanced early instead, the gate leads the
+       registers by about 100 ps and its enable, which carries the
+       registered alarm, is about 60 ps short.
+     - high
+     - Each gate is an SLVT ``ICGx4`` that takes the buffer's place on the
+       tree, with insertion and skew estimated at SS before layout
+       (``runs/lp-power-01.rst``: 54.9 ps of skew). Only the 37 clock pins
+       idle in the workload or the branch test are gated.
+     - ``make lp-clocks`` over every sink, gated macro pins included, and
+       the gate-enable class at SS (``make lp-gate-paths``)
+   * - P3
+     - Gating per-warp banks turns the load conditions of select's pick,
+       the scoreboard allocate, the barrier owner and fetch into
+       gate-enable paths, which lose about 100 ps at SS against release
+       1.3's +53.0, +73.5 and +81.3 ps into the scoreboard, intake and
+       barrier.
+     - medium
+     - A bank is gated only where its load condition kept at least 100 ps at
+       SS in release 1.3's layout. The head operand slots, checked head
+       fields and active lanes qualify (+153 to +197 ps). Fetch PCs
+       (+79.2 ps), scoreboard entries, barrier state and select keep their
+       muxes.
+     - ``make -f tools/lp_activity.mk lp-bank-slack`` and its table in
+       ``runs/lp-power-01.rst``; placed and sign-off timing by unit
+   * - P4
+     - The rule that a uniform warp's live lanes read back the warp PC
+       cannot be checked, since the banks are stale by design. Port traces
+       of the locked runs alone miss a warp that never turns uniform, which
+       changes no port, and logic for a partial arrive or exit in a uniform
+       warp would be dead and its mutants unkillable.
+     - medium
+     - A lane-PC check at every commit against the model's lane PCs (the
+       warp PC in a uniform warp, the bank words otherwise), port traces on
+       many further seeds, the impossible case asserted in the bench rather
+       than handled in the RTL, and a directed run that asserts no PC-bank
+       clock edge after launch in straight-line code.
+     - ``make lp-trace-case`` and ``make lp-lane-case`` fail on
+       ``tests/cases/lp_wrong_pc.patch``, ``make lp-directed-case`` on
+       ``tests/cases/lp_never_uniform.patch``; mutants of the lanes unit
+       (``make lp-mutants``)
+   * - P5
+     - Gating each macro by its read enable keeps the PC banks at
+       ``stage1_read`` and ``stage6_pc_write``, which are high on every
+       plain op, so the PC banks keep their 73.1 mW and the total is about
+       152 mW.
+     - high
+     - The PC banks' gate enables are the uniform-qualified read and write,
+       and their clock edges are counted in the RTL workload run before
+       layout.
+     - ``make -f tools/lp_activity.mk lp-activity-patched`` (0 PC-bank edges
+       in the workload), and sign-off's ``power_mw`` goal
+
+Smaller points taken into the plan: the level runs after the 850 MHz chain
+on its cores, since the grade must keep its 7 threads; CI adds the level's
+early sign-off; the launch pass writes no bank, so S5 keeps the banks'
+unwritten words out and the four-state check sees no unknown; and each macro
+keeps its ``ren``, ``wen`` or ``ce`` pin on the gate's enable, so that in
+shift the macros write only when release 1.3's would.
 
 Second review
 -------------

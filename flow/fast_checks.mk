@@ -78,3 +78,20 @@ fast-pin-check-case:
 	  { cat $(FAST_DIR)/logs/pin_check_case.log; echo "the pin check missed the moved dec_valid"; exit 1; }
 	@grep -A1 'FAIL' $(FAST_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_moved_pin.py, as it must"
+
+# The grade's GDS must be release 1.4's
+RELEASE_1_4_GDS_MD5 := 58d01a0992e67a00f4f69d7534ad4a87
+
+.PHONY: fast-gds-check fast-gds-check-case
+fast-gds-check: $(FAST_DIR)/final.gds
+	@sum=$$(md5sum < $< | cut -d' ' -f1); echo "fast: GDS md5 $$sum, release 1.4 $(RELEASE_1_4_GDS_MD5)"; \
+	  test "$$sum" = "$(RELEASE_1_4_GDS_MD5)" || { echo "fast: FAIL the rebuilt GDS differs from release 1.4's"; exit 1; }
+
+# The same comparison must fail on a GDS with one byte changed
+fast-gds-check-case: $(FAST_DIR)/final.gds
+	@mkdir -p $(FAST_DIR)/case14
+	@cp $< $(FAST_DIR)/case14/final.gds && printf '\001' | dd of=$(FAST_DIR)/case14/final.gds bs=1 seek=4096 conv=notrunc status=none
+	@if $(MAKE) --no-print-directory fast-gds-check FAST_DIR=$(FAST_DIR)/case14 -o $(FAST_DIR)/case14/final.gds > $(FAST_DIR)/case14/fast_gds.log 2>&1; then \
+	  echo "fast-gds-check passed a changed GDS"; exit 1; fi
+	@grep 'FAIL' $(FAST_DIR)/case14/fast_gds.log
+	@echo "fast-gds-check fails on a GDS with one byte changed, as it must"

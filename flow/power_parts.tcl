@@ -22,18 +22,17 @@ proc input_file {relative} {
 }
 
 # Read sign-off's figure
-package require json
+# The report is read as text: the power check's figure is the one power_mw that holds a value.
 set path [input_file report.json]
 set channel [open $path]
-set report [json::json2dict [read $channel]]
+set report [read $channel]
 close $channel
-if {![dict exists $report checks power figures power_mw value]} {
+if {![regexp {"power_mw"\s*:\s*\{\s*"value"\s*:\s*([0-9.eE+-]+)} $report -> signoff_mw]} {
   fail "$path has no power figure in its power check"
 }
-set signoff_mw [dict get $report checks power figures power_mw value]
-set annotated [lindex [lmap item [dict get $report checks power items] {
-  expr {[dict get $item name] eq "annotated" ? [dict get $item text] : [continue]}
-}] 0]
+if {![regexp {"name"\s*:\s*"annotated"\s*,\s*"status"\s*:\s*"[a-z]+"\s*,\s*"text"\s*:\s*"([^"]*)"} $report -> annotated]} {
+  fail "$path has no annotation item in its power check"
+}
 puts "power: sign-off's figure [format %.2f $signoff_mw] mW, pins annotated: $annotated"
 
 # Read the macro power of the limits
