@@ -12,35 +12,48 @@ diff -ruN a/rtl/files.f b/rtl/files.f
 diff -ruN a/rtl/macro_clock_gate.sv b/rtl/macro_clock_gate.sv
 --- a/rtl/macro_clock_gate.sv
 +++ b/rtl/macro_clock_gate.sv
-@@ -0,0 +1,18 @@
+@@ -0,0 +1,30 @@
 +// Macro clock gate
 +
-+module macro_clock_gate (
++module macro_clock_gate #(
++  parameter bit STRONG = 1'b0
++) (
 +  input  logic clk,
 +  input  logic enable,
 +  input  logic test_enable,
 +  output logic gated_clk
 +);
 +
-+  // The gate stands where the macro's clock buffer stood, so it drives the pin hard.
-+  ICGx4_ASAP7_75t_SL u_cell (
-+    .CLK  (clk),
-+    .ENA  (enable),
-+    .SE   (test_enable),
-+    .GCLK (gated_clk)
-+  );
++  // The gate stands where the macro's clock buffer stood, so it drives the pin hard. The
++  // strong cell clocks its macro about 20 ps earlier, for a read on the slowest path.
++  if (STRONG) begin : g_strong
++    ICGx8DC_ASAP7_75t_SL u_cell (
++      .CLK  (clk),
++      .ENA  (enable),
++      .SE   (test_enable),
++      .GCLK (gated_clk)
++    );
++  end else begin : g_cell
++    ICGx4_ASAP7_75t_SL u_cell (
++      .CLK  (clk),
++      .ENA  (enable),
++      .SE   (test_enable),
++      .GCLK (gated_clk)
++    );
++  end
 +
 +endmodule
 diff -ruN a/rtl/sram_rf64x64.sv b/rtl/sram_rf64x64.sv
 --- a/rtl/sram_rf64x64.sv
 +++ b/rtl/sram_rf64x64.sv
-@@ -1,7 +1,13 @@
+@@ -1,7 +1,14 @@
  // Two-port 64x64 register file
  
 -module sram_rf64x64 (
 +module sram_rf64x64 #(
-+  parameter bit GATE_READ  = 1'b0,
-+  parameter bit GATE_WRITE = 1'b0
++  parameter bit GATE_READ   = 1'b0,
++  parameter bit GATE_WRITE  = 1'b0,
++  parameter bit STRONG_READ = 1'b0
 +) (
    input  logic        clk,
 +  /* verilator lint_off UNUSEDSIGNAL */
@@ -49,7 +62,7 @@ diff -ruN a/rtl/sram_rf64x64.sv b/rtl/sram_rf64x64.sv
    input  logic        read_enable,
    input  logic [5:0]  read_address,
    output logic [63:0] read_data,
-@@ -10,13 +16,39 @@
+@@ -10,13 +17,41 @@
    input  logic [63:0] write_data
  );
  
@@ -58,7 +71,9 @@ diff -ruN a/rtl/sram_rf64x64.sv b/rtl/sram_rf64x64.sv
 +
 +  // Clock a gated port only for an access
 +  if (GATE_READ) begin : g_read_gate
-+    macro_clock_gate u_read_gate (
++    macro_clock_gate #(
++      .STRONG (STRONG_READ)
++    ) u_read_gate (
 +      .clk         (clk),
 +      .enable      (read_enable),
 +      .test_enable (scan_en),
@@ -277,14 +292,15 @@ diff -ruN a/rtl/wsched_branch.sv b/rtl/wsched_branch.sv
    input  logic        resolve_valid,
    input  logic [4:0]  resolve_warp,
    input  logic [31:0] live,
-@@ -42,8 +43,12 @@
+@@ -42,8 +43,13 @@
    end
  
    // Store the branch PC plus one and its lanes
 -  sram_rf64x64 u_ctxb_ram (
 +  sram_rf64x64 #(
-+    .GATE_READ  (1'b1),
-+    .GATE_WRITE (1'b1)
++    .GATE_READ   (1'b1),
++    .GATE_WRITE  (1'b1),
++    .STRONG_READ (1'b1)
 +  ) u_ctxb_ram (
      .clk           (clk),
 +    .scan_en       (scan_en),

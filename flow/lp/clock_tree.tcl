@@ -34,7 +34,10 @@ dict set gated_pins u_intake.u_ctxa_ram.u_macro/wclk u_write_gate
 foreach half {0 1} {
   dict set gated_pins "u_barrier.g_bar_bank\[$half\].u_bar_ram.u_macro/clk" u_gate
 }
-set gate_master ICGx4_ASAP7_75t_SL
+# Context B's read, on the slowest path, takes the strong gate
+proc gate_master {pin} {
+  expr {$pin eq "u_branch.u_ctxb_ram.u_macro/rclk" ? "ICGx8DC_ASAP7_75t_SL" : "ICGx4_ASAP7_75t_SL"}
+}
 
 # Take the macro clock pins and their gates off the clock nets
 # The tree builder would put the SRAMs and the sensor on a macro tree of their own, clocked well
@@ -71,8 +74,8 @@ foreach inst [$block getInsts] {
     if {[string first "$wrapper." $gate_name] != 0 || [dict get $gated_pins $pin] ni [split $gate_name .]} {
       lappend problems "$pin is driven by $gate_name, not by its wrapper's [dict get $gated_pins $pin]"
     }
-    if {[[$gate getMaster] getName] ne $gate_master} {
-      lappend problems "$gate_name is a [[$gate getMaster] getName], not a $gate_master"
+    if {[[$gate getMaster] getName] ne [gate_master $pin]} {
+      lappend problems "$gate_name is a [[$gate getMaster] getName], not a [gate_master $pin]"
     }
     set loads [lmap load [$net getITerms] { expr {$load eq $iterm || [$load isOutputSignal] ? [continue] : "[plain [[$load getInst] getName]]/[[$load getMTerm] getName]"} }]
     if {[llength $loads] || [llength [$net getBTerms]]} {
