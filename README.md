@@ -8,7 +8,11 @@ the warp's lowest active PC, and hosts the core's droop and temperature
 sensor. It has 22 SRAM macros and one sensor macro, and is signed off as one
 hardened level. Release 1.4 adds a 950 MHz speed grade (period 1,052 ps at
 SS), a new layout of release 1.3's function with release 1.3's outline, pins,
-sensor place and bump sites, signed off as the level `wsched_fast`.
+sensor place and bump sites, signed off as the level `wsched_fast`. The
+lower-power 850 MHz level `wsched_lp`, planned as release 1.5, is a third
+layout of the same function and slot that gates the SRAM macros' clocks by
+access and keeps a uniform warp's PC in flops; it is signed off, and its
+release run is still to come (see Status).
 
 ![Placement density of the routed wsched with its spare clusters: PC banks PC0 to PC15 in four columns west and east, context and instruction-buffer macros north, barrier macros east of centre, sensor in red south-west of centre, 88 spare clusters in magenta, the 23 spares used by release 1.3 in green](runs/placement.png)
 
@@ -87,6 +91,24 @@ from `signoff/wsched_850.toml` and resolve exactly as before (`make
 configs-same`). The settings reach the shared scripts only through make
 variables whose empty defaults leave the 850 MHz flow unchanged, and `make
 signoff` still rebuilds releases 1.0 to 1.3 byte for byte.
+
+The lower-power level (`runs/lp-01.rst`) builds in `build/lp` from release
+1.3's patched sources and one more patch, `eco/lp.patch`. Release 1.3 spends
+96 of its 166 mW in the clock pins of the SRAM views, which take every edge
+whether the macro is accessed or not (`runs/lp-power-01.rst`). The patch
+puts a clock gate in place of the clock buffer at each of the 37 macro clock
+pins that the workload or the branch test leaves idle, enabled by the access
+itself. It gives each warp a uniform bit and a warp PC in flops, so that a
+warp whose lanes share one PC reads and writes no PC bank, and it gates the
+per-warp banks whose load conditions had 100 ps to spare at SS. The ports
+see release 1.3's values in every cycle, which a comparison of port traces
+between the two RTLs and a check of every lane's PC against the reference
+model at every commit show (`runs/lp-verify-01.rst`). The level reads the
+850 MHz stage scripts with hooks of its own (`flow/lp`): release 1.3's pins
+and grid, release 1.2's 88 spare clusters placed before routing
+(`doc/spare_cells_lp.csv`), scan chains that end on flops known after reset,
+and its own clock tree stage, in which each macro gate stands where release
+1.3's macro clock buffer stood.
 
 No change touches the RTL of the release before it, and the scripts that the
 grade shares do what they did without the grade's settings, so `make
