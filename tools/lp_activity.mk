@@ -89,11 +89,10 @@ lp-activity:
 	done; exit $$status
 
 # ---- release 1.3's sources with eco/lp.patch ----
-# The gate cell's model is the bench's clock gate model under the new cell's name, because the
-# two cells have the same function.
+# The macro gate cells' models are tb/icg_macro_cell_model.sv.
 LP_SIMLP  := $(LP_DIR)/sim-lp
 LP_TREE   := $(LP_DIR)/src-lp
-LP_GATE_MODEL := $(LP_SIMLP)/icg_x4_model.sv
+LP_GATE_MODEL := tb/icg_macro_cell_model.sv
 
 # The patched tree is made before the bench's recipe is read, which lists its files
 .PHONY: lp-src-patched
@@ -105,7 +104,6 @@ lp-src-patched:
 
 lp-activity-patched: lp-src-patched
 	@mkdir -p $(LP_SIMLP)
-	@sed 's/ICGx2_ASAP7_75t_R/ICGx4_ASAP7_75t_SL/g' tb/icg_cell_model.sv > $(LP_GATE_MODEL)
 	@$(call lp_build,$(LP_SIMLP),$(call lp_sources,$(LP_TREE)) $(LP_MODELS) $(LP_GATE_MODEL))
 	@$(call lp_run,$(LP_SIMLP))
 	@status=0; for run in $(LP_RUNS); do \
