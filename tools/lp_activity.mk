@@ -124,8 +124,12 @@ lp-activity-case:
 	@echo "activity: fails on $(LP_ACTIVITY_CASE), as it must"
 
 # ---- power by part, with sign-off's own activity and extraction ----
-LP_POWER_ENV = POWER_SIGNOFF=$(LP_SIGNOFF) POWER_DEF=build/eco2/final.def \
-  POWER_LIMITS=signoff/wsched_eco2.limits.toml
+# Release 1.3's run by default; the level's with LP_SIGNOFF=build/signoff/wsched_lp
+# LP_POWER_DEF=build/lp/final.def LP_POWER_LIMITS=signoff/wsched_lp.limits.toml LP_DIR=build/lp-power-after
+LP_POWER_DEF    ?= build/eco2/final.def
+LP_POWER_LIMITS ?= signoff/wsched_eco2.limits.toml
+LP_POWER_ENV = POWER_SIGNOFF=$(LP_SIGNOFF) POWER_DEF=$(LP_POWER_DEF) \
+  POWER_LIMITS=$(LP_POWER_LIMITS)
 
 lp-power-parts:
 	@mkdir -p $(LP_DIR)/power
