@@ -12,7 +12,7 @@ lp-handoff:
 lp-pin-check:
 	$(MAKE) $(LP_LEF) $(LP_AS_LAYOUT)
 	@mkdir -p $(LP_DIR)/logs
-	@python3 flow/pin_check.py $(RELEASE_LEF) $(LP_LEF) > $(LP_DIR)/logs/pin_check.log 2>&1; status=$$?; \
+	@PIN_CHECK_LABEL='the level' python3 flow/pin_check.py $(RELEASE_LEF) $(LP_LEF) > $(LP_DIR)/logs/pin_check.log 2>&1; status=$$?; \
 	  cat $(LP_DIR)/logs/pin_check.log; exit $$status
 
 # The same check must fail on a copy of the level's LEF with dec_valid moved
@@ -20,7 +20,7 @@ lp-pin-check-case:
 	$(MAKE) $(LP_LEF) $(LP_AS_LAYOUT)
 	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/pin_case
 	@python3 tests/cases/lef_moved_pin.py $(LP_LEF) $(LP_DIR)/pin_case/wsched.lef
-	@if python3 flow/pin_check.py $(RELEASE_LEF) $(LP_DIR)/pin_case/wsched.lef > $(LP_DIR)/logs/pin_check_case.log 2>&1; then \
+	@if PIN_CHECK_LABEL='the level' python3 flow/pin_check.py $(RELEASE_LEF) $(LP_DIR)/pin_case/wsched.lef > $(LP_DIR)/logs/pin_check_case.log 2>&1; then \
 	  echo "the pin check passed a moved pin"; exit 1; fi
 	@grep -q 'FAIL .* in their places' $(LP_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *dec_valid: moved by (+0.144, +0.000) um' $(LP_DIR)/logs/pin_check_case.log || \
@@ -29,11 +29,14 @@ lp-pin-check-case:
 	@echo "the pin check fails on tests/cases/lef_moved_pin.py, as it must"
 
 # The level's timing views must keep release 1.3's pins and arcs; its LEF is held by lp-pin-check
+LP_VIEWS_READ := $(foreach corner,$(VIEW_CORNERS),$(LP_DIR)/handoff/wsched_$(corner).lib) $(LP_DIR)/handoff/wsched_func.sdc
 lp-views-compare:
+	$(MAKE) $(LP_VIEWS_READ) $(LP_AS_LAYOUT)
 	python3 flow/compare_views.py --liberty-only $(ECO2_DIR)/handoff $(LP_DIR)/handoff
 
 # The same comparison must fail on views with a dropped arc
 lp-views-compare-case:
+	$(MAKE) $(LP_VIEWS_READ) $(LP_AS_LAYOUT)
 	@rm -rf $(LP_DIR)/views_case && mkdir -p $(LP_DIR)/views_case
 	@python3 tests/cases/handoff_bad_views.py $(LP_DIR)/handoff $(LP_DIR)/views_case
 	@if python3 flow/compare_views.py --liberty-only $(ECO2_DIR)/handoff $(LP_DIR)/views_case > $(LP_DIR)/views_case/compare.log 2>&1; then \

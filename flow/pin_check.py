@@ -1,8 +1,12 @@
 """Pin check of a hand-off LEF"""
 
+import os
 import sys
 from collections import Counter
 from fractions import Fraction
+
+# The layout checked, as the messages name it
+LABEL = os.environ.get("PIN_CHECK_LABEL", "the grade")
 
 PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE"}
 
@@ -127,14 +131,14 @@ def rect_change(reference, candidate):
             if len(shifts) == 1:
                 dx, dy = shifts.pop()
                 return (f"moved by ({float(dx):+.3f}, {float(dy):+.3f}) um, "
-                        f"{rect_text(reference[0])} in release 1.3, {rect_text(candidate[0])} in the grade")
+                        f"{rect_text(reference[0])} in release 1.3, {rect_text(candidate[0])} in {LABEL}")
     lost = sorted((Counter(reference) - Counter(candidate)).elements())
     gained = sorted((Counter(candidate) - Counter(reference)).elements())
     parts = []
     if lost:
         parts.append("release 1.3 has " + ", ".join(rect_text(rect) for rect in lost[:3]))
     if gained:
-        parts.append("the grade has " + ", ".join(rect_text(rect) for rect in gained[:3]))
+        parts.append(f"{LABEL} has " + ", ".join(rect_text(rect) for rect in gained[:3]))
     return "; ".join(parts)
 
 
@@ -160,7 +164,7 @@ def main():
             failures += 1
 
     # Counts
-    for label, path, pins in (("release 1.3", reference_path, reference), ("the grade", candidate_path, candidate)):
+    for label, path, pins in (("release 1.3", reference_path, reference), (LABEL, candidate_path, candidate)):
         signals = sum(1 for pin in pins.values() if pin["use"] == "SIGNAL")
         rects = sum(len(pin["rects"]) for pin in pins.values())
         print(f"pin: {label}, {path}: {len(pins)} pins ({signals} signal), {rects} rectangles")
@@ -176,7 +180,7 @@ def main():
     print("pin: names")
     missing = sorted(set(reference) - set(candidate))
     extra = sorted(set(candidate) - set(reference))
-    expect(not missing, f"{len(reference) - len(missing)} of release 1.3's {len(reference)} pins in the grade",
+    expect(not missing, f"{len(reference) - len(missing)} of release 1.3's {len(reference)} pins in {LABEL}",
            [f"{name} is missing" for name in missing])
     expect(not extra, f"{len(extra)} {'pin' if len(extra) == 1 else 'pins'} that release 1.3 lacks",
            [f"{name} is extra" for name in extra])
@@ -216,7 +220,7 @@ def main():
     if failures:
         print(f"pin: {failures} {'check' if failures == 1 else 'checks'} failed")
         return 1
-    print("pin: the grade's LEF has release 1.3's size and pins")
+    print(f"pin: the LEF of {LABEL} has release 1.3's size and pins")
     return 0
 
 
