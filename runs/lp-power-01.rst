@@ -251,6 +251,36 @@ is held non-uniform. In the branch test they take an edge in 12% of the
 cycles for reads and 8% for writes, where release 1.3 took every edge. Each
 gated pin takes exactly one edge per enabled cycle.
 
+The final ``eco/lp.patch`` (md5 ``0f983280bdd7e80bd9a4e2cd4354afea``,
+commit ``6642e7d``, with the per-warp bank gates and the strong gate on
+context B's read clock) was run again the same way on 2026-12-25 (``make -f
+tools/lp_activity.mk lp-activity-patched``), with models of both macro gate
+cells from ``tb/icg_macro_cell_model.sv``. Duty is over the whole run, edges
+are summed over the role's pins and counted after the last launch pass::
+
+   activity: patched, +test=workload, FIGURE cycles 9514
+   role                 pin   enable   pins     duty   edges after
+   PC banks             rclk  ren_in     16   0.0000             0
+   PC banks             wclk  wen_in     16   0.0000             0
+   barrier macros       clk   ce_in       2   0.0000             0
+   context A            rclk  ren_in      1   0.8136          9402
+   context A            wclk  wen_in      1   0.0034             1
+   context B            rclk  ren_in      1   0.0000             0
+   context B            wclk  wen_in      1   0.0000             0
+   instruction buffer   rclk  ren_in      2   0.8106         18804
+   instruction buffer   wclk  wen_in      2   0.8136         18804
+   activity: patched, +test=branch_loop, FIGURE cycles 12171
+   PC banks             rclk  ren_in     16   0.1183         23040
+   PC banks             wclk  wen_in     16   0.0789         15296
+   barrier macros       clk   ce_in       2   0.0592          1434
+   context B            rclk  ren_in      1   0.0670           327
+   context B            wclk  wen_in      1   0.0670           327
+
+(columns and rows cut from the target's table). The PC banks, context B and
+the barrier macros still take no edge in the workload, launch included; in
+the branch test each PC bank takes 1,440 read and 956 write edges after
+launch.
+
 How to run it
 -------------
 

@@ -79,6 +79,26 @@ wsched_fast,setup_slack_ns,0.055983
 wsched_fast,synth_cells,59592
 wsched_fast,timed_endpoints,49605
 wsched_fast,wire_length_um,678824
+wsched_lp,bench_alarm_to_stop_cycles,0
+wsched_lp,bench_branch_lane_gops,24.177
+wsched_lp,bench_cycles,9514
+wsched_lp,bench_lane_gops,27.211
+wsched_lp,bench_select_to_issue_cycles,6
+wsched_lp,bench_window_end_ns,3778.2
+wsched_lp,bench_window_start_ns,250.2
+wsched_lp,cell_area_um2,10020.7
+wsched_lp,core_area_um2,27337.5
+wsched_lp,die_area_um2,29115.1
+wsched_lp,excepted_endpoints,399
+wsched_lp,exceptions,21
+wsched_lp,hold_slack_ns,0.00778
+wsched_lp,max_delays_ns,11.176
+wsched_lp,period_ns,1.176
+wsched_lp,power_mw,78.0353
+wsched_lp,setup_slack_ns,0.05573
+wsched_lp,synth_cells,56640
+wsched_lp,timed_endpoints,54515
+wsched_lp,wire_length_um,668432
 wsched_spares,bench_alarm_to_stop_cycles,0
 wsched_spares,bench_branch_lane_gops,24.177
 wsched_spares,bench_cycles,9514
