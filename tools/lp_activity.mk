@@ -74,7 +74,7 @@ lp_table = awk -v rows=$(LP_PIN_ROWS) -v file=$(1) ' \
         late_enabled[key] / late_cycles[key], late_edges[key] / late_cycles[key], late_edges[key] | "sort"; \
   }' $(1)
 
-.PHONY: lp-activity lp-activity-patched lp-activity-case lp-power-parts lp-power-parts-case lp-bank-slack \
+.PHONY: lp-activity lp-activity-patched lp-activity-case lp-power-parts lp-power-parts-case lp-bank-slack lp-clock-pin-units lp-clock-pin-units-case \
   lp-bank-slack-case lp-cases
 
 # ---- release 1.3's RTL ----
@@ -174,4 +174,16 @@ lp-bank-slack-case:
 	@grep '^slack: FAIL' $(LP_DIR)/case/banks_slow.log
 	@echo "slack: fails on $(LP_SLACK_CASE), as it must"
 
-lp-cases: lp-activity-case lp-power-parts-case lp-bank-slack-case
+# Register clock-pin power by unit, from the breakdown's clock_pins.tsv, and its bad input
+lp-clock-pin-units:
+	@python3 flow/clock_pin_units.py $(LP_DIR)/power/clock_pins.tsv
+
+lp-clock-pin-units-case:
+	@if python3 flow/clock_pin_units.py tests/cases/clock_pins_bad.tsv > $(LP_DIR)/clock_pins_case.log 2>&1; then \
+	  echo "clock pins: passed tests/cases/clock_pins_bad.tsv"; exit 1; fi
+	@grep -q "clock pins: FAIL tests/cases/clock_pins_bad.tsv line 2: cannot read" $(LP_DIR)/clock_pins_case.log || \
+	  { cat $(LP_DIR)/clock_pins_case.log; echo "clock pins: failed, but not on the unreadable line"; exit 1; }
+	@cat $(LP_DIR)/clock_pins_case.log
+	@echo "clock pins: fails on tests/cases/clock_pins_bad.tsv, as it must"
+
+lp-cases: lp-activity-case lp-power-parts-case lp-bank-slack-case lp-clock-pin-units-case
