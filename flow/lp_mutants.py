@@ -13,7 +13,8 @@ import lp_trace_compare  # noqa: E402
 FILE = "rtl/wsched_lanes.sv"
 
 # One mutant a block: name, what it breaks, then the text to find in the patched unit and its replacement.
-# A mutant that no port and no live lane can tell apart says why, and must survive.
+# A mutant that no port and no live lane can tell apart says why, and must survive. A block may make
+# several edits in turn; a file line sends the edits after it to that file instead of the lanes unit.
 MUTANTS = """
 name: read_ungated
 what: a uniform warp's S1 reads the banks
@@ -140,17 +141,36 @@ name: resolve_lanes_swapped
 what: resolved lanes take the target when not taken
 find: stage2_pc[l] = stage2_taken[l] ? stage2_target : branch_next_pc;
 replace: stage2_pc[l] = stage2_taken[l] ? branch_next_pc : stage2_target;
+
+name: barrier_exit_decode
+what: barrier bank 0's macro enable, and with it its clock gate, decodes the exit-without-waiters state as the exit write, as sign-off's mutant 28 of the level does in the netlist
+file: rtl/wsched_barrier.sv
+find: .enable       (ram_enable),
+replace: .enable       ((h == 0) ? (ram_enable ^ (u_sequencer.state == 3'd5) ^ (u_sequencer.state == 3'd7)) : ram_enable),
 """
 
 
 def parse_mutants():
     mutants = []
     for block in MUTANTS.strip().split("\n\n"):
-        fields = {}
+        fields = {"edits": []}
+        file = FILE
+        find = None
         for line in block.splitlines():
             key, _, value = line.partition(":")
-            fields[key.strip()] = value.strip()
-        if {"name", "what", "find", "replace"} - fields.keys() or fields.keys() - {"name", "what", "find", "replace", "equivalent"}:
+            key, value = key.strip(), value.strip()
+            if key == "file":
+                file = value
+            elif key == "find" and find is None:
+                find = value
+            elif key == "replace" and find is not None:
+                fields["edits"].append((file, find, value))
+                find = None
+            elif key in ("name", "what", "equivalent") and key not in fields:
+                fields[key] = value
+            else:
+                sys.exit(f"lp_mutants: unexpected line in a mutant block: {line}")
+        if {"name", "what"} - fields.keys() or not fields["edits"] or find is not None:
             sys.exit(f"lp_mutants: incomplete mutant block:\n{block}")
         mutants.append(fields)
     names = [mutant["name"] for mutant in mutants]
@@ -167,13 +187,14 @@ def prepare(arguments):
     if target.exists():
         shutil.rmtree(target)
     shutil.copytree(Path(arguments.source) / "rtl", target / "rtl")
-    path = target / FILE
-    text = path.read_text()
-    count = text.count(mutant["find"])
-    if count != 1:
-        print(f"lp_mutants: {mutant['name']}: the text to replace occurs {count} times in {FILE}")
-        return 1
-    path.write_text(text.replace(mutant["find"], mutant["replace"]))
+    for file, find, replace in mutant["edits"]:
+        path = target / file
+        text = path.read_text()
+        count = text.count(find)
+        if count != 1:
+            print(f"lp_mutants: {mutant['name']}: the text to replace occurs {count} times in {file}")
+            return 1
+        path.write_text(text.replace(find, replace))
     print(f"lp_mutants: {mutant['name']}: {mutant['what']}")
     return 0
 

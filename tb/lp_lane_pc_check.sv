@@ -276,6 +276,22 @@ module lp_lane_pc_check;
     end
   end
 
+  // A barrier macro is written only with its chip enable, which also opens its clock gate; a write
+  // enable without it loses the write, which no port may show
+  longint barrier_macro_writes = 0;
+  for (genvar h = 0; h < 2; h++) begin : g_barrier
+    always @(negedge lp_bench.bench.clk) begin
+      #0.01;
+      if (!off && lp_bench.bench.checking && !lp_bench.bench.model_only && lp_bench.bench.core_sync &&
+          lp_bench.bench.dut.u_barrier.g_bar_bank[h].u_bar_ram.u_macro.we_in === 1'b1) begin
+        barrier_macro_writes++;
+        if (lp_bench.bench.dut.u_barrier.g_bar_bank[h].u_bar_ram.u_macro.ce_in !== 1'b1)
+          problem($sformatf("barrier bank %0d's macro has its write enable high and its chip enable %b", h,
+                            lp_bench.bench.dut.u_barrier.g_bar_bank[h].u_bar_ram.u_macro.ce_in));
+      end
+    end
+  end
+
   final begin
     $display("lane-pc: %0d commits judged, %0d lane PCs compared, %0d problems%s", checked_commits, checked_lanes,
              reported, off ? " (check off)" : "");
@@ -295,6 +311,7 @@ module lp_lane_pc_check;
     $display("lp-cover uniform_cancel %0d", count_uniform_cancel);
     $display("lp-cover set_other %0d", count_set_other);
     $display("lp-cover clear_other %0d", count_clear_other);
+    $display("lp-cover barrier_macro_writes %0d", barrier_macro_writes);
 `endif
   end
 
