@@ -11,7 +11,9 @@ west edge. This guide gives what you need to place, power, clock, constrain
 and test the block in the shader core. The ports and their cycle behaviour
 are in ``doc/interface.rst``.
 
-Release 1.4 adds a 950 MHz grade of the same block (see its section). Release
+Release 1.4 adds a 950 MHz grade of the same block, and release 1.5 a
+lower-power layout of the 850 MHz block for the same slot (see their
+sections). Release
 1.3 is the layout of release 1.0 with one ECO, change request 1,
 which adds the ``EVENTS`` register at ring address 0x07 (release 1.1), with
 88 clusters of spare cells for changes made in metal alone (release 1.2),
@@ -830,6 +832,101 @@ inside the block, which changes nothing at its boundary. The grade has its
 own 88 spare clusters (``doc/spare_cells_fast.csv``), placed before routing
 with the same content as release 1.2's, so a metal-only change of the grade
 is made from that table, not from ``doc/spare_cells.csv``.
+
+Release 1.5: the lower-power level
+----------------------------------
+
+The lower-power level ``wsched_lp`` is a third layout of release 1.3's
+function at 850 MHz (1,176 ps at SS), for the same slot. It gates the SRAM
+macros' clocks by access, keeps a warp's PC in flops while all its lanes
+share one PC, and gates per-warp register banks by warp, so that it draws
+78.04 mW at TT on the workload where release 1.3 draws 165.85 mW. ``make
+signoff`` writes its views into ``build/lp/handoff/``, in the same set of
+files as release 1.3's, and reads them back with ``make handoff-check``. Its
+figures are in ``runs/lp-01.rst``, and the comparison of its behaviour with
+release 1.3's in ``runs/lp-verify-01.rst``.
+
+These stay as in release 1.3:
+
+- the outline, 208.98 x 139.32 um, and every pin's name, layer, shape and
+  place (``make lp-pin-check`` holds the LEF to release 1.3's),
+- the sensor's place, halo and ``VDDS`` straps, the macro places and
+  orientations, the M8 and M9 straps, the supply pins and the bump sites,
+- the registers, the ring map, the resets and their lengths, the latencies
+  and the throughput, with every output port's value in every cycle: the
+  port traces of the two RTLs were equal over 1,570 bench runs, which stand
+  in for a proof that the equivalence check cannot give, since the two RTLs
+  hold different state,
+- the constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) and
+  every port budget, the clocks and the shift frequency,
+- the Liberty views' pins and arcs (``make lp-views-compare``), with new
+  figures.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.3
+     - lower-power level
+   * - power at TT, workload (estimate)
+     - 165.85 mW
+     - 78.04 mW
+   * - SRAM clock pins
+     - on the free-running tree, through a ``BUFx12f`` at each macro
+     - 37 of the 43 macro and sensor clock pins behind a clock gate
+       (``ICGx4_ASAP7_75t_SL``, ``ICGx8DC_ASAP7_75t_SL`` on context B's read
+       clock) in the buffer's place, enabled by the macro's own access; the
+       instruction buffer, context A's read clock and the sensor stay on
+       buffers
+   * - register clock gates
+     - 4
+     - 164 (warp PCs, head operands, checked head fields, active lanes)
+   * - clock sinks, insertion and skew at SS / TT / FF
+     - 10,671; 201.9 to 251.0, 153.0 to 189.7, 126.7 to 159.9 ps; 49.2, 36.7,
+       33.3 ps
+     - 11,800; 212.3 to 267.5, 159.2 to 203.8, 130.9 to 172.5 ps; 55.1, 44.6,
+       41.6 ps
+   * - timing views
+     - ``build/eco2/handoff/wsched_*.lib``
+     - ``build/lp/handoff/wsched_*.lib``, the same pins and arcs with new
+       figures; the largest change is ``iss_op[59]``, whose output buffer
+       stands 72 um from its pin (clock to output 427 ps against 363 ps at
+       SS with the smallest load)
+   * - scan chains 0 to 7
+     - 1,327 to 1,329 flops
+     - 1,469 to 1,470 flops, so a load or unload takes 1,470 shift cycles
+       (14.70 us at 100 MHz)
+   * - worst static drop (estimate)
+     - VDD 1.74%, VSS 1.69%, VDDS 0.45%
+     - VDD 1.98%, VSS 1.62%, VDDS 0.45%
+   * - drop at the sensor's pins (estimate)
+     - VDDS 0.45%, VSS 1.56%
+     - VDDS 0.45%, VSS 1.39%
+   * - SLVT share
+     - 1.6%
+     - 1.9%
+   * - spare cells
+     - ``doc/spare_cells.csv``, 23 of them used by release 1.3
+     - ``doc/spare_cells_lp.csv``, 88 clusters placed before routing, none
+       used
+
+The macro power in the drop analysis stays the specification's fixed 2.0,
+4.0 and 1.5 mW a 64x64, 256x64 macro and sensor, so the drop does not fall
+with the power. Code whose warps diverge reads and writes the PC banks as
+release 1.3 does, so its power lies between the two figures; the branch
+test's was not measured.
+
+The clock gates' test enable is ``scan_en``. While ``scan_en`` is 1 every
+gate passes the clock, so the macros take every shift edge as in release
+1.3, and each macro's read, write and chip enables are driven by the same
+signals as its gate's enable, so the macros write in shift only when release
+1.3's would. In capture (``scan_en`` at 0) a gated macro is clocked only in a
+cycle that accesses it. The level's scan patterns must be made for its own
+chains; release 1.3's chain order does not apply. A metal-only change of
+the level is made from ``doc/spare_cells_lp.csv``.
 
 Estimates
 ---------

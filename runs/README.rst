@@ -17,7 +17,7 @@ record of its own, ``RUN.rst``.
 
 ``drc-draws.rst`` records the further draws of the DRC deck over the routed
 layout and the windows that they cover, for the layouts of releases 1.0 to
-1.3. ``release-1.0.rst`` to ``release-1.3.rst`` record the runs of the
+1.3. ``release-1.0.rst`` to ``release-1.5.rst`` record the runs of the
 releases. ``eco-01.rst`` records the ECO stage of release 1.1 and
 ``signoff-03.rst`` its whole sign-off run. ``spares-01.rst`` records the
 spare stage of release 1.2 and ``signoff-04.rst`` its whole sign-off run.
@@ -25,7 +25,12 @@ spare stage of release 1.2 and ``signoff-04.rst`` its whole sign-off run.
 ``signoff-05.rst`` its whole sign-off run. ``fast-01.rst`` records the 950 MHz grade of
 release 1.4 from synthesis to its whole sign-off run, with its comparison
 against release 1.3, and ``fast-grid-01.rst``, ``fast-spares-01.rst`` and
-``fast-bench-01.rst`` its grid change, its spare clusters and its testbench. The rows of the ECO, the spare
+``fast-bench-01.rst`` its grid change, its spare clusters and its testbench.
+``lp-power-01.rst`` breaks release 1.3's power into parts and plans the
+lower-power level, ``lp-verify-01.rst`` records the level's port-trace
+comparison with release 1.3's RTL, its lane-PC check, directed runs, coverage
+and mutants, and ``lp-01.rst`` the level from synthesis to its whole sign-off
+run, with its comparison against release 1.3. The rows of the ECO, the spare
 stage and the metal-only stage give the stage's own timing after
 routing, and its area is that of the placed cells and macros
 as sign-off counts them.

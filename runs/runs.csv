@@ -24,3 +24,4 @@ eco2-01,2026-12-24,0fd7481,eco2,32.2,0.0,10.8,0,0,16109
 signoff-05,2026-12-24,511c1ad,signoff,38.5,0.0,9.8,0,0,16109
 fast-01,2026-12-24,b4cdbfd,signoff,56.0,0.0,12.5,0,0,16139
 release-1.4,2026-12-24,e4dbd84,signoff,56.0,0.0,12.5,0,0,16139
+lp-01,2026-12-25,0fc2c8f,signoff,55.7,0.0,7.8,0,0,16347

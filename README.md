@@ -32,6 +32,15 @@ The second picture is the 950 MHz grade's routed block, drawn the same way by
 copied to `runs/placement-fast.png`. The macros stand where release 1.3 has
 them, and the grade's own 88 spare clusters were placed before routing.
 
+![Placement density of the lower-power level: the same macros and sensor as release 1.3, with its own 88 spare clusters in magenta](runs/placement-lp.png)
+
+The third picture is the lower-power level's routed block, drawn the same way
+by `make build/lp/placement.png LAYOUT_DIR=build/lp` from its final DEF and
+copied to `runs/placement-lp.png`. The macros and the sensor stand where
+release 1.3 has them; the 37 macro clock gates stand within 15 um of their
+macros, and the warp PC flops west of the sensor, beside the S5 register that
+reads them.
+
 ## Releases
 
 | release | commit | record | content |
@@ -162,7 +171,11 @@ and 1.1 byte for byte, ran the spare stage in 55 s, and gave SIGNOFF PASS for
 
 ## Targets and results
 
-The figures of the 950 MHz grade come from its whole sign-off run and own
+The figures of the lower-power level come from its whole sign-off run and
+own checks in `runs/lp-01.rst`, on the layout built from commit `0fc2c8f`
+(its RTL, patch, hooks and stage scripts are those of `6642e7d` and
+`a480c27`), with GDS md5 `11340e27507330bf15d3906ad3278875`. The figures of
+the 950 MHz grade come from its whole sign-off run and own
 checks in `runs/fast-01.rst`, on the layout of commit `b4cdbfd`, whose limits
 differ where the column says so. The release 1.3 figures come from the whole sign-off run of the metal-only
 layout, `runs/signoff-05.rst` (verdict SIGNOFF PASS), and from the own checks
@@ -173,38 +186,38 @@ and those of release 1.0 are in `runs/release-1.0.rst`. SRAM timing, power and d
 on the kit's typical-only SRAM views and the specification's power
 assumptions, so those figures are estimates.
 
-| target | limit | 950 MHz grade (release 1.4) | release 1.3 | release 1.2 | release 1.1 | release 1.0 | from |
-|---|---|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +56.0 / +215.6 / +279.0 ps at 1,052 ps, TNS 0 | +38.5 / +282.4 / +363.6 ps, TNS 0 | +38.5 / +279.1 / +361.7 ps, TNS 0 | +38.5 / +279.0 / +360.9 ps | the same as 1.1 | sign-off `slack` |
-| hold, func, SS / TT / FF | 0 ps, 8 ps uncertainty | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
-| setup, shift, SS / TT / FF | 0 ps at 100 MHz | +735.7 / +824.9 / +870.0 ps | +922.3 / +989.8 / +1,023.1 ps | +922.6 / +989.8 / +1,022.8 ps | +921.9 / +990.0 / +1,023.5 ps | the same as 1.1 | sign-off `slack` (recovery of `rst_n`) |
-| hold, shift, SS / TT / FF | 0 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
-| clock insertion delay | 350 ps at most | 250.7 / 188.6 / 154.6 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 flop, SRAM and sensor pins | the same over 10,665 | `make clocks` |
-| clock skew | 80 ps at most | 45.5 ps SS, 35.1 ps TT, 30.6 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.1 ps SS, 36.7 ps TT, 33.3 ps FF | the same | `make clocks` |
-| clock slew | 60 ps at TT | 42.4 ps | 44.8 ps | 44.8 ps | 44.8 ps | the same | sign-off `clocks` |
-| port skew of `clk` | 58.8 ps | 19.7 ps SS (limit 52.6 ps) | 19.5 ps SS | 19.5 ps SS | 19.5 ps SS | the same | sign-off `clocks` |
-| static IR drop | 2% | VDD 1.71%, VSS 1.74%, VDDS 0.51%, with 2.24, 4.48 and 1.68 mW a macro (1.93%, 1.99% and 0.51% on release 1.3's grid) | VDD 1.74%, VSS 1.69%, VDDS 0.45% | VDD 1.74%, VSS 1.69%, VDDS 0.45% | the same | the same | sign-off `ir` |
-| drop at the sensor's pins | 2% | VDDS 0.51%, VSS 1.73% | VDDS 0.45%, VSS 1.56% | VDDS 0.45%, VSS 1.56% | the same | the same | `make sensor-ir` |
-| SLVT share | 35% of cells at most | 5.2% of 71,945 | 1.6% of 71,190 | 1.6% of 71,190 | 1.6% of 70,046 | 1.6% of 70,020 | `make check-final` |
-| base cells moved, removed, resized | none | - (a new layout) | 0, 0, 0; every layer below M1 equal to 1.2's (`make base-layers`) | 0, 0, 0 | 0, 0, 0 | - | sign-off `frozen`, `goals` |
-| cells added, nets rerouted | release 1.3: none inserted, renamed flops counted by name, the stage's nets; release 1.2: the cluster table and its tie nets; release 1.1: 36 and 60 at most | - | none inserted; the 5 used flops renamed, so 5 added and 5 removed by name; 56 nets | 1,144 and 88 | 26 (3 flops, 20 gates, 3 hold buffers), 51 | - | sign-off `frozen`, `goals` |
-| spare reach | every row site within 15 um of a cluster | 14.11 um, 88 clusters placed before routing | 14.96 um to a cluster with unused cells; a flop, inverter or OA21 up to 19.6 um away by the used clusters | 14.96 um, 88 clusters | - | - | `make spares-distance` |
-| scan chains | every flop on a chain, core chains within 2 flops | 1,329 in chains 3 and 7, 1,328 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 1 to 3, 1,327 in chain 6, 1,328 in the others, 294 on `ring_clk`, 83 tied spare flops left out | seven of 1,328 and one of 1,327, 292 on `ring_clk`, 88 tied spare flops left out | seven of 1,328 and one of 1,327 | four of 1,327 and four of 1,328 | `make check-final`, `make scan-sim` |
-| throughput | 27.2 G lane-ops/s | 30.418 (limit 30.4) | 27.211 | 27.211 | 27.211 | 27.211 | testbench `+test=workload`, sign-off `goals` |
-| select to issue | 8 cycles at most | 6 | 6 | 6 | 6 | 6 | testbench, sign-off `goals` |
-| alarm to issue stop | 4 cycles at most | 2 | 2, with `THROTTLE` bit 17 clear | 2 | 2 | 2 | testbench `+test=alarm`, sign-off `goals` |
-| cells | 48,000 planned, 96,000 ceiling | 59,615 after synthesis, 71,945 placed, 1,144 of them spares | 71,190 placed, 23 of the 1,144 spares used | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
-| outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | core and die held to release 1.3's 202.5 x 135.0 and 208.98 x 139.32 um, 29,115 um2, 52.2% at the start (no bound); every pin as release 1.3's (`make fast-pin-check`) | the same, frozen | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
-| router violations, DRC, LVS | none | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| DRC windows of the change | every window with a change | 5 of the 28 windows with new supply shapes in 22 draws (see Status) | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
-| timing exceptions | each with a reason | 21 | 21 | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
-| hand-off models | within 5 ps of the flat block | +0.83 / -0.40 / +0.39 ps, +2.50 ps with a port driver; LEF pins equal to 1.3's | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver; LEF equal to 1.2's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
-| power at TT, workload | reported | 185.34 mW | 165.85 mW | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
-| testbench | 12 runs and 40 s at most | 12 runs, each at `+period_ns=1.052` | 12 runs, with the cases of bit 17 in `+test=alarm` | 12 runs | 12 runs, 1.6 s | 11 runs | sign-off `bench` |
-| coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | the same | the same | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | the same | the same | sign-off `mutants` |
-| mutants of change request 1 | each killed | - | - | 9 of 9 | 9 of 9 | - | `make eco-mutants` |
-| mutants of change request 2 | each killed | - | 11 of 11 | - | - | - | `make eco2-mutants` |
+| target | limit | lower-power level (release 1.5) | 950 MHz grade (release 1.4) | release 1.3 | release 1.2 | release 1.1 | release 1.0 | from |
+|---|---|---|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +55.7 / +289.4 / +384.6 ps, TNS 0 | +56.0 / +215.6 / +279.0 ps at 1,052 ps, TNS 0 | +38.5 / +282.4 / +363.6 ps, TNS 0 | +38.5 / +279.1 / +361.7 ps, TNS 0 | +38.5 / +279.0 / +360.9 ps | the same as 1.1 | sign-off `slack` |
+| hold, func, SS / TT / FF | 0 ps, 8 ps uncertainty | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
+| setup, shift, SS / TT / FF | 0 ps at 100 MHz | +833.7 / +931.4 / +979.2 ps | +735.7 / +824.9 / +870.0 ps | +922.3 / +989.8 / +1,023.1 ps | +922.6 / +989.8 / +1,022.8 ps | +921.9 / +990.0 / +1,023.5 ps | the same as 1.1 | sign-off `slack` (recovery of `rst_n`) |
+| hold, shift, SS / TT / FF | 0 ps | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
+| clock insertion delay | 350 ps at most | 267.5 / 203.8 / 172.5 ps worst at SS / TT / FF over 11,800 pins, the 37 gated macro pins among them | 250.7 / 188.6 / 154.6 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 flop, SRAM and sensor pins | the same over 10,665 | `make clocks` |
+| clock skew | 80 ps at most | 55.1 ps SS, 44.6 ps TT, 41.6 ps FF | 45.5 ps SS, 35.1 ps TT, 30.6 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.1 ps SS, 36.7 ps TT, 33.3 ps FF | the same | `make clocks` |
+| clock slew | 60 ps at TT | 42.0 ps | 42.4 ps | 44.8 ps | 44.8 ps | 44.8 ps | the same | sign-off `clocks` |
+| port skew of `clk` | 58.8 ps | 19.8 ps SS | 19.7 ps SS (limit 52.6 ps) | 19.5 ps SS | 19.5 ps SS | 19.5 ps SS | the same | sign-off `clocks` |
+| static IR drop | 2% | VDD 1.98%, VSS 1.62%, VDDS 0.45% | VDD 1.71%, VSS 1.74%, VDDS 0.51%, with 2.24, 4.48 and 1.68 mW a macro (1.93%, 1.99% and 0.51% on release 1.3's grid) | VDD 1.74%, VSS 1.69%, VDDS 0.45% | VDD 1.74%, VSS 1.69%, VDDS 0.45% | the same | the same | sign-off `ir` |
+| drop at the sensor's pins | 2% | VDDS 0.45%, VSS 1.39% | VDDS 0.51%, VSS 1.73% | VDDS 0.45%, VSS 1.56% | VDDS 0.45%, VSS 1.56% | the same | the same | `make sensor-ir` |
+| SLVT share | 35% of cells at most | 1.9% of 69,266 | 5.2% of 71,945 | 1.6% of 71,190 | 1.6% of 71,190 | 1.6% of 70,046 | 1.6% of 70,020 | `make check-final` |
+| base cells moved, removed, resized | none | - (a new layout) | - (a new layout) | 0, 0, 0; every layer below M1 equal to 1.2's (`make base-layers`) | 0, 0, 0 | 0, 0, 0 | - | sign-off `frozen`, `goals` |
+| cells added, nets rerouted | release 1.3: none inserted, renamed flops counted by name, the stage's nets; release 1.2: the cluster table and its tie nets; release 1.1: 36 and 60 at most | - | - | none inserted; the 5 used flops renamed, so 5 added and 5 removed by name; 56 nets | 1,144 and 88 | 26 (3 flops, 20 gates, 3 hold buffers), 51 | - | sign-off `frozen`, `goals` |
+| spare reach | every row site within 15 um of a cluster | 14.21 um, 88 clusters placed before routing | 14.11 um, 88 clusters placed before routing | 14.96 um to a cluster with unused cells; a flop, inverter or OA21 up to 19.6 um away by the used clusters | 14.96 um, 88 clusters | - | - | `make spares-distance` |
+| scan chains | every flop on a chain, core chains within 2 flops | 1,470 in chains 2, 5 and 7, 1,469 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 3 and 7, 1,328 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 1 to 3, 1,327 in chain 6, 1,328 in the others, 294 on `ring_clk`, 83 tied spare flops left out | seven of 1,328 and one of 1,327, 292 on `ring_clk`, 88 tied spare flops left out | seven of 1,328 and one of 1,327 | four of 1,327 and four of 1,328 | `make check-final`, `make scan-sim` |
+| throughput | 27.2 G lane-ops/s | 27.211 | 30.418 (limit 30.4) | 27.211 | 27.211 | 27.211 | 27.211 | testbench `+test=workload`, sign-off `goals` |
+| select to issue | 8 cycles at most | 6 | 6 | 6 | 6 | 6 | 6 | testbench, sign-off `goals` |
+| alarm to issue stop | 4 cycles at most | 2 | 2 | 2, with `THROTTLE` bit 17 clear | 2 | 2 | 2 | testbench `+test=alarm`, sign-off `goals` |
+| cells | 48,000 planned, 96,000 ceiling | 56,640 after synthesis, 69,266 placed, 1,144 of them spares | 59,615 after synthesis, 71,945 placed, 1,144 of them spares | 71,190 placed, 23 of the 1,144 spares used | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
+| outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | core and die held to release 1.3's, 29,115 um2, 52.5% at the start (no bound); every pin as release 1.3's (`make lp-pin-check`) | core and die held to release 1.3's 202.5 x 135.0 and 208.98 x 139.32 um, 29,115 um2, 52.2% at the start (no bound); every pin as release 1.3's (`make fast-pin-check`) | the same, frozen | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
+| router violations, DRC, LVS | none | 0, 0 markers in the 59 windows drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
+| DRC windows of the change | every window with a change | - (a new layout; sign-off's draw covered 59 of 294 windows) | 5 of the 28 windows with new supply shapes in 22 draws (see Status) | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
+| timing exceptions | each with a reason | 21 | 21 | 21 | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
+| hand-off models | within 5 ps of the flat block | +0.95 / +0.47 / +0.43 ps, +2.95 ps with a port driver; LEF pins equal to 1.3's, Liberty pins and arcs equal to 1.3's | +0.83 / -0.40 / +0.39 ps, +2.50 ps with a port driver; LEF pins equal to 1.3's | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver; LEF equal to 1.2's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
+| power at TT, workload | reported | 78.04 mW (goal at most 110 mW) | 185.34 mW | 165.85 mW | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
+| testbench | 12 runs and 40 s at most | 12 runs | 12 runs, each at `+period_ns=1.052` | 12 runs, with the cases of bit 17 in `+test=alarm` | 12 runs | 12 runs, 1.6 s | 11 runs | sign-off `bench` |
+| coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | the same | the same | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; the survivor is killed by the lane-PC harness (see Status) | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | the same | the same | sign-off `mutants` |
+| mutants of change request 1 | each killed | - | - | - | 9 of 9 | 9 of 9 | - | `make eco-mutants` |
+| mutants of change request 2 | each killed | - | - | 11 of 11 | - | - | - | `make eco2-mutants` |
 
 `SB_ENTRIES` is 4, the setting within the accepted 4 to 8 that comes nearest
 the planned 48,000 cells. The count stays 23% over the plan at that setting,
@@ -263,8 +276,60 @@ sensor's pins, spare reach and table, the grid hook's bad case, the hand-off
 check and the Liberty comparison with release 1.3's, each seen to fail on its
 bad input. No RTL change was needed, so there is no `eco/fast.patch`.
 
+The lower-power level (release 1.5) is closed with its own sign-off,
+`signoff/wsched_lp.toml`, SIGNOFF PASS with 28 checks passed and 78.04 mW
+against the goal of 110 mW (`runs/lp-01.rst`), and with the project's own
+checks on it, each seen to fail on its bad input: final floorplan in the
+grade's form, LEF pin check and Liberty comparison against release 1.3,
+shift simulation, four-state reset check of its RTL and routed netlist,
+insertion and skew at SS, TT and FF over every sink, the macro gates' places,
+spare reach and table, drop at the sensor's pins and the hand-off check. Its
+RTL change is `eco/lp.patch`, applied after the two change requests. The
+equivalence check proves each of its netlists against the patched RTL; it
+cannot prove the patch against release 1.3's RTL, whose state differs, and
+the port-trace comparison and lane-PC check stand in for that proof
+(`runs/lp-verify-01.rst`). Where the power went and why each part was
+changed is in `runs/lp-power-01.rst`, and the review findings P1 to P5 with
+the run that covers each in `doc/design_review.rst`.
+
 Open:
 
+- The level's sign-off counts one surviving mutant of 30 (96.7%, bar 85%):
+  bank 0's barrier macro enable decoding the exit-without-waiters state as
+  the exit write, which loses the exit's write to the macro and changes no
+  port in the locked bench's runs. The lane-PC harness now checks that a
+  barrier macro is never written without its chip enable, which kills that
+  mutant in 54 of its 82 short runs (`make lp-mutants`); sign-off's own count
+  runs the locked bench alone and still lists it.
+- The level's worst VDD drop is 1.98%, 0.02 points under the 2% limit, at a
+  clock leaf buffer between the instruction buffers at the north edge; the
+  drop rests on the specification's fixed macro power, which the level keeps.
+- The branch test's power with the level was not measured: sign-off's power
+  check reads the workload alone. From counted clock edges its view clock
+  pins come to about 19 mW, against 96 mW in release 1.3.
+- The level's port traces equal release 1.3's over 1,570 runs, and no proof
+  stands behind the patch against release 1.3's RTL. The harness runs in the
+  four-state simulator only, not in Verilator, and the assertion on partial
+  arrives into a uniform warp has never fired on a bad input (its exit half
+  has). At the start of a four-state run each PC-bank pin takes one edge
+  before the first launch, which the two-state runs do not show.
+- The level's warp PC flops stand beside the S5 register that reads them
+  because the placer put them there; no placement rule holds them.
+- 112 of the level's port nets have a cell more than 40 um from their pin,
+  against 71 in release 1.3; `iss_op[59]` has 64 ps more clock to output at SS
+  than in release 1.3 and still meets its budget.
+- The level's sign-off DRC draw covered 59 of the die's 294 windows, and no
+  further draws were made of its layout.
+- The level's spare count (88) is forced by a text substitution in its route
+  hook of the grade's spare step; a change of that step's text stops the
+  substitution, and the stage then fails on the count.
+- The level's floorplan check takes the grade's form, and its test that
+  `scan_en` reaches every clock gate follows only buffers, inverters and
+  delay cells. The clock-tree stage's check of each gate's master was seen to
+  fail on release 1.3's netlist, which is not kept in `tests/cases/`.
+- Edits of `tb/` and `doc/` change the source hash of releases 1.1 and 1.3's
+  patched copies, so `make` redoes their stages; the GDS sums show that the
+  results stay byte for byte.
 - The grade's M7 pairs put new supply shapes in 28 windows (columns 0 and
   20, rows 0 to 13, `make fast-grid-windows`). The sign-off run's draw and 22
   further draws, all with 0 markers, reached 5 of them: (0,13), (20,3),
@@ -340,14 +405,24 @@ change requests under `signoff`, the check that the flow and constraints use
 OpenROAD's commands alone, with its bad case, the four-state reset checks, the
 flow from synthesis through global placement with its checks (`make
 flow-ci`), the equivalence of the placed netlist with the RTL, and the early
-sign-off run of the placed DEF. On cores 8 to 14 it runs the same for the
-950 MHz grade: its `lock`, `design` and `bench` checks, its flow through
-placement with its checks, the equivalence of its placed netlist with its
-sources and the bad case, and its early sign-off. Other targets:
+sign-off run of the placed DEF, and then the same for the lower-power level:
+its `lock`, `design` and `bench` checks, its flow through global placement
+with its checks, the equivalence of its placed netlist with its patched
+sources and the bad case, and its early sign-off. On cores 8 to 14 it runs
+the same for the 950 MHz grade: its `lock`, `design` and `bench` checks, its
+flow through placement with its checks, the equivalence of its placed
+netlist with its sources and the bad case, and its early sign-off; then the
+level's port-trace comparison and lane-PC check on the short run set with
+their bad cases (`make lp-verify-ci`). Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every result from a clean checkout: release 1.0's layout and its GDS sum, the ECO of release 1.1 and its GDS sum, the spare stage of release 1.2 and its GDS sum, the metal-only stage of release 1.3, the own checks, the whole sign-off run of the metal-only layout, the drop record, then the hand-off views, their check and their comparison with release 1.2's |
+| `make signoff` | every result from a clean checkout: release 1.0's layout and its GDS sum, the ECO of release 1.1 and its GDS sum, the spare stage of release 1.2 and its GDS sum, the metal-only stage of release 1.3, the own checks, the whole sign-off run of the metal-only layout, the drop record, then the hand-off views, their check and their comparison with release 1.2's; after that chain, on the same cores, the lower-power level's layout, own checks, whole sign-off run and views; beside them on cores 8 to 14 the 950 MHz grade's, then the level's `lp-verify`; last, the LEF pins and Liberty arcs of the grade and the level against release 1.3's |
+| `make lp-gds` | the lower-power level from synthesis through the GDS, in `build/lp`, on `LP_CPUS` (0 to 7) with `LP_THREADS` (8) |
+| `make signoff-lp` | the level's layout, own checks, whole sign-off run, drop, worst paths by unit and hand-off views |
+| `make lp-checks`, `make lp-pin-check`, `make lp-views-compare` | the level's own checks (final floorplan, scan, clocks, spares, gate-enable paths), and its LEF pins and Liberty arcs against release 1.3's, each with its bad case |
+| `make lp-verify`, `make lp-verify-ci` | the level's port-trace comparison with release 1.3's RTL, lane-PC check, directed runs, coverage and mutants (`runs/lp-verify-01.rst`), on cores 11 to 14; the short form for CI |
+| `make -f tools/lp_activity.mk lp-power-parts` | power by part and unit from a whole sign-off run, and the macros' enable duties and clock edges from the bench (`runs/lp-power-01.rst`) |
 | `make fast-gds` | the 950 MHz grade from synthesis through the GDS, in `build/fast`; pass `FLOW_CPUS` and `FLOW_THREADS` to run it beside the 850 MHz chain |
 | `make signoff-fast` | the grade's layout, own checks, whole sign-off run, drop, worst paths by unit and hand-off views |
 | `make fast-pin-check`, `make fast-views-compare` | the grade's LEF pins and Liberty arcs against release 1.3's, and the pin check's bad case |
@@ -385,9 +460,9 @@ Results go under `build/`, which you can make a link to a folder of your own.
 | `model/`, `tb/` | the reference model and the testbenches |
 | `views/` | the sensor's views and the macro simulation models |
 | `constraints/` | SDC by mode; the 950 MHz grade's in `constraints/fast` |
-| `flow/` | the layout flow, one Tcl script a stage, the own checks, and the grade's hooks in `flow/fast` |
+| `flow/` | the layout flow, one Tcl script a stage, the own checks, the grade's hooks in `flow/fast` and the lower-power level's in `flow/lp` |
 | `tools/` | tool commands, synthesis script, versions |
-| `signoff/` | sign-off configurations of releases 1.0 to 1.4, locked limits, open items |
-| `eco/` | the change requests' patches, gate-level edits, taps and mutants |
+| `signoff/` | sign-off configurations of releases 1.0 to 1.4 and of the lower-power level, locked limits, open items |
+| `eco/` | the change requests' patches, gate-level edits, taps and mutants, and the lower-power level's RTL patch `lp.patch` |
 | `runs/` | run table, run records and sign-off figures |
 | `tests/cases/` | inputs that the project's own checks must fail on |
