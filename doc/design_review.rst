@@ -441,8 +441,9 @@ cancel before commit held. These five findings did not.
      - high
      - Each gate is an SLVT ``ICGx4`` that takes the buffer's place on the
        tree, with insertion and skew estimated at SS before layout
-       (``runs/lp-power-01.rst``: 54.9 ps of skew). Only the 37 clock pins
-       idle in the workload or the branch test are gated.
+       (``runs/lp-power-01.rst``: 54.9 ps of skew); context B's read clock
+       takes an ``ICGx8DC`` for its read into the stage-3 candidates. Only
+       the 37 clock pins idle in the workload or the branch test are gated.
      - ``make lp-clocks`` over every sink, gated macro pins included, and
        the gate-enable class at SS (``make lp-gate-paths``)
    * - P3
@@ -486,6 +487,12 @@ cancel before commit held. These five findings did not.
        layout.
      - ``make -f tools/lp_activity.mk lp-activity-patched`` (0 PC-bank edges
        in the workload), and sign-off's ``power_mw`` goal
+
+The level's layout (``runs/lp-01.rst``) came out with 55.1 ps of skew at SS
+over 11,800 sinks, context B's read into the stage-3 candidates at +55.7 ps
+in sign-off, the macro gate enables at +162.3 ps and the register gate
+enables at +103.9 ps at SS, no PC-bank, context B or barrier clock edge in the
+RTL workload run, and 78.04 mW at TT.
 
 Smaller points taken into the plan: the level runs after the 850 MHz chain
 on its cores, since the grade must keep its 7 threads; CI adds the level's
