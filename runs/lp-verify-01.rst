@@ -9,10 +9,22 @@ proves each netlist of the level against the patched RTL only. This record
 gives the checks that stand in for that proof: a comparison of every output
 port in every cycle between the two RTLs, a check of every live lane's PC
 against the reference model at every commit, directed runs of the uniform
-bit, coverage of the new logic and mutants of the lanes unit. They were run on
-``eco/lp.patch`` as commit ``8ba7fdd`` has it (md5
+bit, coverage of the new logic and mutants of the lanes unit. They were built
+and first run on ``eco/lp.patch`` as commit ``8ba7fdd`` has it (md5
 ``12475aaf7d77196af0911f703ebe240d``), applied to a copy of release 1.3's
-patched sources (``build/eco2/src``).
+patched sources (``build/eco2/src``). The final patch, as commit ``6642e7d``
+has it (md5 ``0f983280bdd7e80bd9a4e2cd4354afea``), differs from it only in
+the cell of context B's read-clock gate (a parameter of the gate wrapper),
+outside the lanes unit. ``make lp-verify``
+ran again on the final patch on 2026-12-25, in a build of commit
+``0fc2c8f``, and every figure below came out the same, digit for digit: the
+full traces took 199 s for release 1.3's runs and 250 s for the patched runs,
+and the mutants 796 s, on cores 11 to 14. Commit ``e116f0b`` then added the
+check on the barrier macros' enables and a 26th mutant (see Mutants), and
+``make lp-verify LPV_CORES="0 1 2 3"`` ran once more with them, beside the
+release run: every run passed again with the same counts, the traces were
+equal, and the check saw 470,668 barrier macro writes over the full set, each
+with its chip enable.
 
 Harness
 -------
@@ -39,7 +51,9 @@ hierarchical names.
        not exited, from the model) of every live warp: in a uniform warp the
        model's PC with ``u_lanes.warp_pc[w]``, in any other warp the PC-bank
        word (bank ``i`` holds lanes ``2i`` and ``2i+1`` at address ``w``) with
-       the model's PC. It also asserts the rules on the bit listed below.
+       the model's PC. It also asserts the rules on the bit listed below, and
+       that neither barrier macro has its write enable high without its chip
+       enable, which also opens its clock gate.
        Without ``+define+LP_UNIFORM`` it checks the bank form alone, for
        release 1.3's RTL.
    * - ``tb/lp_bank_clocks.sv``
@@ -290,7 +304,8 @@ Mutants
 -------
 
 ``flow/lp_mutants.py`` holds 25 mutants of ``rtl/wsched_lanes.sv`` as the
-patch leaves it: 23 of the new logic and 2 of release 1.3's. Each runs on the
+patch leaves it, 23 of the new logic and 2 of release 1.3's, and since
+commit ``e116f0b`` a 26th in the barrier unit. Each runs on the
 short set, so against the port traces, the lane-PC check and the directed
 runs; it is killed when a run fails or a trace differs.
 
@@ -330,12 +345,29 @@ runs; it is killed when a run fails or a trace differs.
    * - ``divergent_write_branch_lanes``
      - none
      - equivalent
+   * - ``barrier_exit_decode``
+     - the check on the barrier macros' enables; every port is right
+     - killed
 
 24 of 25 were killed, and the last is listed in the script as equivalent,
 with its reason, so that the target fails if it ever dies or another mutant
 survives::
 
    lp mutants: 24 killed, 1 equivalent, 0 survived, 0 in error of 25; equivalent: divergent_write_branch_lanes
+
+``barrier_exit_decode`` is the mutant that survived the level's whole
+sign-off run (sign-off's mutant 28: bit 1 of ``STATE_EXIT_NONE`` inverted in
+the logic of barrier bank 0's macro enable). Written as an edit of the
+macro's enable in ``rtl/wsched_barrier.sv`` (on in the exit-without-waiters
+state, off in the exit write, in bank 0 alone), it passed all 82 short runs
+with equal traces, as it passed the locked bench, because the lost write
+changes no port in those runs. The check on the barrier macros' enables was
+added for it, and kills it in 54 of the 82 runs, each failing first by that
+check; written instead as the case label changed in both banks, it failed
+the bench itself in ``branch_loop``. With the check (775 s on cores 0 to 3)::
+
+   barrier_exit_decode          KILLED     54 runs fail, 54 first by the lane-PC or clock check (branch_loop.1: FAIL cycle 5009: lane-pc: barrier bank 0's macro has its write enable high and its chip en)
+   lp mutants: 25 killed, 1 equivalent, 0 survived, 0 in error of 26; equivalent: divergent_write_branch_lanes
 
 The first run of the mutants had three survivors. ``warp_gate_no_reset``
 and ``bit_resets_set`` changed no port and no live lane's PC, because a launch
