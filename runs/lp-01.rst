@@ -553,6 +553,23 @@ its pin, where release 1.3's stands beside it. 112 port nets have a cell more
 than 40 um from their pin, against 71 in release 1.3; every port met its
 budget in sign-off's ``slack`` and ``constrained``.
 
+DRC draws
+---------
+
+Sign-off's deck draws windows of the die. Its draw in the whole run covered
+59 of the 294 windows with 0 markers. One further draw (``make drc-draws
+LAYOUT_DIR=build/lp SIGNOFF_CONFIG=signoff/wsched_lp.toml DRC_SEEDS=1
+DRC_THREADS=3`` on cores 8 to 10, 1,216 s) passed with 0 markers, and
+``make drc-windows`` with the level's settings gives::
+
+   drc-windows: wsched_lp pass 0 markers, 59 windows, 59 new, 59 of 294 covered, def c998953941cd
+   drc-windows: s1 pass 0 markers, 59 windows, 46 new, 105 of 294 covered, def c998953941cd
+   drc-windows: 105 of 294 windows checked, 189 left
+
+A second draw was stopped after 10 minutes to leave its cores to the release
+run, so 189 windows stay undrawn by the deck; the router reported 0
+violations over the whole die, and sign-off's ``routing`` check passed.
+
 Open
 ----
 
@@ -573,3 +590,5 @@ Open
   placement constraint holds them there.
 - The drop at VDD is 1.98%, 0.02 points under the limit.
 - The branch test's power is an estimate from counted edges, not a power run.
+- 189 of the die's 294 windows were drawn by neither the sign-off draw nor
+  the one further draw.
