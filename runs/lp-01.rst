@@ -276,9 +276,13 @@ macro clock gates.
 Timing
 ------
 
-Sign-off's worst slack by mode and corner (``slack``), with release 1.3's
-from ``runs/signoff-05.rst``. Shift setup is the recovery of ``rst_n``, the
-worst of that mode's setup-side checks, as in the README's table.
+Sign-off's worst slack by mode and corner (its figures ``setup_slack_*`` and
+``hold_slack_*``), with release 1.3's from the release run of 1.5
+(``runs/release-1.5.rst``), which repeats the level's. Setup is the worst of
+the register, output and recovery checks: at TT and FF in the functional mode
+an output (``fetch_valid``, ``iss_valid``), in shift the recovery of
+``rst_n``. The register-to-register setup alone is +289.4 ps at TT and
++384.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +291,8 @@ worst of that mode's setup-side checks, as in the README's table.
      - release 1.3, SS / TT / FF
      - level, SS / TT / FF
    * - setup, func
-     - +38.5 / +282.4 / +363.6 ps
-     - +55.7 / +289.4 / +384.6 ps
+     - +38.5 / +279.1 / +361.4 ps
+     - +55.7 / +265.9 / +348.4 ps
    * - hold, func
      - +22.1 / +19.5 / +9.8 ps
      - +25.8 / +16.8 / +7.8 ps

@@ -188,7 +188,7 @@ assumptions, so those figures are estimates.
 
 | target | limit | lower-power level (release 1.5) | 950 MHz grade (release 1.4) | release 1.3 | release 1.2 | release 1.1 | release 1.0 | from |
 |---|---|---|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +55.7 / +289.4 / +384.6 ps, TNS 0 | +56.0 / +215.6 / +279.0 ps at 1,052 ps, TNS 0 | +38.5 / +282.4 / +363.6 ps, TNS 0 | +38.5 / +279.1 / +361.7 ps, TNS 0 | +38.5 / +279.0 / +360.9 ps | the same as 1.1 | sign-off `slack` |
+| setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +55.7 / +265.9 / +348.4 ps, TNS 0 | +56.0 / +215.6 / +279.0 ps at 1,052 ps, TNS 0 | +38.5 / +282.4 / +363.6 ps, TNS 0 | +38.5 / +279.1 / +361.7 ps, TNS 0 | +38.5 / +279.0 / +360.9 ps | the same as 1.1 | sign-off `slack` |
 | hold, func, SS / TT / FF | 0 ps, 8 ps uncertainty | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
 | setup, shift, SS / TT / FF | 0 ps at 100 MHz | +833.7 / +931.4 / +979.2 ps | +735.7 / +824.9 / +870.0 ps | +922.3 / +989.8 / +1,023.1 ps | +922.6 / +989.8 / +1,022.8 ps | +921.9 / +990.0 / +1,023.5 ps | the same as 1.1 | sign-off `slack` (recovery of `rst_n`) |
 | hold, shift, SS / TT / FF | 0 ps | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
