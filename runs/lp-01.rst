@@ -536,8 +536,10 @@ of 1,469 to 1,470 flops and 294 on ``ring_clk``, 88 tied spare flops left
 out; the shift simulation through every chain checked 98,158 values with no
 error, and failed on ``tests/cases/scan_swapped_cells.tcl``. Two chains were
 given a last flop that is known after reset. 88 spare clusters of release
-1.2's content, every row site within 14.21 um of one
-(``doc/spare_cells_lp.csv``). The four-state reset check passed on the
+1.2's content (``doc/spare_cells_lp.csv``), every row site within 14.71 um
+of one (``make lp-spares-distance``, median 6.69 um; the route hook's own
+sample points came within 14.21 um); the reach check failed on a DEF without
+cluster 8, and the table check on a table with one cell moved. The four-state reset check passed on the
 patched RTL and on the routed netlist (79 of 79 each), and failed on both bad
 cases. The feed points in the configuration are those of the layout's straps.
 
@@ -556,6 +558,19 @@ is ``iss_op[59]``'s fall transition at the largest load, 509.9 ps in release
 its pin, where release 1.3's stands beside it. 112 port nets have a cell more
 than 40 um from their pin, against 71 in release 1.3; every port met its
 budget in sign-off's ``slack`` and ``constrained``.
+
+CI
+--
+
+CI runs the level's steps after release 1.3's on cores 0 to 7 (``lock``,
+``design`` and ``bench`` of ``signoff/wsched_lp.toml``, the flow through
+global placement with its checks, the equivalence of the placed netlist with
+the patched sources and its bad case, the early sign-off) and the short
+port-trace comparison and lane-PC check with their bad cases after the
+grade's steps on cores 8 to 14. ``.ci/run`` took 799 s on commit ``aafcf42``
+in a fresh clone with an empty ``HOME`` (``runs/release-1.5.rst``), against
+the 20 minute aim: 798 s for the half with the level's flow steps and 434 s
+for the half with its harness.
 
 DRC draws
 ---------

@@ -9,10 +9,10 @@ sensor. It has 22 SRAM macros and one sensor macro, and is signed off as one
 hardened level. Release 1.4 adds a 950 MHz speed grade (period 1,052 ps at
 SS), a new layout of release 1.3's function with release 1.3's outline, pins,
 sensor place and bump sites, signed off as the level `wsched_fast`. The
-lower-power 850 MHz level `wsched_lp`, planned as release 1.5, is a third
-layout of the same function and slot that gates the SRAM macros' clocks by
-access and keeps a uniform warp's PC in flops; it is signed off, and its
-release run is still to come (see Status).
+lower-power 850 MHz level `wsched_lp`, release 1.5, is a third layout of the
+same function and slot that gates the SRAM macros' clocks by access and
+keeps a uniform warp's PC in flops, and draws 78.04 mW at TT on the workload
+against release 1.3's 165.85 mW.
 
 ![Placement density of the routed wsched with its spare clusters: PC banks PC0 to PC15 in four columns west and east, context and instruction-buffer macros north, barrier macros east of centre, sensor in red south-west of centre, 88 spare clusters in magenta, the 23 spares used by release 1.3 in green](runs/placement.png)
 
@@ -50,6 +50,7 @@ reads them.
 | 1.2 | `2272577` | `runs/release-1.2.rst` | release 1.1's layout with 88 clusters of spare cells for metal-only changes, signed off with `signoff/wsched_spares.toml` |
 | 1.3 | `21125ba` | `runs/release-1.3.rst` | release 1.2's layout with change request 2, `THROTTLE` bit 17 (alarm-stop disable), wired from 23 spare cells in metal and vias only, signed off with `signoff/wsched_eco2.toml` |
 | 1.4 | `e4dbd84` | `runs/release-1.4.rst` | the 950 MHz grade: release 1.3's function synthesized at 1,052 ps and laid out anew with release 1.3's outline and pins, signed off with `signoff/wsched_fast.toml`; release 1.3 stays the 850 MHz grade |
+| 1.5 | `4e687b1` | `runs/release-1.5.rst` | the lower-power 850 MHz level: release 1.3's function with `eco/lp.patch` (macro clocks gated by access, a uniform warp's PC in flops, per-warp banks gated), laid out anew with release 1.3's outline and pins and signed off with `signoff/wsched_lp.toml` at 78.04 mW; releases 1.3 and 1.4 stay as they are |
 
 Release 1.1 adds a sticky record of alarm and throttle episodes, because
 firmware that polls `SENSOR` over the ring misses episodes shorter than the
@@ -128,11 +129,13 @@ release 1.1's ECO on it with the same check (md5
 with the same check (md5 `e273001a44a142b3122bf8c258571aa3`), runs the
 metal-only stage of release 1.3 with the same check (md5
 `caa095a5d3e8f032ce878adb8f741af4`), and then its own checks and its whole
-sign-off. Beside that chain, on cores 8 to 14, it builds the grade from
-synthesis, runs the grade's own checks and its whole sign-off, and at the end
-holds the grade's LEF pins and Liberty arcs to release 1.3's. The two whole
-sign-off runs take turns, because together they would need more memory than
-the machine has.
+sign-off. After that chain, on the same cores, it builds the lower-power
+level from synthesis and runs its own checks, its whole sign-off and its
+hand-off views. Beside them, on cores 8 to 14, it builds the grade from
+synthesis, runs the grade's own checks and its whole sign-off, and then the
+level's lane-PC harness. At the end it holds the LEF pins and Liberty arcs of
+the grade and of the level to release 1.3's. The whole sign-off runs take
+turns, because together they would need more memory than the machine has.
 
 To rebuild an earlier release on its own, check out its commit and run
 `make signoff` there. In this checkout, `make gds signoff-base` signs off
@@ -151,6 +154,16 @@ metal-only stage to the GDS that `runs/signoff-05.rst` signed off (md5
 PASS for `wsched_eco2` with 30 checks passed, lock and record among them;
 the hand-off views and their comparison with release 1.2's followed, all in
 96 min (`runs/release-1.3.rst`).
+
+Release 1.5 is commit `4e687b1`. Its run, `make signoff` with
+`SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
+rebuilt the GDS of releases 1.0 to 1.4 byte for byte, built the lower-power
+level from synthesis after release 1.3's chain to the layout that
+`runs/lp-01.rst` signed off (GDS md5 `11340e27507330bf15d3906ad3278875`), and
+gave SIGNOFF PASS for `wsched_lp` with 29 checks, for `wsched_fast` with 29
+and for `wsched_eco2` with 30, lock and record among them in all three, with
+the own checks, hand-off views and view comparisons of all three and the
+level's lane-PC harness, in 2 h 39 min (`runs/release-1.5.rst`).
 
 Release 1.4 is commit `e4dbd84`. Its run, `make signoff` with
 `SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
@@ -201,7 +214,7 @@ assumptions, so those figures are estimates.
 | SLVT share | 35% of cells at most | 1.9% of 69,266 | 5.2% of 71,945 | 1.6% of 71,190 | 1.6% of 71,190 | 1.6% of 70,046 | 1.6% of 70,020 | `make check-final` |
 | base cells moved, removed, resized | none | - (a new layout) | - (a new layout) | 0, 0, 0; every layer below M1 equal to 1.2's (`make base-layers`) | 0, 0, 0 | 0, 0, 0 | - | sign-off `frozen`, `goals` |
 | cells added, nets rerouted | release 1.3: none inserted, renamed flops counted by name, the stage's nets; release 1.2: the cluster table and its tie nets; release 1.1: 36 and 60 at most | - | - | none inserted; the 5 used flops renamed, so 5 added and 5 removed by name; 56 nets | 1,144 and 88 | 26 (3 flops, 20 gates, 3 hold buffers), 51 | - | sign-off `frozen`, `goals` |
-| spare reach | every row site within 15 um of a cluster | 14.21 um, 88 clusters placed before routing | 14.11 um, 88 clusters placed before routing | 14.96 um to a cluster with unused cells; a flop, inverter or OA21 up to 19.6 um away by the used clusters | 14.96 um, 88 clusters | - | - | `make spares-distance` |
+| spare reach | every row site within 15 um of a cluster | 14.71 um, 88 clusters placed before routing | 14.11 um, 88 clusters placed before routing | 14.96 um to a cluster with unused cells; a flop, inverter or OA21 up to 19.6 um away by the used clusters | 14.96 um, 88 clusters | - | - | `make spares-distance` |
 | scan chains | every flop on a chain, core chains within 2 flops | 1,470 in chains 2, 5 and 7, 1,469 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 3 and 7, 1,328 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 1 to 3, 1,327 in chain 6, 1,328 in the others, 294 on `ring_clk`, 83 tied spare flops left out | seven of 1,328 and one of 1,327, 292 on `ring_clk`, 88 tied spare flops left out | seven of 1,328 and one of 1,327 | four of 1,327 and four of 1,328 | `make check-final`, `make scan-sim` |
 | throughput | 27.2 G lane-ops/s | 27.211 | 30.418 (limit 30.4) | 27.211 | 27.211 | 27.211 | 27.211 | testbench `+test=workload`, sign-off `goals` |
 | select to issue | 8 cycles at most | 6 | 6 | 6 | 6 | 6 | 6 | testbench, sign-off `goals` |
@@ -381,14 +394,17 @@ Open:
   against its own 15 um rule; the project follows 15 um, as the corrected
   plan and review now say.
 
-`signoff/pending` is empty. The status above is that of release 1.4, commit
-`e4dbd84`; later commits add only records.
+`signoff/pending` is empty. The status above is that of release 1.5, commit
+`4e687b1`; the later commits add the lane-PC harness's check on the barrier
+macros' enables with its mutant (`runs/lp-verify-01.rst`), a summing script
+for the power record, and records.
 
-CI (`.ci/run`, which runs `make ci`) took 433 s (7 min 13 s) on `e4dbd84`,
-in a fresh clone with an empty build folder and an empty `HOME`, against the
-20 minute aim (the clone stood where no locked folder lay beside it, so the
-lock step had nothing to compare): the 850 MHz half took 433 s on cores 0 to 7 and the grade's
-half 373 s on cores 8 to 14, side by side.
+CI (`.ci/run`, which runs `make ci`) took 799 s (13 min 19 s) on `aafcf42`,
+in a fresh clone with an empty build folder and an empty `HOME`, beside the
+locked limits, against the 20 minute aim: the 850 MHz half with the
+lower-power level's flow steps took 798 s on cores 0 to 7, and the grade's
+half with the level's short harness runs 434 s on cores 8 to 14, side by
+side (`runs/release-1.5.rst`).
 
 ## Using the repository
 
