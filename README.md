@@ -291,7 +291,8 @@ bad input. No RTL change was needed, so there is no `eco/fast.patch`.
 
 The lower-power level (release 1.5) is closed with its own sign-off,
 `signoff/wsched_lp.toml`, SIGNOFF PASS with 28 checks passed and 78.04 mW
-against the goal of 110 mW (`runs/lp-01.rst`), and with the project's own
+against the goal of 110 mW (`runs/lp-01.rst`; 29 with `record` in the release
+run), and with the project's own
 checks on it, each seen to fail on its bad input: final floorplan in the
 grade's form, LEF pin check and Liberty comparison against release 1.3,
 shift simulation, four-state reset check of its RTL and routed netlist,
