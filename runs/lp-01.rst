@@ -576,18 +576,29 @@ DRC draws
 ---------
 
 Sign-off's deck draws windows of the die. Its draw in the whole run covered
-59 of the 294 windows with 0 markers. One further draw (``make drc-draws
-LAYOUT_DIR=build/lp SIGNOFF_CONFIG=signoff/wsched_lp.toml DRC_SEEDS=1
-DRC_THREADS=3`` on cores 8 to 10, 1,216 s) passed with 0 markers, and
-``make drc-windows`` with the level's settings gives::
+59 of the 294 windows with 0 markers. Nine further draws (``make drc-draws
+LAYOUT_DIR=build/lp SIGNOFF_CONFIG=signoff/wsched_lp.toml DRC_THREADS=3``,
+seed 1 alone on cores 8 to 10 in 1,216 s, seeds 2 to 9 four at a time on
+cores 0 to 11 after the release run in 709 to 812 s each) all passed with 0
+markers, and ``make drc-windows`` with the level's settings gives::
 
    drc-windows: wsched_lp pass 0 markers, 59 windows, 59 new, 59 of 294 covered, def c998953941cd
    drc-windows: s1 pass 0 markers, 59 windows, 46 new, 105 of 294 covered, def c998953941cd
-   drc-windows: 105 of 294 windows checked, 189 left
+   drc-windows: s2 pass 0 markers, 59 windows, 32 new, 137 of 294 covered, def c998953941cd
+   drc-windows: s3 pass 0 markers, 59 windows, 26 new, 163 of 294 covered, def c998953941cd
+   drc-windows: s4 pass 0 markers, 59 windows, 17 new, 180 of 294 covered, def c998953941cd
+   drc-windows: s5 pass 0 markers, 59 windows, 11 new, 191 of 294 covered, def c998953941cd
+   drc-windows: s6 pass 0 markers, 59 windows, 8 new, 199 of 294 covered, def c998953941cd
+   drc-windows: s7 pass 0 markers, 59 windows, 4 new, 203 of 294 covered, def c998953941cd
+   drc-windows: s8 pass 0 markers, 59 windows, 9 new, 212 of 294 covered, def c998953941cd
+   drc-windows: s9 pass 0 markers, 59 windows, 10 new, 222 of 294 covered, def c998953941cd
+   drc-windows: 222 of 294 windows checked, 72 left
+   drc-windows: logic cells in a window left: 0 to 195, 47 of 72 with none; in a window checked: 0 to 461, median 258
 
-A second draw was stopped after 10 minutes to leave its cores to the release
-run, so 189 windows stay undrawn by the deck; the router reported 0
-violations over the whole die, and sign-off's ``routing`` check passed.
+A first try of seed 2 was stopped after 10 minutes to leave its cores to the
+release run and was drawn again later. 72 windows stay undrawn by the deck,
+47 of them without logic cells; the router reported 0 violations over the
+whole die, and sign-off's ``routing`` check passed.
 
 Open
 ----
@@ -609,5 +620,5 @@ Open
   placement constraint holds them there.
 - The drop at VDD is 1.98%, 0.02 points under the limit.
 - The branch test's power is an estimate from counted edges, not a power run.
-- 189 of the die's 294 windows were drawn by neither the sign-off draw nor
-  the one further draw.
+- 72 of the die's 294 windows, 47 of them without logic cells, were drawn by
+  neither the sign-off draw nor the nine further draws.

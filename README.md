@@ -221,8 +221,8 @@ assumptions, so those figures are estimates.
 | alarm to issue stop | 4 cycles at most | 2 | 2 | 2, with `THROTTLE` bit 17 clear | 2 | 2 | 2 | testbench `+test=alarm`, sign-off `goals` |
 | cells | 48,000 planned, 96,000 ceiling | 56,640 after synthesis, 69,266 placed, 1,144 of them spares | 59,615 after synthesis, 71,945 placed, 1,144 of them spares | 71,190 placed, 23 of the 1,144 spares used | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
 | outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | core and die held to release 1.3's, 29,115 um2, 52.5% at the start (no bound); every pin as release 1.3's (`make lp-pin-check`) | core and die held to release 1.3's 202.5 x 135.0 and 208.98 x 139.32 um, 29,115 um2, 52.2% at the start (no bound); every pin as release 1.3's (`make fast-pin-check`) | the same, frozen | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
-| router violations, DRC, LVS | none | 0, 0 markers in the 105 windows drawn in two draws, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| DRC windows of the change | every window with a change | - (a new layout; sign-off's draw and one more covered 105 of 294 windows) | 5 of the 28 windows with new supply shapes in 22 draws (see Status) | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
+| router violations, DRC, LVS | none | 0, 0 markers in the 222 windows drawn in ten draws, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
+| DRC windows of the change | every window with a change | - (a new layout; sign-off's draw and nine more covered 222 of 294 windows) | 5 of the 28 windows with new supply shapes in 22 draws (see Status) | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
 | timing exceptions | each with a reason | 21 | 21 | 21 | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
 | hand-off models | within 5 ps of the flat block | +0.95 / +0.47 / +0.43 ps, +2.95 ps with a port driver; LEF pins equal to 1.3's, Liberty pins and arcs equal to 1.3's | +0.83 / -0.40 / +0.39 ps, +2.50 ps with a port driver; LEF pins equal to 1.3's | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver; LEF equal to 1.2's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
 | power at TT, workload | reported | 78.04 mW (goal at most 110 mW) | 185.34 mW | 165.85 mW | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
@@ -332,9 +332,9 @@ Open:
 - 112 of the level's port nets have a cell more than 40 um from their pin,
   against 71 in release 1.3; `iss_op[59]` has 64 ps more clock to output at SS
   than in release 1.3 and still meets its budget.
-- The level's sign-off DRC draw and one further draw, both with 0 markers,
-  covered 105 of the die's 294 windows; 189 were drawn by neither
-  (`runs/lp-01.rst`).
+- The level's sign-off DRC draw and nine further draws, all with 0 markers,
+  covered 222 of the die's 294 windows; 72, 47 of them without logic cells,
+  were drawn by none (`runs/lp-01.rst`).
 - The level's spare count (88) is forced by a text substitution in its route
   hook of the grade's spare step; a change of that step's text stops the
   substitution, and the stage then fails on the count.
