@@ -18,8 +18,8 @@ and then the level's lane-PC harness on cores 8 to 14 (the grade with 7
 threads, the harness on cores 11 to 14), and the three whole sign-off runs
 took turns. It started at 01:53:22 UTC on 2026-12-25 and exited 0 at
 04:32:07 UTC (9,525 s, 2 h 39 min). Some of the project's own runs (the
-harness on cores 0 to 3 for 25 minutes and one DRC draw of the level on cores
-8 to 10) ran beside it on the same machine and lengthened it.
+harness on cores 0 to 3 for 25 minutes, one DRC draw of the level and 10
+minutes of a second on cores 8 to 10) ran beside it on the same machine and lengthened it.
 
 The earlier releases came out byte for byte, and each comparison failed on a
 copy with one byte changed::
