@@ -21,6 +21,12 @@ include tools/lp_tools.mk
 include tools/lp_verify.mk
 include tools/lp_xcheck.mk
 include flow/lp_views.mk
+include flow/compact.mk
+include tools/compact_tools.mk
+include flow/compact_checks.mk
+include tools/compact_xcheck.mk
+include flow/compact_views.mk
+include flow/compact_ci.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
@@ -80,6 +86,7 @@ CI_SHARED      := -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 
 ci:
 	@$(MAKE) --no-print-directory eco2-src
+	@$(MAKE) --no-print-directory lp-src $(LP_SHARED)
 	@$(MAKE) --no-print-directory -j2 ci-850 ci-fast
 
 ifdef CI_SERIAL
@@ -100,13 +107,14 @@ ci-850:
 ci-fast:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-fast-steps CI_SERIAL=1 $(CI_SHARED) FLOW_CPUS=$(FAST_CPUS) FLOW_THREADS=$(FAST_THREADS) \
+	    COMPACT_CPUS=$(FAST_CPUS) \
 	    2>&1 | sed -u 's/^/fast: /'; \
 	  status=$$?; echo "fast: ci steps $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s on cores $(FAST_CPUS)"; \
 	  exit $$status
 
 ci-850-steps: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck eco2-xcheck flow-ci equivalence early \
   $(LP_CI_STEPS)
-ci-fast-steps: fast-function fast-flow-ci fast-equivalence fast-equivalence-case fast-early lp-verify-ci
+ci-fast-steps: fast-function fast-flow-ci fast-equivalence fast-equivalence-case fast-early lp-verify-ci compact-ci
 
 lock:
 	$(SIGNOFF) lock
@@ -266,9 +274,10 @@ clock-table: clocks
 
 # Drop record of the whole sign-off run: power of each macro kind, worst point of each net
 .PHONY: drop-summary drop-summary-case
+DROP_SOURCES_CONFIG ?= signoff/wsched_block.toml
 drop-summary:
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@python3 flow/drop_summary.py $(SIGNOFF_OUT) signoff/wsched_block.toml $(SIGNOFF_CONFIG:.toml=.limits.toml) | tee $(LAYOUT_DIR)/logs/drop_summary.log
+	@python3 flow/drop_summary.py $(SIGNOFF_OUT) $(DROP_SOURCES_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) | tee $(LAYOUT_DIR)/logs/drop_summary.log
 
 # The record must fail on a run without drop files
 drop-summary-case:
@@ -319,11 +328,12 @@ drc-windows-case: $(LAYOUT_DIR)/final.gds
 	@echo "drc-windows fails on tests/cases/drc_draw_without_clips, as it must"
 
 # The feed points in the sign-off configuration must be those of this layout's straps
+BUMPS_CONFIG ?= signoff/wsched_block.toml
 .PHONY: bumps-current
 bumps-current: $(LAYOUT_DIR)/reports/bump_sources.toml
-	@if sed 1d $< | grep -vxFf signoff/wsched_block.toml | grep -q .; then \
-	  echo "bumps: signoff/wsched_block.toml lists other feed points than $<; copy them under [power]"; exit 1; fi
-	@echo "bumps: signoff/wsched_block.toml lists the feed points of this layout"
+	@if sed 1d $< | grep -vxFf $(BUMPS_CONFIG) | grep -q .; then \
+	  echo "bumps: $(BUMPS_CONFIG) lists other feed points than $<; copy them under [power]"; exit 1; fi
+	@echo "bumps: $(BUMPS_CONFIG) lists the feed points of this layout"
 
 # Every result from a clean checkout, the two grades side by side on cores of their own, then the
 # grade's pins and timing views against release 1.3's
@@ -333,11 +343,14 @@ signoff:
 	$(MAKE) --no-print-directory -j2 signoff-side-850 signoff-side-fast
 	$(MAKE) --no-print-directory fast-pin-check fast-pin-check-case fast-views-compare
 	$(MAKE) --no-print-directory lp-pin-check lp-pin-check-case lp-views-compare lp-views-compare-case -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
+	$(MAKE) --no-print-directory compact-pin-check compact-pin-check-case compact-views-compare compact-views-compare-case $(COMPACT_SHARED)
 
-# The lower-power level follows release 1.3's chain on its cores, since the grade keeps its 7 threads
+# The lower-power and compact levels follow release 1.3's chain on its cores, since the grade keeps
+# its 7 threads
 signoff-side-850:
 	$(MAKE) --no-print-directory -j1 signoff-850 -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 	$(MAKE) --no-print-directory -j1 signoff-lp -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
+	$(MAKE) --no-print-directory -j1 signoff-compact $(COMPACT_SHARED)
 
 # The lower-power level's lane-PC harness follows the grade on its cores
 signoff-side-fast:
@@ -369,7 +382,7 @@ signoff-fast: fast-gds fast-gds-check fast-gds-check-case fast-check-final fast-
 
 # The lower-power level from synthesis: its layout, own checks, sign-off, drop, and hand-off views
 .PHONY: signoff-lp lp-after-signoff
-signoff-lp: lp-gds lp-checks lp-bumps-current lp-xcheck lp-xcheck-case
+signoff-lp: lp-gds lp-gds-check lp-gds-check-case lp-checks lp-bumps-current lp-xcheck lp-xcheck-case
 	$(MAKE) signoff-run $(LP_AS_LAYOUT)
 	$(MAKE) lp-after-signoff
 
@@ -377,6 +390,17 @@ lp-after-signoff:
 	$(MAKE) sensor-ir sensor-ir-case drop-summary unit-paths $(LP_AS_LAYOUT)
 	$(MAKE) handoff-check handoff-check-case $(LP_AS_LAYOUT)
 	$(MAKE) clock-table drc-windows $(LP_AS_LAYOUT)
+
+# The compact level from release 1.5's sources: its layout, own checks, sign-off, drop, and hand-off views
+.PHONY: signoff-compact compact-after-signoff
+signoff-compact: compact-gds compact-checks compact-bumps-current compact-xcheck compact-xcheck-case
+	$(MAKE) signoff-run $(COMPACT_AS_LAYOUT)
+	$(MAKE) compact-after-signoff
+
+compact-after-signoff:
+	$(MAKE) sensor-ir sensor-ir-case drop-summary unit-paths $(COMPACT_AS_LAYOUT) DROP_SOURCES_CONFIG=$(COMPACT_CONFIG)
+	$(MAKE) handoff-check handoff-check-case $(COMPACT_AS_LAYOUT)
+	$(MAKE) clock-table drc-windows $(COMPACT_AS_LAYOUT)
 
 # The grade's steps that read its whole sign-off run
 .PHONY: fast-after-signoff

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/$::env(CHECK_STAGE).odb
+if {[info exists ::env(CHECK_CASE)]} {
+  puts "bump: applying $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -25,16 +29,33 @@ set height [expr {[$die dy] / $units}]
 set first_column [expr {int(ceil((-$centre_x - $pad_width / 2.0) / $bump_pitch))}]
 set first_row [expr {int(ceil((-$centre_y + $bump_pitch / 2.0 - $pad_width / 2.0) / $bump_pitch))}]
 
-# Find the M9 straps of each net
+# Find the M9 straps of each net that M8 to M9 vias tie to the grid below
+# A strap in the margin, or one whose vias were lost, carries no current into the block, so a
+# pad over it feeds nothing.
 proc straps {net_name} {
-  set found {}
+  set wires {}
+  set vias {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [$sbox getTechLayer] eq $::m9} {
-        lappend found [list [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $::units}] \
-          [expr {[$sbox yMin] / $::units}] [expr {[$sbox yMax] / $::units}]]
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        if {[[$via getTopLayer] getName] eq "M9"} { lappend vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] }
+      } elseif {[$sbox getTechLayer] eq $::m9} {
+        lappend wires [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       }
     }
+  }
+  set found {}
+  foreach wire $wires {
+    lassign $wire x0 y0 x1 y1
+    set ties 0
+    foreach via $vias {
+      lassign $via vx0 vy0 vx1 vy1
+      if {$vx1 > $x0 && $vx0 < $x1 && $vy1 > $y0 && $vy0 < $y1} { incr ties }
+    }
+    set strap [list [expr {($x0 + $x1) / 2.0 / $::units}] [expr {$y0 / $::units}] [expr {$y1 / $::units}] $ties]
+    if {$ties} { lappend found $strap } else { lappend ::untied($net_name) $strap }
   }
   return $found
 }
@@ -43,6 +64,7 @@ set straps_of [dict create VDD [straps VDD] VSS [straps VSS] VDDS [straps VDDS]]
 # Put a feed point on each strap under each pad
 set sources {VDD {} VSS {} VDDS {}}
 set sites {VDD 0 VSS 0 VDDS 0}
+set site_rows {}
 for {set column $first_column} {$centre_x + $column * $bump_pitch <= $width + $pad_width / 2.0} {incr column} {
   for {set row $first_row} {$centre_y - $bump_pitch / 2.0 + $row * $bump_pitch <= $height + $pad_width / 2.0} {incr row} {
     set x [expr {$centre_x + $column * $bump_pitch}]
@@ -53,27 +75,42 @@ for {set column $first_column} {$centre_x + $column * $bump_pitch <= $width + $p
       set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     }
     set points 0
+    set straps 0
     foreach strap [dict get $straps_of $net] {
       lassign $strap strap_x low high
       if {abs($strap_x - $x) > $pad_width / 2.0} continue
+      set before $points
       for {set step -3} {$step <= 3} {incr step} {
         set point_y [expr {$y + 2.0 * $step}]
         if {$point_y < $low || $point_y > $high} continue
         dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
         incr points
       }
+      if {$points > $before} { incr straps }
     }
-    if {!$points} { error "bump: no $net strap under the site at ($x, $y)" }
+    if {!$points} {
+      set loose [lmap strap [expr {[info exists ::untied($net)] ? $::untied($net) : {}}] {
+        expr {abs([lindex $strap 0] - $x) <= $pad_width / 2.0 ? [format %.3f [lindex $strap 0]] : [continue]} }]
+      error [format "bump: no tied %s strap under the site at (%.3f, %.3f)%s" $net $x $y \
+        [expr {[llength $loose] ? ", only untied straps at x [join $loose {, }] um" : ""}]]
+    }
     dict incr sites $net
-    puts [format "bump: %-4s site at (%.3f, %.3f) feeds %d points" $net $x $y $points]
+    lappend site_rows [format "%s,%.3f,%.3f,%d,%d" $net $x $y $straps $points]
+    puts [format "bump: %-4s site at (%.3f, %.3f) feeds %d points on %d tied straps" $net $x $y $points $straps]
   }
 }
 
 # Write the table for the sign-off configuration
-set output [open $build_dir/reports/bump_sources.toml w]
+set report_dir [expr {[info exists ::env(BUMP_DIR)] ? $::env(BUMP_DIR) : "$build_dir/reports"}]
+file mkdir $report_dir
+set output [open $report_dir/bump_sources.toml w]
 puts $output "# written by flow/bump_sources.tcl"
 dict for {net points} $sources {
   puts $output "sources.$net = \[\n  [join $points ",\n  "],\n\]"
 }
+close $output
+set output [open $report_dir/bump_sites.csv w]
+puts $output "net,x_um,y_um,tied_straps,points"
+puts $output [join $site_rows "\n"]
 close $output
 dict for {net count} $sites { puts "bump: $count $net sites" }

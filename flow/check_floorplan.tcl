@@ -33,8 +33,9 @@ proc um {value} { expr {$value / $::units} }
 # The 950 MHz grade keeps release 1.3's core and die, but synthesis at its shorter period adds more
 # area than the 52% window allows. The grade is held to those sizes instead, and its starting
 # utilization is only reported.
+# The compact level has an outline of its own, held to the locked area ceiling instead.
 set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
-if {$grade ni {"" fast}} { error "check: no grade named $grade" }
+if {$grade ni {"" fast compact}} { error "check: no grade named $grade" }
 puts "check: outline and utilization"
 expect {abs($die_width / $die_height - 1.5) < 0.002} [format "die %.3f x %.3f um is 3:2" $die_width $die_height]
 set report [open $build_dir/reports/floorplan.rpt r]
@@ -47,6 +48,11 @@ if {$grade eq "fast"} {
       [format "%s %.3f x %.3f um is release 1.3's %s x %s um" $name [um [$box dx]] [um [$box dy]] $width $height]
   }
   puts [format "  info  starting utilization %.1f%%, without a bound for the grade" [expr {100 * $start}]]
+} elseif {$grade eq "compact"} {
+  set area [expr {$die_width * $die_height}]
+  expect {$area <= 25650.0} [format "die area %.1f um2 is at most 25,650 um2" $area]
+  puts [format "  info  core %.3f x %.3f um, %d rows" [um [$core dx]] [um [$core dy]] [expr {round([um [$core dy]] / 0.270)}]]
+  puts [format "  info  starting utilization %.1f%%, without a bound for the level" [expr {100 * $start}]]
 } else {
   expect {abs($start - 0.52) <= 0.005} [format "starting utilization %.1f%% is 52%%" [expr {100 * $start}]]
 }

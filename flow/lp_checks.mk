@@ -136,3 +136,19 @@ lp-spares-final: $(LP_DIR)/final.odb
 	$(MAKE) --no-print-directory check-final check-final-spare $(LP_AS_LAYOUT) $(LP_SHARED)
 
 lp-spares-checks: lp-spares-table-check lp-spares-table-check-case lp-spares-distance lp-spares-distance-case lp-spares-final
+
+# The rebuilt level must repeat release 1.5's GDS byte for byte
+RELEASE_1_5_GDS_MD5 := 11340e27507330bf15d3906ad3278875
+.PHONY: lp-gds-check lp-gds-check-case
+lp-gds-check: $(LP_DIR)/final.gds
+	@sum=$$(md5sum < $< | cut -d' ' -f1); echo "lp: GDS md5 $$sum, release 1.5 $(RELEASE_1_5_GDS_MD5)"; \
+	  test "$$sum" = "$(RELEASE_1_5_GDS_MD5)" || { echo "lp: FAIL the rebuilt GDS differs from release 1.5's"; exit 1; }
+
+# The same comparison must fail on a GDS with one byte changed
+lp-gds-check-case: $(LP_DIR)/final.gds
+	@mkdir -p $(LP_DIR)/case15
+	@cp $< $(LP_DIR)/case15/final.gds && printf '\001' | dd of=$(LP_DIR)/case15/final.gds bs=1 seek=4096 conv=notrunc status=none
+	@if $(MAKE) --no-print-directory lp-gds-check LP_DIR=$(LP_DIR)/case15 -o $(LP_DIR)/case15/final.gds $(LP_SHARED) > $(LP_DIR)/case15/lp_gds.log 2>&1; then \
+	  echo "lp-gds-check passed a changed GDS"; exit 1; fi
+	@grep 'FAIL' $(LP_DIR)/case15/lp_gds.log
+	@echo "lp-gds-check fails on a GDS with one byte changed, as it must"

@@ -1,0 +1,3 @@
+# Placement hook of the compact level
+
+source flow/lp/place.tcl

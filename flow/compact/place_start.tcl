@@ -1,0 +1,3 @@
+# Placement start hook of the compact level
+
+source flow/lp/place_start.tcl
