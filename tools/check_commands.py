@@ -620,7 +620,7 @@ def main():
     for path in arguments.paths:
         if os.path.isdir(path):
             for folder, subfolders, names in os.walk(path):
-                subfolders.sort()
+                subfolders[:] = sorted(name for name in subfolders if name != "__pycache__")
                 files.extend(os.path.join(folder, name) for name in sorted(names))
         elif os.path.isfile(path):
             files.append(path)
