@@ -110,3 +110,21 @@ $(COMPACT_DIR)/place.png: $(COMPACT_DIR)/place.odb flow/picture.tcl
 	@test -s $@
 .PHONY: compact-picture
 compact-picture: $(COMPACT_DIR)/place.png
+
+# Routed pictures of the level for the record: placement density with the spare clusters, and the
+# share of the routing tracks used
+$(COMPACT_DIR)/congestion.png: $(COMPACT_DIR)/final.odb flow/placement_picture.py
+	$(COMPACT_PINNED) $(PYTHON_EXE) flow/placement_picture.py --congestion $(COMPACT_DIR)/final.def $@ \
+	  > $(COMPACT_DIR)/logs/congestion_picture.log 2>&1 || { tail -5 $(COMPACT_DIR)/logs/congestion_picture.log; exit 1; }
+	@grep '^picture: ' $(COMPACT_DIR)/logs/congestion_picture.log
+
+.PHONY: compact-record-pictures
+compact-record-pictures: $(COMPACT_DIR)/congestion.png
+	$(MAKE) --no-print-directory $(COMPACT_DIR)/placement.png LAYOUT_DIR=$(COMPACT_DIR) $(COMPACT_SHARED)
+	cp $(COMPACT_DIR)/placement.png runs/placement-compact.png
+	cp $(COMPACT_DIR)/congestion.png runs/congestion-compact.png
+
+# The level's signal pins, with edge, layer and centre, for the integration guide
+.PHONY: compact-pin-table
+compact-pin-table: $(COMPACT_DIR)/final.odb
+	python3 flow/pin_table.py --csv $(COMPACT_DIR)/final.def doc/pins_compact.csv

@@ -187,3 +187,28 @@ compact-spares-final: $(COMPACT_DIR)/final.odb
 
 compact-spares-checks: compact-spares-table-check compact-spares-table-check-case compact-spares-distance \
   compact-spares-distance-case compact-spares-final
+
+# Drop of the level's grid after the clock tree, by the flow's static analysis
+# Instance powers come from a sign-off power run, release 1.5's unless another is given, and the
+# feed points from the level's configuration.
+COMPACT_DROP_STAGE  ?= clock_tree
+COMPACT_DROP_POWERS ?= $(BUILD)/signoff/wsched_lp/power/instances.tsv
+COMPACT_DROP_DIR    ?= $(COMPACT_DIR)/drop_$(COMPACT_DROP_STAGE)
+.PHONY: compact-grid-drop compact-grid-drop-case
+compact-grid-drop: $(COMPACT_DIR)/$(COMPACT_DROP_STAGE).odb flow/grid_drop.tcl
+	@test -s $(COMPACT_DROP_POWERS) || { echo "drop: FAIL no power table $(COMPACT_DROP_POWERS)"; exit 1; }
+	@mkdir -p $(COMPACT_DROP_DIR)
+	@$(COMPACT_ENV) CHECK_STAGE=$(COMPACT_DROP_STAGE) DROP_DIR=$(COMPACT_DROP_DIR) DROP_POWERS=$(COMPACT_DROP_POWERS) \
+	  DROP_SOURCES=$(COMPACT_CONFIG) $(COMPACT_LAYOUT_RUN) flow/grid_drop.tcl > $(COMPACT_DROP_DIR)/drop.log 2>&1 \
+	  || { grep 'Error\|FAIL' $(COMPACT_DROP_DIR)/drop.log; tail -3 $(COMPACT_DROP_DIR)/drop.log; exit 1; }
+	@grep '^drop: ' $(COMPACT_DROP_DIR)/drop.log
+
+# The analysis must stop on a configuration without VDD's feed points
+compact-grid-drop-case: $(COMPACT_DIR)/$(COMPACT_DROP_STAGE).odb flow/grid_drop.tcl
+	@mkdir -p $(COMPACT_DROP_DIR)_case
+	@if $(COMPACT_ENV) CHECK_STAGE=$(COMPACT_DROP_STAGE) DROP_DIR=$(COMPACT_DROP_DIR)_case DROP_POWERS=$(COMPACT_DROP_POWERS) \
+	  DROP_SOURCES=tests/cases/drop_sources_without_vdd.toml $(COMPACT_LAYOUT_RUN) flow/grid_drop.tcl \
+	  > $(COMPACT_DROP_DIR)_case/drop.log 2>&1; then echo "grid_drop.tcl passed a configuration without VDD's feed points"; exit 1; fi
+	@grep -q 'no sources.VDD in tests/cases/drop_sources_without_vdd.toml' $(COMPACT_DROP_DIR)_case/drop.log || \
+	  { tail -3 $(COMPACT_DROP_DIR)_case/drop.log; echo "grid_drop.tcl failed for another reason"; exit 1; }
+	@echo "grid_drop.tcl fails on tests/cases/drop_sources_without_vdd.toml, as it must"

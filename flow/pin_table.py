@@ -36,7 +36,29 @@ def pins(path):
                (x1 - x0) / units, (y1 - y0) / units)
 
 
+def write_csv(rows, path, die):
+    """The pins as a CSV table with each pin's edge, for the integration guide"""
+    def edge(x, y):
+        sides = {"west": x, "east": die[0] - x, "south": y, "north": die[1] - y}
+        return min(sides, key=sides.get)
+
+    with open(path, "w") as out:
+        out.write(f"# Written by flow/pin_table.py --csv from the compact level's final DEF (make compact-pin-table)\n")
+        out.write("name,edge,layer,x_um,y_um,width_um,height_um\n")
+        for name, layer, x, y, width, height in sorted(rows, key=lambda row: (edge(row[2], row[3]), row[2], row[3])):
+            out.write(f"{name},{edge(x, y)},{layer},{x:.3f},{y:.3f},{width:.3f},{height:.3f}\n")
+    print(f"pin_table: {len(rows)} signal pins written to {path}")
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--csv":
+        text = open(sys.argv[2]).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        area = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+        if not area:
+            sys.exit(f"pin_table: FAIL no DIEAREA from the origin in {sys.argv[2]}")
+        write_csv(list(pins(sys.argv[2])), sys.argv[3], (int(area.group(1)) / units, int(area.group(2)) / units))
+        return
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     rows = list(pins(sys.argv[1]))

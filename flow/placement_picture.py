@@ -8,8 +8,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path = sys.argv[1], sys.argv[2]
-used_path = sys.argv[3] if len(sys.argv) > 3 else None
+# With --congestion the bands show the routed tracks used on M2 to M7 instead of the cell density
+congestion = "--congestion" in sys.argv
+arguments = [argument for argument in sys.argv[1:] if argument != "--congestion"]
+def_path, png_path = arguments[0], arguments[1]
+used_path = arguments[2] if len(arguments) > 2 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_paths = [os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in "R L SL".split()]
 lef_paths += [os.path.join(platform, name) for name in ("fakeregfile_64x64.lef", "fakeram_256x64.lef")]
@@ -122,11 +125,50 @@ for x, y, width, height in cells:
     row = min(int((y + height / 2 - die[1]) / bin_um), rows - 1)
     density[row][column] += width * height / (bin_um * bin_um)
 
+
+# Share of the routing tracks on M2 to M7 that the routed signal wires take in each bin
+# A wire's length counts in the bin of its midpoint, against the tracks of all six layers there.
+def track_use(path):
+    pitches = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+    tracks = sum(bin_um / pitch for pitch in pitches.values()) * bin_um
+    use = [[0.0] * columns for _ in range(rows)]
+    units = 1000.0
+    segments = 0
+    in_nets = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("NETS"):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                match = re.search(r"(M[2-7]) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*)", line)
+                if not match:
+                    continue
+                layer, x0, y0, x1, y1 = match.groups()
+                x0, y0 = float(x0) / units, float(y0) / units
+                x1 = x0 if x1 == "*" else float(x1) / units
+                y1 = y0 if y1 == "*" else float(y1) / units
+                column = min(max(int(((x0 + x1) / 2 - die[0]) / bin_um), 0), columns - 1)
+                row = min(max(int(((y0 + y1) / 2 - die[1]) / bin_um), 0), rows - 1)
+                use[row][column] += (abs(x1 - x0) + abs(y1 - y0)) / tracks
+                segments += 1
+    if not segments:
+        raise SystemExit(f"picture: {path} holds no routed wires on M2 to M7")
+    print(f"picture: {segments} routed segments, the most used bin at {100 * max(map(max, use)):.0f}% of its tracks")
+    return use
+
+
+if congestion:
+    density = track_use(def_path)
+
 # Draw density bands, macros and labels on layers of their own
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
-levels = [0.15, 0.35, 0.55, 0.75]
+levels = [0.15, 0.25, 0.35, 0.45] if congestion else [0.15, 0.35, 0.55, 0.75]
 band_layers = [layout.layer(10 + index, 0) for index in range(len(levels))]
 die_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
@@ -239,4 +281,5 @@ if used_path:
     print(f"picture: {len(used_boxes)} of the {len(used)} used spares of {used_path} in green")
     if len(used_boxes) != len(used):
         raise SystemExit("picture: the DEF lacks some used spares")
-print(f"picture: {labelled} macros labelled, density in {bin_um:.0f} um bins, wrote {png_path}")
+shown = "tracks used" if congestion else "density"
+print(f"picture: {labelled} macros labelled, {shown} in {bin_um:.0f} um bins at {', '.join(f'{level:.0%}' for level in levels)}, wrote {png_path}")
