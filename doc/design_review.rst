@@ -8,10 +8,9 @@ testbench run or layout run that covers it. Runs named ``+test=...`` are runs
 of ``wsched_tb``. A second review of the plan added the findings R12 to R16.
 The review of the spare cells of release 1.2 added S1 to S7, and that of
 release 1.3's metal-only change T1 to T4, that of the 950 MHz grade G1
-to G5, and that of the lower-power level P1 to P5. Their tables stand ahead
-of the
-second review's, because the patch of release 1.1 adds that release's own
-review at the end of this file.
+to G5, that of the lower-power level P1 to P5, and that of the compact level
+A1 to A4. Their tables stand ahead of the second review's, because the patch
+of release 1.1 adds that release's own review at the end of this file.
 
 First review
 ------------
@@ -500,6 +499,99 @@ early sign-off; the launch pass writes no bank, so S5 keeps the banks'
 unwritten words out and the four-state check sees no unknown; and each macro
 keeps its ``ren``, ``wen`` or ``ce`` pin on the gate's enable, so that in
 shift the macros write only when release 1.3's would.
+
+Compact level review
+--------------------
+
+The plan of the compact level (release 1.6, ``wsched_compact``) and its
+limits before they were locked were reviewed against the requirements, the
+whole plan, and release 1.5's floorplan, grid and bump scripts and records.
+The 466-row core of 188.73 x 125.82 um and die of 195.21 x 130.14 um
+(25,404.6 um2), the sensor's centre at (78.09, 39.04) um, the bump rule's
+18 sites on that die and 24 on release 1.5's, the fit of the 22 macros and
+the sensor, and the timing, clock, scan and power held. These four findings
+did not. The plan was fixed, and the area ceiling was raised before the
+limits were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The plan let the drop alone bound the shrink, but placed utilization
+       bounds it too. Release 1.5 grew from 14,360 to 16,512 um2 in
+       placement, which is 69.5% of a 466-row core, 110 um2 under the 70%
+       bound, and 70.1% at 464 rows. The first ceiling, 25,450 um2, shut out
+       468 rows, so any growth beyond release 1.5's left no legal outline.
+     - medium
+     - Placed utilization is named as a limit. The plan is 466 rows with
+       468 rows (25,616 um2) as the fallback, the ceiling was locked at
+       25,650 um2, and the plan no longer invites an outline under 466 rows.
+     - ``make compact-check-final`` (die 3:2, the 25,650 um2 ceiling, 70%
+       placed utilization, starting utilization printed) and sign-off's
+       ``die_area_um2`` goal
+   * - A2
+     - An edge pad covers too little of the core for straps of both nets,
+       since the east pad reaches in only to 190.09 um and the core ends at
+       191.97 um. A strap in the margin crosses no M8 strap, so it has no via
+       down, yet the bump script would still put feed points on it. With one
+       net at 7 or 6 live sites the drop is about 3.1%.
+     - medium
+     - An edge strap counts only when it is tied to M8, either by M8 straps
+       and M8 to M9 vias carried through the margin or by narrower edge
+       straps over the core. The bump script counts only tied straps, fails
+       on an untied one, and is seen to fail once.
+     - ``make compact-bumps``, where ``flow/bump_sources.tcl`` counts a site
+       only over a strap tied to M8, stops on a site without one and writes
+       a table of live sites per net, and its bad case
+       ``make compact-bumps-case`` (``tests/cases/bump_untied_edge.tcl``
+       leaves one edge strap untied), and sign-off's ``ir``
+   * - A3
+     - Measuring each grid on the first placed layout misses the worst
+       points, because release 1.5's worst VDD and VSS points are a clock
+       leaf buffer and a macro clock buffer, both inserted by the clock tree
+       stage.
+     - medium
+     - Each grid's drop is measured after clock tree synthesis and
+       legalization and before detailed routing, with the new bump map's
+       feed points.
+     - the table of grid steps in ``runs/compact-01.rst``: each grid's drop
+       after the clock tree by the flow's static analysis (``make
+       compact-grid-drop``, with its bad case ``make
+       compact-grid-drop-case``), the same grid routed and measured by
+       sign-off's ``ir`` check run alone (``signoff run
+       signoff/wsched_compact.toml --only ir -D layout=FOLDER --out ...``),
+       and ``ir`` in the whole sign-off run
+   * - A4
+     - Counting spare clusters until every site is within 15 um leaves no
+       room for legalization. Release 1.2 counted to 14 um for that reason,
+       and release 1.5's reach measured 14.71 um after placement.
+     - low
+     - Clusters are counted to 14 um and checked at 15 um.
+     - ``make compact-spares-distance`` (every row site within 15 um of a
+       cluster) and ``make compact-spares-distance-case``
+
+Smaller points were taken into the plan as well. The pin check holds the
+level's signal pins to the names, edges, layers and shapes of release 1.5's
+LEF and its supply pins to their names and layers only, since the VDDS straps
+move with the sensor (``make compact-pin-check``, with its bad case ``make
+compact-pin-check-case``). Once the fourth bump row is lost the north strip
+is 20 um or more from any feed, so it is the first place to strengthen, and
+the table of grid steps in ``runs/compact-01.rst`` covers it. The barrier
+stack ends 3.4 um under context B, less than two halos, and the placement
+picture and congestion map in ``runs/compact-01.rst`` show the floorplan's
+choice.
+The RTL is release 1.5's, so CI's bench run of ``wsched_lp`` stands for the
+level (``make ci`` in the README), and the level's whole sign-off runs the
+bench again. A row of the plan's table for a 190.35 um wide die was wrong,
+since the rule lays 18 sites there too and the bump script stops on a pad
+with no tied strap, and it was taken out. The drop figures in the plan are
+scalings of release 1.5's results, not analyses.
 
 Second review
 -------------

@@ -489,3 +489,159 @@ the locked limits in ``signoff/wsched.limits.toml``. The modes are ``func``
 and ``shift``, the corners the kit's SS, TT and FF. The testbench's sustained
 workload prints ``FIGURE lane_gops``, and every run prints the largest
 select-to-issue and alarm-to-stop latencies it saw.
+
+Compact level of release 1.6
+----------------------------
+
+The compact level ``wsched_compact`` is release 1.5's patched sources, with
+no RTL change, laid out anew on a smaller 3:2 outline, so that the next
+shader core can pack its slices closer. Its function, cycle behaviour,
+clocks, modes, constraints, budgets, port list, pin edges and pin layers are
+those of ``wsched_lp``. Its configuration ``signoff/wsched_compact.toml``
+includes the locked ``signoff/wsched_compact.limits.toml``, which keeps
+release 1.5's limits but bounds the die area at 25,650 um2 in place of the
+frozen outline and the power at TT on the workload at 85 mW, so that release
+1.5's 78.04 mW is kept. The outline, the bump map and the drop below are the
+level's own targets.
+
+Outline
+~~~~~~~
+
+The outline keeps release 1.0's row rule. A row is 0.270 um high, a site is
+0.054 um wide, and the core is 7.5 sites wide for every row, so N rows give a
+core of 0.405 N x 0.270 N um, which is 3:2. The row count must be even, so
+that 7.5 N is a whole number of sites. Margins of 3.24 um on the west and
+east edges and 2.16 um on the south and north edges keep the die at 3:2. At
+the planned 466 rows the core is 466 x 7.5 = 3,495 sites, or 188.73 um, wide
+and 466 x 0.270 = 125.82 um high. The die is 188.73 + 6.48 = 195.21 um by
+125.82 + 4.32 = 130.14 um, 25,404.6 um2, which is 12.7% below release 1.5's
+29,115 um2.
+
+Placed utilization bounds the shrink. Release 1.5's netlist has 14,360 um2 of
+cells and macros (about 8,030 and 6,330 um2), and placement, the clock tree,
+spares, hold buffers and repair grew it to 16,512 um2. Routing of this block
+gets hard above 70% placed utilization, which is therefore the bound. With
+the same growth the 466-row core of 23,746 um2 is placed at 16,512 / 23,746 =
+69.5%, which leaves about 110 um2, and a 464-row core is placed at 70.1%, so
+466 rows is the smallest outline. If the level's placement grows more than
+release 1.5's, or the drop target cannot be met, the outline goes to
+468 rows, a die of 196.02 x 130.68 um and 25,616 um2. That is the last outline
+under the ceiling, since 470 rows take 25,828 um2. The run record says which
+outline was needed and why. You set the row count with ``COMPACT_ROWS``,
+466 unless given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 22 22
+
+   * - rows
+     - die
+     - area
+     - utilization, starting / placed
+     - bump sites (VDD, VSS, VDDS)
+   * - 500 (release 1.5)
+     - 208.98 x 139.32 um
+     - 29,115 um2
+     - 52.5% / 60.4%
+     - 24 (11, 11, 2)
+   * - 464
+     - 194.40 x 129.60 um
+     - 25,194 um2
+     - 61.0% / about 70.1%
+     - 18 (8, 8, 2)
+   * - 466 (planned)
+     - 195.21 x 130.14 um
+     - 25,405 um2, 12.7% less
+     - 60.5% / about 69.5%
+     - 18 (8, 8, 2)
+   * - 468 (fallback)
+     - 196.02 x 130.68 um
+     - 25,616 um2, 12.0% less
+     - 60.0% / about 68.9%
+     - 18 (8, 8, 2)
+
+The placed figures of the smaller outlines assume release 1.5's growth. The
+final-floorplan check (``make compact-check-final``) holds the die to 3:2,
+to the 25,650 um2 ceiling and to 70% placed utilization, and prints the
+starting utilization without a bound.
+
+The floorplan keeps release 1.0's data flow and macro roles. At a 125.8 um
+core the PC columns leave about 7 um above and below, and the barrier stack
+ends about 3.4 um under context B, less than two halos, so no row survives
+between them. The floorplan keeps that or moves the north row or the barrier
+macros, and the placement picture and congestion map show the choice. Every
+signal pin keeps its name, edge, layer and shape and is placed anew on the
+shorter edges. The supply pins keep their names and layers, since the straps
+move and shorten. Spare clusters keep release 1.2's content and are counted
+until every row site lies within 14 um of one, against the 15 um rule.
+
+Sensor and bump map
+~~~~~~~~~~~~~~~~~~~
+
+The sensor keeps its rule of 40% of the die's width and 30% of its height
+from the south-west corner. On this die that is 0.40 x 195.21 = 78.08 um and
+0.30 x 130.14 = 39.04 um, and the centre lands at about (78.09, 39.04) um.
+Its 3 um halo and its VDDS straps move with it, and no signal crosses it
+below M6.
+
+The bump map follows the sensor. Sites stand on a 40 um pitch, in a column
+through the sensor's centre and in rows 20 um above and below it, and each
+has a 16 um pad. The two sites beside the sensor, 20 um south and north of
+its centre, feed VDDS. The others alternate between VDD and VSS like a
+checkerboard. A site is laid wherever its pad reaches onto the die, so on
+this die the columns stand at 78.09 + 40 k um for k = -2 to 3 (-1.91 to
+198.09 um) and the rows at 19.04, 59.04 and 99.04 um. The rule lays 6 x 3 =
+18 sites, of which 2 are VDDS and the other 16 split evenly into 8 VDD and
+8 VSS. Release 1.5's die has a fourth row and 24 sites (11 VDD, 11 VSS and
+2 VDDS).
+
+A pad feeds the M9 straps of its net under it at points 2 um apart, the
+lowest 6 um below the site, and those straps end at the core's top edge. On a
+3:2 die of height H the fourth row stands at 0.30 H + 100 um, so it feeds
+only if 0.30 H + 94 <= H - 2.16, which needs H of about 137.4 um or more.
+Every 3:2 shrink therefore loses the fourth row, and with it every feed point
+above 105.04 um.
+
+The edge columns' pads lie mostly outside the die. The west pad reaches in to
+6.09 um, 2.85 um past the core's edge at 3.24 um, and the east pad reaches in
+to 190.09 um, only 1.88 um short of the core's edge at 191.97 um. A strap in
+the margin crosses no M8 strap and has no via down, so it feeds nothing. An
+edge site therefore counts only when its pad covers an M9 strap of its net
+that is tied by vias to the M8 straps. Because an edge column's pads
+alternate between VDD and VSS, both nets need such a strap under each edge
+pad. Either the M8 straps and their M8 to M9 vias are carried on through the
+margin, or the edge straps are drawn narrow enough that both nets lie over
+the core. The bump script (``flow/bump_sources.tcl``) counts a site only over
+a tied strap and stops on a site that has none.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's worst VDD drop is 1.98%. Fed from 8 VDD sites in place of 11,
+its grid would give about 1.98 x 11 / 8 = 2.7%, and with one edge strap left
+untied, 7 live sites would give about 1.98 x 11 / 7 = 3.1%. These figures are
+scalings of release 1.5's result, not analyses. The grid is redesigned for
+the new bump map. The limit stays at 2% static drop, and the design aims at a
+worst drop under 1.9% at VDD, VSS and VDDS and at the sensor's VDDS and VSS
+pins.
+
+The worst points lie where the feed is far. In release 1.5 they were the
+clock leaf buffers by the north macros, 7.5 um from a feed point of the
+fourth row. On this die the north strip, with the instruction buffer, the
+contexts and their leaf buffers, is 20 um or more from any feed, so it is
+strengthened first. Each step is chosen from the drop map: wider or denser M7
+straps over the north strip and the PC columns, more via stacks from M2 to M5
+where leaf buffers cluster, placement padding around those buffers, or the
+north macro row drawn towards the top feed row. Tracks on M5 to M7 that the
+grid takes come out of the routing, so each step is also judged at global
+route.
+
+The clock tree's buffers are among the worst points, so the drop of every
+grid tried is measured after clock tree synthesis and legalization and
+before detailed routing, with the new bump map's feed points. Sign-off's
+``ir`` check reads extracted wires and stops on a layout without routing, so
+the flow's own static analysis (``make compact-grid-drop``) measures the
+clock-tree stage, with each instance's power from a sign-off power run and
+the macro power that the limits assume. Each grid is then routed and
+measured again by sign-off's ``ir`` check run alone, and the whole sign-off
+run gives the final figure.
