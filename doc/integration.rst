@@ -928,6 +928,129 @@ cycle that accesses it. The level's scan patterns must be made for its own
 chains; release 1.3's chain order does not apply. A metal-only change of
 the level is made from ``doc/spare_cells_lp.csv``.
 
+Release 1.6: the compact outline
+--------------------------------
+
+The compact level ``wsched_compact`` is release 1.5's lower-power level laid
+out again on a smaller die, for a shader core that packs its slices closer.
+Its RTL, function, cycle behaviour, constraints, budgets and port list are
+release 1.5's, and so are each signal pin's edge, layer and shape. ``make
+signoff`` writes its views into ``build/compact/handoff/`` and reads them back
+with ``make handoff-check``. Its figures are in ``runs/compact-01.rst``.
+
+The die is 195.21 x 130.14 um (25,404.6 um2, 12.7% less than release 1.5's)
+and the core 188.73 x 125.82 um, 466 rows of 0.27 um and 3,495 sites of
+0.054 um, with release 1.5's margins of 3.24 and 2.16 um. Place the block in
+R0 as before. The pins are placed anew along the shorter edges, so take their
+places from the level's LEF, or from ``doc/pins_compact.csv`` (name, edge,
+layer, centre and size, written by ``make compact-pin-table``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - edge
+     - layer
+     - pins
+     - span of the pin centres
+   * - north
+     - M5
+     - 271
+     - x 45.084 to 111.132 um
+   * - south
+     - M5
+     - 224
+     - x 5.052 to 163.548 um, ``clk`` at x 97.596 um
+   * - east
+     - M4
+     - 98
+     - y 5.052 to 124.380 um
+   * - west
+     - M4
+     - 22
+     - y 5.052 to 69.756 um
+
+The sensor's centre is at (78.09, 39.04) um, 40% and 30% of the die, and the
+bump grid follows it with release 1.5's rule. The die holds three rows of six
+sites, because a fourth row would need a die about 137.4 um high. Every site
+below feeds only M9 straps of its net that are tied by vias to the M8 straps
+(``make compact-bumps``). The edge sites' pads lie mostly off the die, and
+each covers one narrow strap of each net (0.6 um wide) that the grid draws
+within 2 um of the core's west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - site row, y
+     - x -1.91 um
+     - x 38.09 um
+     - x 78.09 um
+     - x 118.09, 158.09 and 198.09 um
+   * - 99.04 um
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``, ``VDD``, ``VSS``
+   * - 59.04 um
+     - ``VSS``
+     - ``VDD``
+     - ``VDDS``
+     - ``VDD``, ``VSS``, ``VDD``
+   * - 19.04 um
+     - ``VDD``
+     - ``VSS``
+     - ``VDDS``
+     - ``VSS``, ``VDD``, ``VSS``
+
+That is 8 ``VDD``, 8 ``VSS`` and 2 ``VDDS`` sites, against release 1.5's 11,
+11 and 2, with 119, 105 and 28 feed points. Connect a pad of your bump map to
+every M9 strap of its net beneath it. On the smaller map the worst static
+drop is 1.38% on ``VDD``, 1.48% on ``VSS`` and 0.45% on ``VDDS`` (estimate),
+and at the sensor's pins 0.45% on ``VDDS`` and 1.39% on ``VSS``, against the
+2% limit.
+
+These stay as in release 1.5:
+
+- the RTL, the registers, the ring map, the resets, the latencies and the
+  throughput (27.211 G lane-ops/s), since the sources are release 1.5's,
+- the constraints and every port budget, the clocks and the shift frequency,
+- each signal pin's name, edge, layer and shape, and the supply pins' names
+  and layers (``make compact-pin-check`` holds the LEF to release 1.5's),
+- the macro roles: the PC banks on the west and east edges, the instruction
+  buffer and contexts along the north edge, the barrier macros between the
+  east bank and the centre, the clock at the middle of the south edge,
+- the 37 macro clock gates and 164 register clock gates, the scan chains'
+  lengths and the spare cluster's content,
+- the Liberty views' pins and arcs (``make compact-views-compare``), with
+  new figures.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.5
+     - compact level
+   * - die, core
+     - 208.98 x 139.32 um, 202.5 x 135.0 um
+     - 195.21 x 130.14 um, 188.73 x 125.82 um
+   * - pin places
+     - release 1.3's
+     - placed anew on the same edges (``doc/pins_compact.csv``)
+   * - bump sites (``VDD``, ``VSS``, ``VDDS``)
+     - 24 (11, 11, 2)
+     - 18 (8, 8, 2)
+   * - supply straps on M9
+     - 2.0 um, every 6.0 um a net
+     - 2.0 um, every 6.0 um a net, with a 0.6 um pair of both nets at each
+       edge; M8 straps 0.99 um wide every 2.98 um a net
+   * - spare cells
+     - ``doc/spare_cells_lp.csv``, 88 clusters
+     - ``doc/spare_cells_compact.csv``, 73 clusters
+
 Estimates
 ---------
 

@@ -19,6 +19,26 @@ wsched,setup_slack_ns,0.038462
 wsched,synth_cells,59016
 wsched,timed_endpoints,49573
 wsched,wire_length_um,687884
+wsched_compact,bench_alarm_to_stop_cycles,0
+wsched_compact,bench_branch_lane_gops,24.177
+wsched_compact,bench_cycles,9514
+wsched_compact,bench_lane_gops,27.211
+wsched_compact,bench_select_to_issue_cycles,6
+wsched_compact,bench_window_end_ns,3778.2
+wsched_compact,bench_window_start_ns,250.2
+wsched_compact,cell_area_um2,10042.3
+wsched_compact,core_area_um2,23746
+wsched_compact,die_area_um2,25404.6
+wsched_compact,excepted_endpoints,399
+wsched_compact,exceptions,21
+wsched_compact,hold_slack_ns,0.011497
+wsched_compact,max_delays_ns,11.176
+wsched_compact,period_ns,1.176
+wsched_compact,power_mw,77.8856
+wsched_compact,setup_slack_ns,0.048684
+wsched_compact,synth_cells,56640
+wsched_compact,timed_endpoints,54515
+wsched_compact,wire_length_um,649891
 wsched_eco1,bench_alarm_to_stop_cycles,0
 wsched_eco1,bench_branch_lane_gops,24.177
 wsched_eco1,bench_cycles,9514
