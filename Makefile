@@ -343,7 +343,8 @@ signoff:
 	$(MAKE) --no-print-directory -j2 signoff-side-850 signoff-side-fast
 	$(MAKE) --no-print-directory fast-pin-check fast-pin-check-case fast-views-compare
 	$(MAKE) --no-print-directory lp-pin-check lp-pin-check-case lp-views-compare lp-views-compare-case -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
-	$(MAKE) --no-print-directory compact-pin-check compact-pin-check-case compact-views-compare compact-views-compare-case $(COMPACT_SHARED)
+	$(MAKE) --no-print-directory compact-pin-check compact-pin-check-case compact-views-compare compact-views-compare-case \
+	  compact-ports compact-ports-case $(COMPACT_SHARED)
 
 # The lower-power and compact levels follow release 1.3's chain on its cores, since the grade keeps
 # its 7 threads
@@ -427,18 +428,31 @@ signoff-base:
 # The configurations of releases 1.0 to 1.3 must resolve to what they were at release 1.3
 RELEASE_1_3_COMMIT := 21125ba
 CONFIGS_850 := wsched wsched_eco1 wsched_spares wsched_eco2
+
+# Those of releases 1.4 and 1.5 must resolve to what they were at release 1.5
+RELEASE_1_5_COMMIT := 4e687b1
+CONFIGS_15 := wsched_fast wsched_lp
+$(BUILD)/configs/was15/signoff/wsched.toml:
+	@rm -rf $(BUILD)/configs/was15 && mkdir -p $(BUILD)/configs/was15
+	git archive $(RELEASE_1_5_COMMIT) signoff | tar xf - -C $(BUILD)/configs/was15
 .PHONY: configs-same configs-same-case
 $(BUILD)/configs/was/signoff/wsched.toml:
 	@rm -rf $(BUILD)/configs/was && mkdir -p $(BUILD)/configs/was
 	git archive $(RELEASE_1_3_COMMIT) signoff | tar xf - -C $(BUILD)/configs/was
 
-configs-same: $(BUILD)/configs/was/signoff/wsched.toml
+configs-same: $(BUILD)/configs/was/signoff/wsched.toml $(BUILD)/configs/was15/signoff/wsched.toml
 	@for name in $(CONFIGS_850); do \
 	  python3 flow/resolve_config.py signoff/$$name.toml > $(BUILD)/configs/$$name.json && \
 	  python3 flow/resolve_config.py signoff/$$name.toml --root $(BUILD)/configs/was > $(BUILD)/configs/$$name.was.json || exit 1; \
 	  cmp -s $(BUILD)/configs/$$name.json $(BUILD)/configs/$$name.was.json || \
 	    { echo "configs: FAIL signoff/$$name.toml resolves otherwise than at $(RELEASE_1_3_COMMIT)"; exit 1; }; \
 	  echo "configs: signoff/$$name.toml resolves as at $(RELEASE_1_3_COMMIT)"; done
+	@for name in $(CONFIGS_15); do \
+	  python3 flow/resolve_config.py signoff/$$name.toml > $(BUILD)/configs/$$name.json && \
+	  python3 flow/resolve_config.py signoff/$$name.toml --root $(BUILD)/configs/was15 > $(BUILD)/configs/$$name.was.json || exit 1; \
+	  cmp -s $(BUILD)/configs/$$name.json $(BUILD)/configs/$$name.was.json || \
+	    { echo "configs: FAIL signoff/$$name.toml resolves otherwise than at $(RELEASE_1_5_COMMIT)"; exit 1; }; \
+	  echo "configs: signoff/$$name.toml resolves as at $(RELEASE_1_5_COMMIT)"; done
 
 # The same comparison must fail on release 1.0's configuration with one budget changed
 configs-same-case: $(BUILD)/configs/was/signoff/wsched.toml

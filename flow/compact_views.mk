@@ -50,3 +50,26 @@ compact-views-compare-case:
 	  { tail -5 $(COMPACT_DIR)/views_case/compare.log; echo "compact-views-compare missed the dropped arcs"; exit 1; }
 	@grep 'FAIL' $(COMPACT_DIR)/views_case/compare.log
 	@echo "compact-views-compare fails on tests/cases/handoff_bad_views.py, as it must"
+
+# Worst output transition at the largest load of the slow views, the level's beside release 1.5's,
+# and the port nets with a cell more than 40 um from their pin
+.PHONY: compact-ports compact-ports-case
+compact-ports:
+	$(MAKE) $(COMPACT_DIR)/handoff/wsched_slow.lib $(COMPACT_AS_LAYOUT) $(COMPACT_SHARED)
+	@python3 flow/output_transitions.py $(LP_DIR)/handoff/wsched_slow.lib
+	@python3 flow/output_transitions.py $(COMPACT_DIR)/handoff/wsched_slow.lib
+	@python3 flow/port_distance.py $(LP_DIR)/final.def
+	@python3 flow/port_distance.py $(COMPACT_DIR)/final.def
+
+# Both scripts must stop on a file without what they read
+compact-ports-case:
+	@mkdir -p $(COMPACT_DIR)/ports_case
+	@head -c 2000 $(COMPACT_DIR)/final.def > $(COMPACT_DIR)/ports_case/cut.def
+	@if python3 flow/port_distance.py $(COMPACT_DIR)/ports_case/cut.def > $(COMPACT_DIR)/ports_case/distance.log 2>&1; then \
+	  echo "port_distance.py passed a DEF cut short"; exit 1; fi
+	@grep 'FAIL' $(COMPACT_DIR)/ports_case/distance.log
+	@head -c 2000 $(COMPACT_DIR)/handoff/wsched_slow.lib > $(COMPACT_DIR)/ports_case/cut.lib
+	@if python3 flow/output_transitions.py $(COMPACT_DIR)/ports_case/cut.lib > $(COMPACT_DIR)/ports_case/transitions.log 2>&1; then \
+	  echo "output_transitions.py passed a view cut short"; exit 1; fi
+	@grep 'FAIL' $(COMPACT_DIR)/ports_case/transitions.log
+	@echo "both port scripts fail on files cut short, as they must"

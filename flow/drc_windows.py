@@ -9,7 +9,6 @@ import sys
 
 import klayout.db as db
 
-window_count = 21 * 14
 boundary_layer = (235, 0)
 
 
@@ -126,8 +125,9 @@ def main():
     die = layout.top_cell().dbbox()
     columns = math.ceil(round(die.width() / 10.0, 6))
     rows = math.ceil(round(die.height() / 10.0, 6))
-    if columns * rows != window_count:
-        raise SystemExit(f"drc-windows: FAIL the die gives {columns} x {rows} windows, not {window_count}")
+    # Release 1.0's outline gives 21 x 14 windows; a smaller outline fewer, which each draw must count too
+    window_count = columns * rows
+    print(f"drc-windows: the die gives {columns} x {rows} windows of 10 um")
     covered = set()
     for folder in sys.argv[2:]:
         report, status, violations, counted, clips = read_draw(folder)
