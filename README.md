@@ -199,38 +199,38 @@ and those of release 1.0 are in `runs/release-1.0.rst`. SRAM timing, power and d
 on the kit's typical-only SRAM views and the specification's power
 assumptions, so those figures are estimates.
 
-| target | limit | lower-power level (release 1.5) | 950 MHz grade (release 1.4) | release 1.3 | release 1.2 | release 1.1 | release 1.0 | from |
-|---|---|---|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +55.7 / +265.9 / +348.4 ps, TNS 0 | +56.0 / +215.6 / +279.0 ps at 1,052 ps, TNS 0 | +38.5 / +282.4 / +363.6 ps, TNS 0 | +38.5 / +279.1 / +361.7 ps, TNS 0 | +38.5 / +279.0 / +360.9 ps | the same as 1.1 | sign-off `slack` |
-| hold, func, SS / TT / FF | 0 ps, 8 ps uncertainty | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
-| setup, shift, SS / TT / FF | 0 ps at 100 MHz | +833.7 / +931.4 / +979.2 ps | +735.7 / +824.9 / +870.0 ps | +922.3 / +989.8 / +1,023.1 ps | +922.6 / +989.8 / +1,022.8 ps | +921.9 / +990.0 / +1,023.5 ps | the same as 1.1 | sign-off `slack` (recovery of `rst_n`) |
-| hold, shift, SS / TT / FF | 0 ps | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
-| clock insertion delay | 350 ps at most | 267.5 / 203.8 / 172.5 ps worst at SS / TT / FF over 11,800 pins, the 37 gated macro pins among them | 250.7 / 188.6 / 154.6 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 flop, SRAM and sensor pins | the same over 10,665 | `make clocks` |
-| clock skew | 80 ps at most | 55.1 ps SS, 44.6 ps TT, 41.6 ps FF | 45.5 ps SS, 35.1 ps TT, 30.6 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.1 ps SS, 36.7 ps TT, 33.3 ps FF | the same | `make clocks` |
-| clock slew | 60 ps at TT | 42.0 ps | 42.4 ps | 44.8 ps | 44.8 ps | 44.8 ps | the same | sign-off `clocks` |
-| port skew of `clk` | 58.8 ps | 19.8 ps SS | 19.7 ps SS (limit 52.6 ps) | 19.5 ps SS | 19.5 ps SS | 19.5 ps SS | the same | sign-off `clocks` |
-| static IR drop | 2% | VDD 1.98%, VSS 1.62%, VDDS 0.45% | VDD 1.71%, VSS 1.74%, VDDS 0.51%, with 2.24, 4.48 and 1.68 mW a macro (1.93%, 1.99% and 0.51% on release 1.3's grid) | VDD 1.74%, VSS 1.69%, VDDS 0.45% | VDD 1.74%, VSS 1.69%, VDDS 0.45% | the same | the same | sign-off `ir` |
-| drop at the sensor's pins | 2% | VDDS 0.45%, VSS 1.39% | VDDS 0.51%, VSS 1.73% | VDDS 0.45%, VSS 1.56% | VDDS 0.45%, VSS 1.56% | the same | the same | `make sensor-ir` |
-| SLVT share | 35% of cells at most | 1.9% of 69,266 | 5.2% of 71,945 | 1.6% of 71,190 | 1.6% of 71,190 | 1.6% of 70,046 | 1.6% of 70,020 | `make check-final` |
-| base cells moved, removed, resized | none | - (a new layout) | - (a new layout) | 0, 0, 0; every layer below M1 equal to 1.2's (`make base-layers`) | 0, 0, 0 | 0, 0, 0 | - | sign-off `frozen`, `goals` |
-| cells added, nets rerouted | release 1.3: none inserted, renamed flops counted by name, the stage's nets; release 1.2: the cluster table and its tie nets; release 1.1: 36 and 60 at most | - | - | none inserted; the 5 used flops renamed, so 5 added and 5 removed by name; 56 nets | 1,144 and 88 | 26 (3 flops, 20 gates, 3 hold buffers), 51 | - | sign-off `frozen`, `goals` |
-| spare reach | every row site within 15 um of a cluster | 14.71 um, 88 clusters placed before routing | 14.11 um, 88 clusters placed before routing | 14.96 um to a cluster with unused cells; a flop, inverter or OA21 up to 19.6 um away by the used clusters | 14.96 um, 88 clusters | - | - | `make spares-distance` |
-| scan chains | every flop on a chain, core chains within 2 flops | 1,470 in chains 2, 5 and 7, 1,469 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 3 and 7, 1,328 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 1 to 3, 1,327 in chain 6, 1,328 in the others, 294 on `ring_clk`, 83 tied spare flops left out | seven of 1,328 and one of 1,327, 292 on `ring_clk`, 88 tied spare flops left out | seven of 1,328 and one of 1,327 | four of 1,327 and four of 1,328 | `make check-final`, `make scan-sim` |
-| throughput | 27.2 G lane-ops/s | 27.211 | 30.418 (limit 30.4) | 27.211 | 27.211 | 27.211 | 27.211 | testbench `+test=workload`, sign-off `goals` |
-| select to issue | 8 cycles at most | 6 | 6 | 6 | 6 | 6 | 6 | testbench, sign-off `goals` |
-| alarm to issue stop | 4 cycles at most | 2 | 2 | 2, with `THROTTLE` bit 17 clear | 2 | 2 | 2 | testbench `+test=alarm`, sign-off `goals` |
-| cells | 48,000 planned, 96,000 ceiling | 56,640 after synthesis, 69,266 placed, 1,144 of them spares | 59,615 after synthesis, 71,945 placed, 1,144 of them spares | 71,190 placed, 23 of the 1,144 spares used | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
-| outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | core and die held to release 1.3's, 29,115 um2, 52.5% at the start (no bound); every pin as release 1.3's (`make lp-pin-check`) | core and die held to release 1.3's 202.5 x 135.0 and 208.98 x 139.32 um, 29,115 um2, 52.2% at the start (no bound); every pin as release 1.3's (`make fast-pin-check`) | the same, frozen | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
-| router violations, DRC, LVS | none | 0, 0 markers in the 222 windows drawn in ten draws, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| DRC windows of the change | every window with a change | - (a new layout; sign-off's draw and nine more covered 222 of 294 windows) | 5 of the 28 windows with new supply shapes in 22 draws (see Status) | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
-| timing exceptions | each with a reason | 21 | 21 | 21 | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
-| hand-off models | within 5 ps of the flat block | +0.95 / +0.47 / +0.43 ps, +2.95 ps with a port driver; LEF pins equal to 1.3's, Liberty pins and arcs equal to 1.3's | +0.83 / -0.40 / +0.39 ps, +2.50 ps with a port driver; LEF pins equal to 1.3's | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver; LEF equal to 1.2's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
-| power at TT, workload | reported | 78.04 mW (goal at most 110 mW) | 185.34 mW | 165.85 mW | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
-| testbench | 12 runs and 40 s at most | 12 runs | 12 runs, each at `+period_ns=1.052` | 12 runs, with the cases of bit 17 in `+test=alarm` | 12 runs | 12 runs, 1.6 s | 11 runs | sign-off `bench` |
-| coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | the same | the same | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; the survivor is killed by the lane-PC harness (see Status) | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | the same | the same | sign-off `mutants` |
-| mutants of change request 1 | each killed | - | - | - | 9 of 9 | 9 of 9 | - | `make eco-mutants` |
-| mutants of change request 2 | each killed | - | - | 11 of 11 | - | - | - | `make eco2-mutants` |
+| target | limit | compact level (release 1.6) | lower-power level (release 1.5) | 950 MHz grade (release 1.4) | release 1.3 | release 1.2 | release 1.1 | release 1.0 | from |
+|---|---|---|---|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 0 ps, 5% OCV, 35 ps uncertainty | +48.7 / +286.9 / +356.4 ps, TNS 0 | +55.7 / +265.9 / +348.4 ps, TNS 0 | +56.0 / +215.6 / +279.0 ps at 1,052 ps, TNS 0 | +38.5 / +282.4 / +363.6 ps, TNS 0 | +38.5 / +279.1 / +361.7 ps, TNS 0 | +38.5 / +279.0 / +360.9 ps | the same as 1.1 | sign-off `slack` |
+| hold, func, SS / TT / FF | 0 ps, 8 ps uncertainty | +35.2 / +23.6 / +11.5 ps | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
+| setup, shift, SS / TT / FF | 0 ps at 100 MHz | +795.0 / +903.6 / +959.2 ps | +833.7 / +931.4 / +979.2 ps | +735.7 / +824.9 / +870.0 ps | +922.3 / +989.8 / +1,023.1 ps | +922.6 / +989.8 / +1,022.8 ps | +921.9 / +990.0 / +1,023.5 ps | the same as 1.1 | sign-off `slack` (recovery of `rst_n`) |
+| hold, shift, SS / TT / FF | 0 ps | +35.2 / +23.6 / +11.5 ps | +25.8 / +16.8 / +7.8 ps | +39.6 / +23.0 / +12.5 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | +22.1 / +19.5 / +9.8 ps | the same | sign-off `slack` |
+| clock insertion delay | 350 ps at most | 307.3 / 233.1 / 192.9 ps worst at SS / TT / FF over 11,800 pins, the 37 gated macro pins among them | 267.5 / 203.8 / 172.5 ps worst at SS / TT / FF over 11,800 pins, the 37 gated macro pins among them | 250.7 / 188.6 / 154.6 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,671 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 pins | 251.0 / 189.7 / 159.9 ps worst at SS / TT / FF over 10,668 flop, SRAM and sensor pins | the same over 10,665 | `make clocks` |
+| clock skew | 80 ps at most | 68.3 ps SS, 55.9 ps TT, 50.8 ps FF | 55.1 ps SS, 44.6 ps TT, 41.6 ps FF | 45.5 ps SS, 35.1 ps TT, 30.6 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.2 ps SS, 36.7 ps TT, 33.3 ps FF | 49.1 ps SS, 36.7 ps TT, 33.3 ps FF | the same | `make clocks` |
+| clock slew | 60 ps at TT | 44.5 ps | 42.0 ps | 42.4 ps | 44.8 ps | 44.8 ps | 44.8 ps | the same | sign-off `clocks` |
+| port skew of `clk` | 58.8 ps | 24.2 ps SS | 19.8 ps SS | 19.7 ps SS (limit 52.6 ps) | 19.5 ps SS | 19.5 ps SS | 19.5 ps SS | the same | sign-off `clocks` |
+| static IR drop | 2% | VDD 1.38%, VSS 1.48%, VDDS 0.45% on 18 bump sites (8, 8 and 2) | VDD 1.98%, VSS 1.62%, VDDS 0.45% | VDD 1.71%, VSS 1.74%, VDDS 0.51%, with 2.24, 4.48 and 1.68 mW a macro (1.93%, 1.99% and 0.51% on release 1.3's grid) | VDD 1.74%, VSS 1.69%, VDDS 0.45% | VDD 1.74%, VSS 1.69%, VDDS 0.45% | the same | the same | sign-off `ir` |
+| drop at the sensor's pins | 2% | VDDS 0.45%, VSS 1.46% | VDDS 0.45%, VSS 1.39% | VDDS 0.51%, VSS 1.73% | VDDS 0.45%, VSS 1.56% | VDDS 0.45%, VSS 1.56% | the same | the same | `make sensor-ir` |
+| SLVT share | 35% of cells at most | 2.9% of 69,669 | 1.9% of 69,266 | 5.2% of 71,945 | 1.6% of 71,190 | 1.6% of 71,190 | 1.6% of 70,046 | 1.6% of 70,020 | `make check-final` |
+| base cells moved, removed, resized | none | - (a new layout) | - (a new layout) | - (a new layout) | 0, 0, 0; every layer below M1 equal to 1.2's (`make base-layers`) | 0, 0, 0 | 0, 0, 0 | - | sign-off `frozen`, `goals` |
+| cells added, nets rerouted | release 1.3: none inserted, renamed flops counted by name, the stage's nets; release 1.2: the cluster table and its tie nets; release 1.1: 36 and 60 at most | - | - | - | none inserted; the 5 used flops renamed, so 5 added and 5 removed by name; 56 nets | 1,144 and 88 | 26 (3 flops, 20 gates, 3 hold buffers), 51 | - | sign-off `frozen`, `goals` |
+| spare reach | every row site within 15 um of a cluster | 14.30 um, 73 clusters placed before routing | 14.71 um, 88 clusters placed before routing | 14.11 um, 88 clusters placed before routing | 14.96 um to a cluster with unused cells; a flop, inverter or OA21 up to 19.6 um away by the used clusters | 14.96 um, 88 clusters | - | - | `make spares-distance` |
+| scan chains | every flop on a chain, core chains within 2 flops | 1,470 in chains 2, 5 and 7, 1,469 in the others, 294 on `ring_clk`, 73 tied spare flops left out | 1,470 in chains 2, 5 and 7, 1,469 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 3 and 7, 1,328 in the others, 294 on `ring_clk`, 88 tied spare flops left out | 1,329 in chains 1 to 3, 1,327 in chain 6, 1,328 in the others, 294 on `ring_clk`, 83 tied spare flops left out | seven of 1,328 and one of 1,327, 292 on `ring_clk`, 88 tied spare flops left out | seven of 1,328 and one of 1,327 | four of 1,327 and four of 1,328 | `make check-final`, `make scan-sim` |
+| throughput | 27.2 G lane-ops/s | 27.211 | 27.211 | 30.418 (limit 30.4) | 27.211 | 27.211 | 27.211 | 27.211 | testbench `+test=workload`, sign-off `goals` |
+| select to issue | 8 cycles at most | 6 | 6 | 6 | 6 | 6 | 6 | 6 | testbench, sign-off `goals` |
+| alarm to issue stop | 4 cycles at most | 2 | 2 | 2 | 2, with `THROTTLE` bit 17 clear | 2 | 2 | 2 | testbench `+test=alarm`, sign-off `goals` |
+| cells | 48,000 planned, 96,000 ceiling | 56,640 after synthesis, 69,669 placed, 949 of them spares | 56,640 after synthesis, 69,266 placed, 1,144 of them spares | 59,615 after synthesis, 71,945 placed, 1,144 of them spares | 71,190 placed, 23 of the 1,144 spares used | 71,190 placed, 1,144 of them spares | 70,046 placed | 59,016 after synthesis, 70,020 placed | sign-off `size`, `placement` |
+| outline | 3:2 at 52% starting utilization, die area 29,114 to 29,116 um2 | die 195.21 x 130.14 um, 25,404.6 um2 (ceiling 25,650 um2), core 188.73 x 125.82 um, 60.4% at the start, 69.5% placed (at most 70%); pins placed anew on release 1.5's edges, layers and shapes (`make compact-pin-check`) | core and die held to release 1.3's, 29,115 um2, 52.5% at the start (no bound); every pin as release 1.3's (`make lp-pin-check`) | core and die held to release 1.3's 202.5 x 135.0 and 208.98 x 139.32 um, 29,115 um2, 52.2% at the start (no bound); every pin as release 1.3's (`make fast-pin-check`) | the same, frozen | die 208.98 x 139.32 um, 29,115 um2, frozen | the same | the same | sign-off `goals`, `frozen` |
+| router violations, DRC, LVS | none | 0, 0 markers in the 152 of 280 windows drawn in four draws, clean | 0, 0 markers in the 222 windows drawn in ten draws, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | 0, 0 markers in every window drawn, clean | the same | the same | sign-off `routing`, `drc`, `lvs` |
+| DRC windows of the change | every window with a change | 152 of 280, every window holding grid changes; 27 of the 28 with edge straps undrawn (see Status) | - (a new layout; sign-off's draw and nine more covered 222 of 294 windows) | 5 of the 28 windows with new supply shapes in 22 draws (see Status) | 18 of 20 in 21 draws, (3,2) and (8,4) left (see Status) | 111 of 113 in 45 draws, (0,1) and (20,13) left (see Status) | 14 of 15, (8,4) left | - | `make drc-windows` |
+| timing exceptions | each with a reason | 21 | 21 | 21 | 21 | 21, in `doc/plan.rst` | 21 | 21 | sign-off `exceptions` |
+| hand-off models | within 5 ps of the flat block | +0.76 / +0.43 / +0.40 ps, +2.43 ps with a port driver; LEF pins held to 1.5's names, edges, layers and shapes, Liberty pins and arcs equal to 1.5's | +0.95 / +0.47 / +0.43 ps, +2.95 ps with a port driver; LEF pins equal to 1.3's, Liberty pins and arcs equal to 1.3's | +0.83 / -0.40 / +0.39 ps, +2.50 ps with a port driver; LEF pins equal to 1.3's | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver; LEF equal to 1.2's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.54 ps with a port driver; LEF equal to 1.1's | +0.99 / -0.43 / +0.38 ps at SS / TT / FF, +2.53 ps with a port driver | +0.98 / -0.43 / +0.38 ps, +2.53 ps | `make handoff-check` |
+| power at TT, workload | reported | 77.89 mW (goal at most 85 mW) | 78.04 mW (goal at most 110 mW) | 185.34 mW | 165.85 mW | 165.8 mW, of it 148.5 mW in the macros | 165.8 mW | 165.9 mW | sign-off `power` |
+| testbench | 12 runs and 40 s at most | 12 runs | 12 runs | 12 runs, each at `+period_ns=1.052` | 12 runs, with the cases of bit 17 in `+test=alarm` | 12 runs | 12 runs, 1.6 s | 11 runs | sign-off `bench` |
+| coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | the same | the same | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20, the same survivor as release 1.5's | 29 of 30 and 20 of 20; the survivor is killed by the lane-PC harness (see Status) | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | the same | the same | sign-off `mutants` |
+| mutants of change request 1 | each killed | - | - | - | - | 9 of 9 | 9 of 9 | - | `make eco-mutants` |
+| mutants of change request 2 | each killed | - | - | - | 11 of 11 | - | - | - | `make eco2-mutants` |
 
 `SB_ENTRIES` is 4, the setting within the accepted 4 to 8 that comes nearest
 the planned 48,000 cells. The count stays 23% over the plan at that setting,
