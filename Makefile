@@ -394,7 +394,7 @@ lp-after-signoff:
 
 # The compact level from release 1.5's sources: its layout, own checks, sign-off, drop, and hand-off views
 .PHONY: signoff-compact compact-after-signoff
-signoff-compact: compact-gds compact-checks compact-bumps-current compact-xcheck compact-xcheck-case
+signoff-compact: compact-gds compact-checks compact-grid-drop compact-grid-drop-case compact-equivalence compact-equivalence-case
 	$(MAKE) signoff-run $(COMPACT_AS_LAYOUT)
 	$(MAKE) compact-after-signoff
 
