@@ -1050,6 +1050,30 @@ These differ:
    * - spare cells
      - ``doc/spare_cells_lp.csv``, 88 clusters
      - ``doc/spare_cells_compact.csv``, 73 clusters
+   * - clock insertion and skew at SS / TT / FF
+     - 212.3 to 267.5, 159.2 to 203.8, 130.9 to 172.5 ps; 55.1, 44.6,
+       41.6 ps
+     - 239.1 to 307.3, 177.2 to 233.1, 142.1 to 192.9 ps; 68.3, 55.9,
+       50.8 ps
+   * - worst static drop (estimate)
+     - VDD 1.98%, VSS 1.62%, VDDS 0.45%
+     - VDD 1.38%, VSS 1.48%, VDDS 0.45%
+   * - drop at the sensor's pins (estimate)
+     - VDDS 0.45%, VSS 1.39%
+     - VDDS 0.45%, VSS 1.46%
+   * - timing views
+     - ``build/lp/handoff/wsched_*.lib``
+     - ``build/compact/handoff/wsched_*.lib``, the same pins and arcs with
+       new figures; the worst output transition at the largest load at SS is
+       ``iss_op[120]``'s, 735.9 ps falling, against ``iss_op[59]``'s 761.9 ps
+   * - SLVT share
+     - 1.9%
+     - 2.9%
+
+The level's scan chains are release 1.5's in length (1,469 and 1,470 flops,
+294 on ``ring_clk``) but stitched anew by place, so its patterns must be made
+for its own chains. A metal-only change of the level is made from
+``doc/spare_cells_compact.csv``.
 
 Estimates
 ---------

@@ -12,7 +12,9 @@ sensor place and bump sites, signed off as the level `wsched_fast`. The
 lower-power 850 MHz level `wsched_lp`, release 1.5, is a third layout of the
 same function and slot that gates the SRAM macros' clocks by access and
 keeps a uniform warp's PC in flops, and draws 78.04 mW at TT on the workload
-against release 1.3's 165.85 mW.
+against release 1.3's 165.85 mW. Release 1.6, the level `wsched_compact`,
+lays release 1.5's sources out on a 3:2 die of 195.21 x 130.14 um, 12.7%
+smaller, with a power grid redrawn for the 18 bump sites that fit on it.
 
 ![Placement density of the routed wsched with its spare clusters: PC banks PC0 to PC15 in four columns west and east, context and instruction-buffer macros north, barrier macros east of centre, sensor in red south-west of centre, 88 spare clusters in magenta, the 23 spares used by release 1.3 in green](runs/placement.png)
 
@@ -41,6 +43,14 @@ release 1.3 has them; the 37 macro clock gates stand within 15 um of their
 macros, and the warp PC flops west of the sensor, beside the S5 register that
 reads them.
 
+![Placement density of the compact level: PC banks in four columns on the narrower die, north macros, barrier stack ending under context B, sensor in red, 73 spare clusters in magenta](runs/placement-compact.png)
+
+The fourth picture is the compact level's routed block, drawn the same way
+by `make compact-record-pictures` from its final DEF and copied to
+`runs/placement-compact.png`, beside its congestion map
+`runs/congestion-compact.png`. The macros keep release 1.0's roles on the
+smaller core, and the barrier stack ends 3.4 um under context B.
+
 ## Releases
 
 | release | commit | record | content |
@@ -51,6 +61,7 @@ reads them.
 | 1.3 | `21125ba` | `runs/release-1.3.rst` | release 1.2's layout with change request 2, `THROTTLE` bit 17 (alarm-stop disable), wired from 23 spare cells in metal and vias only, signed off with `signoff/wsched_eco2.toml` |
 | 1.4 | `e4dbd84` | `runs/release-1.4.rst` | the 950 MHz grade: release 1.3's function synthesized at 1,052 ps and laid out anew with release 1.3's outline and pins, signed off with `signoff/wsched_fast.toml`; release 1.3 stays the 850 MHz grade |
 | 1.5 | `4e687b1` | `runs/release-1.5.rst` | the lower-power 850 MHz level: release 1.3's function with `eco/lp.patch` (macro clocks gated by access, a uniform warp's PC in flops, per-warp banks gated), laid out anew with release 1.3's outline and pins and signed off with `signoff/wsched_lp.toml` at 78.04 mW; releases 1.3 and 1.4 stay as they are |
+| 1.6 | `c5018e0` | `runs/release-1.6.rst` | the compact level: release 1.5's sources laid out on a 3:2 outline of 466 rows (195.21 x 130.14 um, 25,404.6 um2, 12.7% smaller) with a grid redrawn for 18 bump sites, signed off with `signoff/wsched_compact.toml` at a worst drop of 1.48% and 77.89 mW; releases 1.0 to 1.5 stay as they are |
 
 Release 1.1 adds a sticky record of alarm and throttle episodes, because
 firmware that polls `SENSOR` over the ring misses episodes shorter than the
@@ -184,6 +195,12 @@ and 1.1 byte for byte, ran the spare stage in 55 s, and gave SIGNOFF PASS for
 
 ## Targets and results
 
+The figures of the compact level come from its whole sign-off run and own
+checks in `runs/compact-01.rst`, on the layout built from commit `84e8b91`
+(its sources, hooks and stage scripts are those of the release commit
+`c5018e0`), with GDS md5 `f5e29c84c86c482d26290bb29cbbd874`. Its limits are
+release 1.5's with the die area at most 25,650 um2 and the power at most
+85 mW.
 The figures of the lower-power level come from its whole sign-off run and
 own checks in `runs/lp-01.rst`, on the layout built from commit `0fc2c8f`
 (its RTL, patch, hooks and stage scripts are those of `6642e7d` and
@@ -288,6 +305,47 @@ RTL and routed netlist, insertion and skew at SS, TT and FF, drop at the
 sensor's pins, spare reach and table, the grid hook's bad case, the hand-off
 check and the Liberty comparison with release 1.3's, each seen to fail on its
 bad input. No RTL change was needed, so there is no `eco/fast.patch`.
+
+The compact level (release 1.6) is closed with its own sign-off,
+`signoff/wsched_compact.toml`, SIGNOFF PASS with 28 checks passed, die area
+25,404.6 um2 against the ceiling of 25,650 um2 and 77.89 mW against the goal
+of 85 mW (`runs/compact-01.rst`, where `record` wrote the level's row), and
+with the project's own checks on it, each seen to fail on its bad input:
+final floorplan in the level's form (3:2, area ceiling, 70% placed), bump
+sites counted only over straps tied to M8, the grid's drop after the clock
+tree, LEF pin check against release 1.5's names, edges, layers and shapes,
+Liberty comparison with release 1.5's, shift simulation, four-state reset
+check of its routed netlist, insertion and skew at SS, TT and FF over every
+sink, spare reach and table, drop at the sensor's pins, port distances and
+output transitions, the equivalence of its placed netlist, and the hand-off
+check. Its RTL is release 1.5's, and the findings A1 to A4 with the run that
+covers each are in `doc/design_review.rst`.
+
+Open for the compact level:
+
+- The grid's drop after the clock tree comes from the flow's own static
+  analysis (`make compact-grid-drop`), because sign-off's `ir` check stops
+  on a layout without routing; each grid was also routed and measured by
+  sign-off's `ir` run alone.
+- Sign-off's DRC draw and three further draws, all with 0 markers, covered
+  152 of the die's 280 windows; the grid changed in every window. 27 of the
+  28 windows that hold the edge straps (columns 0 and 19) were drawn by none,
+  because the draws favour windows with logic cells, and 128 windows in all
+  stay undrawn (`runs/compact-01.rst`). Sign-off's `routing` and `grid`
+  checks passed over the whole die.
+- Placed utilization is 69.5%, 0.5 points under the 70% bound, and the spare
+  reach 14.30 um of 15 um.
+- 64 of the port nets have a cell more than 40 um from their pin (112 in
+  release 1.5); the worst output transition at the largest load is 735.9 ps
+  falling at `iss_op[120]` (761.9 ps at `iss_op[59]` in release 1.5).
+- The floorplan and placement stages read release 1.0's scripts with the row
+  count and placement density replaced in their text
+  (`flow/compact/stage.tcl`), and the route hook runs release 1.5's
+  port-buffer step from its heading; a change to those lines stops the stage.
+- Sign-off's mutant 28 survives the locked bench, as in release 1.5.
+- Edits of `doc/` change the source hash of release 1.5's copy too, so
+  `make` resynthesizes the level; its netlist came out byte for byte each
+  time, and its stage stamps held.
 
 The lower-power level (release 1.5) is closed with its own sign-off,
 `signoff/wsched_lp.toml`, SIGNOFF PASS with 28 checks passed and 78.04 mW
@@ -395,17 +453,18 @@ Open:
   against its own 15 um rule; the project follows 15 um, as the corrected
   plan and review now say.
 
-`signoff/pending` is empty. The status above is that of release 1.5, commit
-`4e687b1`; the later commits add the lane-PC harness's check on the barrier
-macros' enables with its mutant (`runs/lp-verify-01.rst`), a summing script
-for the power record, and records.
+`signoff/pending` is empty. The status above is that of the release 1.6
+commit `c5018e0`, whose release run is recorded in `runs/release-1.6.rst`
+once it ends; release 1.5 is commit `4e687b1`.
 
-CI (`.ci/run`, which runs `make ci`) took 799 s (13 min 19 s) on `aafcf42`,
+CI (`.ci/run`, which runs `make ci`) took 702 s (11 min 42 s) on `84e8b91`,
 in a fresh clone with an empty build folder and an empty `HOME`, beside the
 locked limits, against the 20 minute aim: the 850 MHz half with the
-lower-power level's flow steps took 798 s on cores 0 to 7, and the grade's
-half with the level's short harness runs 434 s on cores 8 to 14, side by
-side (`runs/release-1.5.rst`).
+lower-power level's flow steps took 702 s on cores 0 to 7, and the grade's
+half with the lower-power level's short harness runs and the compact level's
+steps 682 s on cores 8 to 14, side by side. The compact level's steps took
+245 s of that. Its bench is the lower-power level's, since the RTL is the
+same, and its whole sign-off runs the bench again.
 
 ## Using the repository
 
@@ -431,11 +490,21 @@ the same for the 950 MHz grade: its `lock`, `design` and `bench` checks, its
 flow through placement with its checks, the equivalence of its placed
 netlist with its sources and the bad case, and its early sign-off; then the
 level's port-trace comparison and lane-PC check on the short run set with
-their bad cases (`make lp-verify-ci`). Other targets:
+their bad cases (`make lp-verify-ci`), and the compact level's `lock` and
+`design` checks, its flow through global placement with its floorplan and
+bump checks, the equivalence of its placed netlist with release 1.5's
+sources and the bad case, and its early sign-off (`make compact-ci`). The
+compact level's RTL is release 1.5's, so the lower-power level's bench run
+stands for it. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every result from a clean checkout: release 1.0's layout and its GDS sum, the ECO of release 1.1 and its GDS sum, the spare stage of release 1.2 and its GDS sum, the metal-only stage of release 1.3, the own checks, the whole sign-off run of the metal-only layout, the drop record, then the hand-off views, their check and their comparison with release 1.2's; after that chain, on the same cores, the lower-power level's layout, own checks, whole sign-off run and views; beside them on cores 8 to 14 the 950 MHz grade's, then the level's `lp-verify`; last, the LEF pins and Liberty arcs of the grade and the level against release 1.3's |
+| `make signoff` | every result from a clean checkout: release 1.0's layout and its GDS sum, the ECO of release 1.1 and its GDS sum, the spare stage of release 1.2 and its GDS sum, the metal-only stage of release 1.3, the own checks, the whole sign-off run of the metal-only layout, the drop record, then the hand-off views, their check and their comparison with release 1.2's; after that chain, on the same cores, the lower-power level's layout, its GDS sum, own checks, whole sign-off run and views, then the compact level's; beside them on cores 8 to 14 the 950 MHz grade's, then the lower-power level's `lp-verify`; last, the LEF pins and Liberty arcs of the grade and the lower-power level against release 1.3's, and the compact level's against release 1.5's |
+| `make compact-gds` | the compact level from synthesis through the GDS, in `build/compact`, on `COMPACT_CPUS` (0 to 7) with `COMPACT_THREADS` (8); `COMPACT_ROWS` (466) sets the outline |
+| `make signoff-compact` | the compact level's layout, own checks, grid drop, equivalence, whole sign-off run, drop, worst paths by unit and hand-off views |
+| `make compact-checks`, `make compact-pin-check`, `make compact-views-compare`, `make compact-ports` | the compact level's own checks (final floorplan, bumps, scan, clocks, spares, gate-enable paths, four-state reset check), its LEF pins and Liberty arcs against release 1.5's, and its port distances and output transitions, each with its bad case |
+| `make compact-grid-drop` | the compact level's drop after the clock tree by the flow's static analysis, with its bad case |
+| `make compact-record-pictures`, `make compact-pin-table` | the placement picture and congestion map into `runs/`, and the pin table into `doc/pins_compact.csv` |
 | `make lp-gds` | the lower-power level from synthesis through the GDS, in `build/lp`, on `LP_CPUS` (0 to 7) with `LP_THREADS` (8) |
 | `make signoff-lp` | the level's layout, own checks, whole sign-off run, drop, worst paths by unit and hand-off views |
 | `make lp-checks`, `make lp-pin-check`, `make lp-views-compare` | the level's own checks (final floorplan, scan, clocks, spares, gate-enable paths), and its LEF pins and Liberty arcs against release 1.3's, each with its bad case |
