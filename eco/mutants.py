@@ -92,13 +92,22 @@ def parse_mutants(text, origin):
     return mutants
 
 
+# Macro entries of a sign-off file and of the files it includes
+def block_macros(repository, name):
+    config = tomllib.loads((repository / name).read_text())
+    includes = config.get("include", [])
+    macros = []
+    for included in [includes] if isinstance(includes, str) else includes:
+        macros += block_macros(repository, included)
+    return macros + config.get("macro", [])
+
+
 # Map each source name to the file it is copied from: the design's own files from the sources
 # folder, the macro models and the clock gate model from the repository
 def source_files(design_path, repository, sources):
     design = json.loads((repository / design_path).read_text())
-    config = tomllib.loads((repository / "signoff/wsched_block.toml").read_text())
     files = {name: sources / name for name in design["bench"]["files"]}
-    for macro in config.get("macro", []):
+    for macro in block_macros(repository, "signoff/wsched_block.toml"):
         files.update({name: repository / name for name in macro.get("model", [])})
 
     # The RTL places the kit's clock gate cell; use the bench's own model of it, as tools/sim.mk does.
