@@ -61,7 +61,7 @@ smaller core, and the barrier stack ends 3.4 um under context B.
 | 1.3 | `21125ba` | `runs/release-1.3.rst` | release 1.2's layout with change request 2, `THROTTLE` bit 17 (alarm-stop disable), wired from 23 spare cells in metal and vias only, signed off with `signoff/wsched_eco2.toml` |
 | 1.4 | `e4dbd84` | `runs/release-1.4.rst` | the 950 MHz grade: release 1.3's function synthesized at 1,052 ps and laid out anew with release 1.3's outline and pins, signed off with `signoff/wsched_fast.toml`; release 1.3 stays the 850 MHz grade |
 | 1.5 | `4e687b1` | `runs/release-1.5.rst` | the lower-power 850 MHz level: release 1.3's function with `eco/lp.patch` (macro clocks gated by access, a uniform warp's PC in flops, per-warp banks gated), laid out anew with release 1.3's outline and pins and signed off with `signoff/wsched_lp.toml` at 78.04 mW; releases 1.3 and 1.4 stay as they are |
-| 1.6 | `c5018e0` | `runs/release-1.6.rst` | the compact level: release 1.5's sources laid out on a 3:2 outline of 466 rows (195.21 x 130.14 um, 25,404.6 um2, 12.7% smaller) with a grid redrawn for 18 bump sites, signed off with `signoff/wsched_compact.toml` at a worst drop of 1.48% and 77.89 mW; releases 1.0 to 1.5 stay as they are |
+| 1.6 | `664609e` | `runs/release-1.6.rst` | the compact level: release 1.5's sources laid out on a 3:2 outline of 466 rows (195.21 x 130.14 um, 25,404.6 um2, 12.7% smaller) with a grid redrawn for 18 bump sites, signed off with `signoff/wsched_compact.toml` at a worst drop of 1.48% and 77.89 mW; releases 1.0 to 1.5 stay as they are |
 
 Release 1.1 adds a sticky record of alarm and throttle episodes, because
 firmware that polls `SENSOR` over the ring misses episodes shorter than the
@@ -198,7 +198,7 @@ and 1.1 byte for byte, ran the spare stage in 55 s, and gave SIGNOFF PASS for
 The figures of the compact level come from its whole sign-off run and own
 checks in `runs/compact-01.rst`, on the layout built from commit `84e8b91`
 (its sources, hooks and stage scripts are those of the release commit
-`c5018e0`), with GDS md5 `f5e29c84c86c482d26290bb29cbbd874`. Its limits are
+`664609e`), with GDS md5 `f5e29c84c86c482d26290bb29cbbd874`. Its limits are
 release 1.5's with the die area at most 25,650 um2 and the power at most
 85 mW.
 The figures of the lower-power level come from its whole sign-off run and
@@ -454,7 +454,7 @@ Open:
   plan and review now say.
 
 `signoff/pending` is empty. The status above is that of the release 1.6
-commit `c5018e0`, whose release run is recorded in `runs/release-1.6.rst`
+commit `664609e`, whose release run is recorded in `runs/release-1.6.rst`
 once it ends; release 1.5 is commit `4e687b1`.
 
 CI (`.ci/run`, which runs `make ci`) took 702 s (11 min 42 s) on `84e8b91`,
