@@ -453,9 +453,11 @@ Open:
   against its own 15 um rule; the project follows 15 um, as the corrected
   plan and review now say.
 
-`signoff/pending` is empty. The status above is that of the release 1.6
-commit `664609e`, whose release run is recorded in `runs/release-1.6.rst`
-once it ends; release 1.5 is commit `4e687b1`.
+`signoff/pending` is empty. The status above is that of release 1.6, commit
+`664609e`, whose release run from a clean checkout gave SIGNOFF PASS for the
+compact level, the lower-power level, the grade and release 1.3, and repeated
+the GDS of releases 1.0 to 1.5 byte for byte (`runs/release-1.6.rst`); the
+later commits add records only.
 
 CI (`.ci/run`, which runs `make ci`) took 702 s (11 min 42 s) on `84e8b91`,
 in a fresh clone with an empty build folder and an empty `HOME`, beside the
