@@ -465,7 +465,8 @@ locked limits, against the 20 minute aim: the 850 MHz half with the
 lower-power level's flow steps took 702 s on cores 0 to 7, and the grade's
 half with the lower-power level's short harness runs and the compact level's
 steps 682 s on cores 8 to 14, side by side. The compact level's steps took
-245 s of that. Its bench is the lower-power level's, since the RTL is the
+245 s of that. On `2a1fb74`, the release record's commit, the same run took
+885 s (850 MHz half 883 s, grade's half 804 s). Its bench is the lower-power level's, since the RTL is the
 same, and its whole sign-off runs the bench again.
 
 ## Using the repository
