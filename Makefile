@@ -112,7 +112,7 @@ ci-fast:
 	  status=$$?; echo "fast: ci steps $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s on cores $(FAST_CPUS)"; \
 	  exit $$status
 
-ci-850-steps: lock function flow-commands flow-commands-case xcheck xcheck-case eco-xcheck eco2-xcheck flow-ci equivalence early \
+ci-850-steps: lock function flow-commands flow-commands-case script-reads script-reads-case xcheck xcheck-case eco-xcheck eco2-xcheck flow-ci equivalence early \
   $(LP_CI_STEPS)
 ci-fast-steps: fast-function fast-flow-ci fast-equivalence fast-equivalence-case fast-early lp-verify-ci compact-ci
 
@@ -363,7 +363,7 @@ signoff-side-fast:
 # on that, each of which must repeat its GDS, then release 1.3's metal-only stage, which must
 # repeat its GDS too, and own checks of its layout, sign-off, the drop at the sensor, and the
 # hand-off views read back as the shader core does
-signoff-850: configs-same configs-same-case eco2-gds-check eco2-gds-check-case flow-commands flow-commands-case flow-ci xcheck xcheck-case eco-xcheck eco2-xcheck base-gds-check base-gds-check-case \
+signoff-850: configs-same configs-same-case eco2-gds-check eco2-gds-check-case flow-commands flow-commands-case script-reads script-reads-case flow-ci xcheck xcheck-case eco-xcheck eco2-xcheck base-gds-check base-gds-check-case \
   eco-gds-check eco-gds-check-case eco-taps eco-taps-case eco-mutants eco-mutants-case spares-windows \
   spares-distance spares-distance-case spares-table-check spares-gds-check spares-gds-check-case \
   eco2-taps eco2-taps-case eco2-mutants eco2-mutants-case eco2-windows used-spares-table-check spares-distance-unused \
@@ -394,7 +394,7 @@ lp-after-signoff:
 
 # The compact level from release 1.5's sources: its layout, own checks, sign-off, drop, and hand-off views
 .PHONY: signoff-compact compact-after-signoff
-signoff-compact: compact-gds compact-checks compact-grid-drop compact-grid-drop-case compact-equivalence compact-equivalence-case
+signoff-compact: compact-gds compact-gds-check compact-gds-check-case compact-checks compact-grid-drop compact-grid-drop-case compact-equivalence compact-equivalence-case
 	$(MAKE) signoff-run $(COMPACT_AS_LAYOUT)
 	$(MAKE) compact-after-signoff
 

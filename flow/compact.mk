@@ -1,9 +1,8 @@
 # The compact level: release 1.5's patched sources laid out on a smaller 3:2 outline, in build/compact
 #
-# The level reads release 1.5's sources, constraints and stage scripts. The floorplan and placement
-# stages run through flow/compact/stage.tcl, which edits the row count and the placement density of
-# the shared script as it reads it, and the level's hooks in flow/compact/ redraw the grid and place
-# the spares, so that no input of releases 1.0 to 1.5 changes.
+# The level reads release 1.5's sources, constraints and stage scripts. It sets the shared stage
+# scripts' row count (FLOW_CORE_ROWS) and placement density (FLOW_PLACE_DENSITY), and its hooks in
+# flow/compact/ redraw the grid and place the spares, so that no input of releases 1.0 to 1.5 changes.
 
 COMPACT_DIR       := $(BUILD)/compact
 COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
@@ -14,7 +13,7 @@ COMPACT_THREADS   ?= 8
 COMPACT_ROWS      ?= 466
 COMPACT_DENSITY   ?= 0.70
 COMPACT_ENV        = FLOW_BUILD=$(COMPACT_DIR) FLOW_THREADS=$(COMPACT_THREADS) NETLIST=$(COMPACT_SYNTH_DIR)/wsched.v \
-  FLOW_SDC_DIR= FLOW_HOOKS=$(COMPACT_HOOKS) COMPACT_ROWS=$(COMPACT_ROWS) COMPACT_DENSITY=$(COMPACT_DENSITY)
+  FLOW_SDC_DIR= FLOW_HOOKS=$(COMPACT_HOOKS) FLOW_CORE_ROWS=$(COMPACT_ROWS) FLOW_PLACE_DENSITY=$(COMPACT_DENSITY)
 COMPACT_CONFIG    := signoff/wsched_compact.toml
 
 # The level as the layout that the checks, views and sign-off targets read: make TARGET $(COMPACT_AS_LAYOUT)
@@ -26,11 +25,10 @@ COMPACT_AS_LAYOUT := LAYOUT_DIR=$(COMPACT_DIR) LAYOUT_NETLIST=$(COMPACT_SYNTH_DI
 COMPACT_SHARED := $(LP_SHARED) -o $(LP_DIR)/src.hash -o $(LP_SRC)/design.json
 
 # Hooks and scripts by the stage that reads them
-# The route_start hook runs the grade's spare placement and part of release 1.5's hook.
-COMPACT_STAGE_EDITS := flow/compact/stage.tcl
+# The route_start hook runs the grade's spare placement and release 1.5's port buffer step.
 COMPACT_GRID_HOOK   := $(COMPACT_HOOKS)/power_grid.tcl
 COMPACT_PLACE_HOOKS := $(COMPACT_HOOKS)/place_start.tcl $(COMPACT_HOOKS)/place.tcl flow/lp/place_start.tcl flow/lp/place.tcl
-COMPACT_ROUTE_HOOKS := $(COMPACT_HOOKS)/route_start.tcl flow/fast/route_start.tcl flow/lp/route_start.tcl \
+COMPACT_ROUTE_HOOKS := $(COMPACT_HOOKS)/route_start.tcl flow/fast/route_start.tcl flow/lp/port_buffers.tcl \
   $(COMPACT_HOOKS)/global_route.tcl flow/lp/global_route.tcl
 COMPACT_CLOCK_SCRIPT := $(LP_CLOCK_SCRIPT)
 
@@ -40,7 +38,7 @@ COMPACT_CLOCK_SCRIPT := $(LP_CLOCK_SCRIPT)
 $(COMPACT_SYNTH_DIR)/files.f: $(LP_SRC)/design.json
 	@mkdir -p $(@D)
 	@python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
-$(eval $(call stamp_rule,$(COMPACT_DIR)/synth.hash,$(COMPACT_SYNTH_DIR)/files.f $(LP_DIR)/src.hash tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
+$(eval $(call stamp_list_rule,$(COMPACT_DIR)/synth.hash,$(COMPACT_SYNTH_DIR)/files.f,tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
 $(COMPACT_SYNTH_DIR)/wsched.v: $(COMPACT_DIR)/synth.hash
 	@rm -rf $(COMPACT_SYNTH_DIR)/stages
 	@start=$$(date +%s); SYNTH_SDC= $(COMPACT_SYNTH_RUN) $(COMPACT_SYNTH_DIR) $(COMPACT_SYNTH_DIR)/files.f > $(COMPACT_SYNTH_DIR)/synth.log 2>&1 \
@@ -50,17 +48,17 @@ compact-synth: $(COMPACT_SYNTH_DIR)/wsched.v
 
 # Layout stages, each redone when the content of an input changes
 COMPACT_COMMON := flow/setup.tcl $(LAYOUT_COMMANDS) $(SDC_FILES) $(SENSOR_VIEWS)
-$(eval $(call stamp_rule,$(COMPACT_STAMPS)/floorplan.hash,flow/floorplan.tcl $(COMPACT_STAGE_EDITS) $(COMPACT_COMMON) $(COMPACT_SYNTH_DIR)/wsched.v $(COMPACT_DIR)/settings))
+$(eval $(call stamp_rule,$(COMPACT_STAMPS)/floorplan.hash,flow/floorplan.tcl $(COMPACT_COMMON) $(COMPACT_SYNTH_DIR)/wsched.v $(COMPACT_DIR)/rows))
 $(eval $(call stamp_rule,$(COMPACT_STAMPS)/scan.hash,flow/scan_swap.tcl $(COMPACT_COMMON) $(COMPACT_DIR)/floorplan.odb))
 $(eval $(call stamp_rule,$(COMPACT_STAMPS)/power_grid.hash,flow/power_grid.tcl $(COMPACT_GRID_HOOK) $(COMPACT_COMMON) $(COMPACT_DIR)/scan.odb))
-$(eval $(call stamp_rule,$(COMPACT_STAMPS)/place.hash,flow/place.tcl flow/scan_stitch.tcl $(COMPACT_STAGE_EDITS) $(COMPACT_PLACE_HOOKS) $(COMPACT_COMMON) $(COMPACT_DIR)/power_grid.odb))
+$(eval $(call stamp_rule,$(COMPACT_STAMPS)/place.hash,flow/place.tcl flow/scan_stitch.tcl $(COMPACT_PLACE_HOOKS) $(COMPACT_COMMON) $(COMPACT_DIR)/power_grid.odb $(COMPACT_DIR)/density))
 $(eval $(call stamp_rule,$(COMPACT_STAMPS)/clock_tree.hash,$(COMPACT_CLOCK_SCRIPT) $(COMPACT_COMMON) $(COMPACT_DIR)/place.odb))
 $(eval $(call stamp_rule,$(COMPACT_STAMPS)/final.hash,flow/route.tcl $(COMPACT_ROUTE_HOOKS) $(COMPACT_COMMON) $(COMPACT_DIR)/clock_tree.odb))
 
-# The row count and density as an input of the floorplan, so that a change of either redoes it
-$(COMPACT_DIR)/settings: FORCE
+# Keep the row count and the density as inputs of the stages that take them
+$(COMPACT_DIR)/rows $(COMPACT_DIR)/density: FORCE
 	@mkdir -p $(@D)
-	@echo "rows $(COMPACT_ROWS) density $(COMPACT_DENSITY)" > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@echo "$(if $(filter rows,$(@F)),$(COMPACT_ROWS),$(COMPACT_DENSITY))" > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(COMPACT_DIR)/floorplan.odb: $(COMPACT_STAMPS)/floorplan.hash
 $(COMPACT_DIR)/scan.odb: $(COMPACT_STAMPS)/scan.hash
@@ -69,17 +67,17 @@ $(COMPACT_DIR)/place.odb: $(COMPACT_STAMPS)/place.hash
 $(COMPACT_DIR)/clock_tree.odb: $(COMPACT_STAMPS)/clock_tree.hash
 $(COMPACT_DIR)/final.odb: $(COMPACT_STAMPS)/final.hash
 
-COMPACT_STAGE_SCRIPT_floorplan  := $(COMPACT_STAGE_EDITS)
+COMPACT_STAGE_SCRIPT_floorplan  := flow/floorplan.tcl
 COMPACT_STAGE_SCRIPT_scan       := flow/scan_swap.tcl
 COMPACT_STAGE_SCRIPT_power_grid := flow/power_grid.tcl
-COMPACT_STAGE_SCRIPT_place      := $(COMPACT_STAGE_EDITS)
+COMPACT_STAGE_SCRIPT_place      := flow/place.tcl
 COMPACT_STAGE_SCRIPT_clock_tree := $(COMPACT_CLOCK_SCRIPT)
 COMPACT_STAGE_SCRIPT_final      := flow/route.tcl
 
 $(COMPACT_DIR)/%.odb:
 	@mkdir -p $(COMPACT_DIR)/logs $(COMPACT_DIR)/reports
 	@echo "compact: $* stage"
-	@start=$$(date +%s); $(COMPACT_ENV) COMPACT_STAGE=$* $(COMPACT_LAYOUT_RUN) $(COMPACT_STAGE_SCRIPT_$*) > $(COMPACT_DIR)/logs/$*.log 2>&1 \
+	@start=$$(date +%s); $(COMPACT_ENV) $(COMPACT_LAYOUT_RUN) $(COMPACT_STAGE_SCRIPT_$*) > $(COMPACT_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(COMPACT_DIR)/logs/$*.log; exit 1; }; \
 	  grep -h '^\(floorplan\|scan\|power_grid\|place\|clock_tree\|route\|hook\|grade\|lp\|compact\): ' $(COMPACT_DIR)/logs/$*.log \
 	    | grep -v '^floorplan: u_\|^grade: cluster\|^spares: ' || true; \

@@ -212,3 +212,19 @@ compact-grid-drop-case: $(COMPACT_DIR)/$(COMPACT_DROP_STAGE).odb flow/grid_drop.
 	@grep -q 'no sources.VDD in tests/cases/drop_sources_without_vdd.toml' $(COMPACT_DROP_DIR)_case/drop.log || \
 	  { tail -3 $(COMPACT_DROP_DIR)_case/drop.log; echo "grid_drop.tcl failed for another reason"; exit 1; }
 	@echo "grid_drop.tcl fails on tests/cases/drop_sources_without_vdd.toml, as it must"
+
+# The rebuilt level must repeat release 1.6's GDS byte for byte
+RELEASE_1_6_GDS_MD5 := f5e29c84c86c482d26290bb29cbbd874
+.PHONY: compact-gds-check compact-gds-check-case
+compact-gds-check: $(COMPACT_DIR)/final.gds
+	@sum=$$(md5sum < $< | cut -d' ' -f1); echo "compact: GDS md5 $$sum, release 1.6 $(RELEASE_1_6_GDS_MD5)"; \
+	  test "$$sum" = "$(RELEASE_1_6_GDS_MD5)" || { echo "compact: FAIL the rebuilt GDS differs from release 1.6's"; exit 1; }
+
+# The same comparison must fail on a GDS with one byte changed
+compact-gds-check-case: $(COMPACT_DIR)/final.gds
+	@mkdir -p $(COMPACT_DIR)/case16
+	@cp $< $(COMPACT_DIR)/case16/final.gds && printf '\001' | dd of=$(COMPACT_DIR)/case16/final.gds bs=1 seek=4096 conv=notrunc status=none
+	@if $(MAKE) --no-print-directory compact-gds-check COMPACT_DIR=$(COMPACT_DIR)/case16 -o $(COMPACT_DIR)/case16/final.gds $(COMPACT_SHARED) \
+	  > $(COMPACT_DIR)/case16/compact_gds.log 2>&1; then echo "compact-gds-check passed a changed GDS"; exit 1; fi
+	@grep 'FAIL' $(COMPACT_DIR)/case16/compact_gds.log
+	@echo "compact-gds-check fails on a GDS with one byte changed, as it must"

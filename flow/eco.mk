@@ -4,20 +4,23 @@ ECO_DIR    := $(BUILD)/eco
 ECO_SRC    := $(ECO_DIR)/src
 ECO_PATCH  := eco/eco1.patch
 ECO_EDITS  := eco/edits.tcl
-ECO_COPIED := $(shell git ls-files rtl model tb doc design.json 2>/dev/null || find rtl model tb doc design.json -type f)
+ECO_COPIED := $(shell git ls-files rtl model tb design.json doc/interface.rst 2>/dev/null || \
+  find rtl model tb design.json doc/interface.rst -type f)
+ECO_PATCH_RUN = python3 flow/copy_patch.py $(1) $(2) | patch -p1 -s -d $(2)
 ECO_ENV     = FLOW_BUILD=$(ECO_DIR) FLOW_THREADS=$(FLOW_THREADS) ECO_BASE=$(FLOW_DIR)/final.odb ECO_EDITS=$(ECO_EDITS)
 RELEASE_1_0_GDS_MD5 := 355951f14733f3330acf2b9d573fcd2e
 
 .PHONY: eco-src eco-synth eco eco-gds eco-windows base-gds-check base-gds-check-case
 
 # Patched copy of the sources
-# The RTL, model, testbench, specification and review of the frozen design are copied and the
-# patch applied, and design.json's paths are taken into the copy.
-$(eval $(call stamp_rule,$(ECO_DIR)/src.hash,$(ECO_PATCH) $(ECO_COPIED)))
+# The RTL, model, testbench and specification of the frozen design are copied and the patch
+# applied, and design.json's paths are taken into the copy. The copy holds no other document, so
+# an edit of one leaves it as it is; the patch's sections for such documents are left out.
+$(eval $(call stamp_rule,$(ECO_DIR)/src.hash,$(ECO_PATCH) $(ECO_COPIED) flow/copy_patch.py))
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.hash
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(call ECO_PATCH_RUN,$(ECO_PATCH),$(ECO_SRC))
 	@python3 -c 'import json, sys; path = sys.argv[1] + "/design.json"; design = json.load(open(path)); \
 	  moved = lambda name: sys.argv[1] + "/" + name; \
 	  design["files"] = [moved(name) for name in design["files"]]; \
@@ -32,7 +35,7 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 $(ECO_DIR)/synth/files.f: $(ECO_SRC)/design.json
 	@mkdir -p $(@D)
 	@python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
-$(eval $(call stamp_rule,$(ECO_DIR)/synth.hash,$(ECO_DIR)/synth/files.f $(ECO_DIR)/src.hash tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
+$(eval $(call stamp_list_rule,$(ECO_DIR)/synth.hash,$(ECO_DIR)/synth/files.f,tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
 $(ECO_DIR)/synth/wsched.v: $(ECO_DIR)/synth.hash
 	@rm -rf $(ECO_DIR)/synth/stages
 	$(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/synth/files.f > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }

@@ -11,12 +11,12 @@ RELEASE_1_2_GDS_MD5 := e273001a44a142b3122bf8c258571aa3
   spares-gds-check spares-gds-check-case
 
 # Patched copy of the sources, with both change requests
-$(eval $(call stamp_rule,$(ECO2_DIR)/src.hash,$(ECO_PATCH) $(ECO2_PATCH) $(ECO_COPIED)))
+$(eval $(call stamp_rule,$(ECO2_DIR)/src.hash,$(ECO_PATCH) $(ECO2_PATCH) $(ECO_COPIED) flow/copy_patch.py))
 $(ECO2_SRC)/design.json: $(ECO2_DIR)/src.hash
 	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO2_SRC)
-	patch -p1 -s -d $(ECO2_SRC) < $(ECO_PATCH)
-	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	$(call ECO_PATCH_RUN,$(ECO_PATCH),$(ECO2_SRC))
+	$(call ECO_PATCH_RUN,$(ECO2_PATCH),$(ECO2_SRC))
 	@python3 -c 'import json, sys; path = sys.argv[1] + "/design.json"; design = json.load(open(path)); \
 	  moved = lambda name: sys.argv[1] + "/" + name; \
 	  design["files"] = [moved(name) for name in design["files"]]; \
@@ -30,7 +30,7 @@ eco2-src: $(ECO2_SRC)/design.json
 $(ECO2_DIR)/synth/files.f: $(ECO2_SRC)/design.json
 	@mkdir -p $(@D)
 	@python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
-$(eval $(call stamp_rule,$(ECO2_DIR)/synth.hash,$(ECO2_DIR)/synth/files.f $(ECO2_DIR)/src.hash tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
+$(eval $(call stamp_list_rule,$(ECO2_DIR)/synth.hash,$(ECO2_DIR)/synth/files.f,tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
 $(ECO2_DIR)/synth/wsched.v: $(ECO2_DIR)/synth.hash
 	@rm -rf $(ECO2_DIR)/synth/stages
 	$(SYNTH_RUN) $(ECO2_DIR)/synth $(ECO2_DIR)/synth/files.f > $(ECO2_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO2_DIR)/synth/synth.log; exit 1; }

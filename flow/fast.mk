@@ -44,7 +44,7 @@ fast-src: $(FAST_SRC)/design.json
 $(FAST_SYNTH_DIR)/files.f: $(FAST_SRC)/design.json
 	@mkdir -p $(@D)
 	@python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
-$(eval $(call stamp_rule,$(FAST_DIR)/synth.hash,$(FAST_SYNTH_DIR)/files.f $(FAST_DIR)/src.hash tools/synth.tcl $(FAST_SDC_FILES) $(SENSOR_VIEWS)))
+$(eval $(call stamp_list_rule,$(FAST_DIR)/synth.hash,$(FAST_SYNTH_DIR)/files.f,tools/synth.tcl $(FAST_SDC_FILES) $(SENSOR_VIEWS)))
 $(FAST_SYNTH_DIR)/wsched.v: $(FAST_DIR)/synth.hash
 	@rm -rf $(FAST_SYNTH_DIR)/stages
 	SYNTH_SDC=$(FAST_SDC_DIR)/func.sdc $(SYNTH_RUN) $(FAST_SYNTH_DIR) $(FAST_SYNTH_DIR)/files.f > $(FAST_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(FAST_SYNTH_DIR)/synth.log; exit 1; }

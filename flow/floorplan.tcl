@@ -28,7 +28,9 @@ set utilization 0.52
 set row_height 0.270
 set site_width 0.054
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Take the row count from FLOW_CORE_ROWS where a level sets one
 set rows 500
+if {[info exists ::env(FLOW_CORE_ROWS)] && $::env(FLOW_CORE_ROWS) ne ""} { set rows $::env(FLOW_CORE_ROWS) }
 set sites [expr {$rows * 15 / 2}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

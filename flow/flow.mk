@@ -60,6 +60,20 @@ $(1): $(2) FORCE
 	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm -f $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; echo "stamp: $$(@F) changed"; fi
 endef
 
+# Write the stamp $(1) from the files that the list $(2) names and the files $(3)
+# Synthesis reads the sources of its file list and nothing else of the copy they stand in, so its
+# stamp follows their content, not the copy's.
+define stamp_list_rule
+$(1): $(2) $(3) FORCE
+	@mkdir -p $$(@D)
+	@test -s $(2) || { echo "stamp: $(2) lists no file"; exit 1; }
+	@sha256sum $(2) $$$$(cat $(2)) $(3) /dev/null > $$@.new.$$$$$$$$ && \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm -f $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; echo "stamp: $$(@F) changed"; fi
+endef
+
+# Keep a shell's values of the levels' flow variables out of the stage scripts
+unexport FLOW_CORE_ROWS FLOW_PLACE_DENSITY
+
 .PHONY: FORCE
 
 # Synthesis
@@ -224,3 +238,26 @@ unit-paths:
 	    PATHS_REPORT=$(LAYOUT_DIR)/paths/units_$$corner.txt $(LAYOUT_RUN) flow/unit_paths.tcl > $(LAYOUT_DIR)/paths/units_$$corner.log 2>&1 \
 	    || { tail -5 $(LAYOUT_DIR)/paths/units_$$corner.log; exit 1; }; \
 	  cat $(LAYOUT_DIR)/paths/units_$$corner.txt; done
+
+# No flow script may run another script's text; each sources whole files
+.PHONY: script-reads script-reads-case copy-patch-case
+script-reads:
+	@python3 flow/script_reads.py flow
+
+# The search must fail on an edited copy of a stage script, in Tcl and in a recipe
+script-reads-case:
+	@mkdir -p $(FLOW_DIR)/logs
+	@if python3 flow/script_reads.py tests/cases/script_reads_bad.tcl tests/cases/script_reads_bad.mk \
+	  > $(FLOW_DIR)/logs/script_reads_case.log 2>&1; then echo "script-reads passed an edited stage script"; exit 1; fi
+	@for expected in "evaluates text as a script" "renames the running script" "edits a Tcl script on its way to a tool"; do \
+	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/logs/script_reads_case.log || { echo "script-reads missed: $$expected"; exit 1; }; done
+	@grep FAIL $(FLOW_DIR)/logs/script_reads_case.log
+	@echo "script-reads fails on tests/cases/script_reads_bad.tcl and .mk, as it must"
+
+# A patch section for a source that the copy lacks must stop the copy
+copy-patch-case:
+	@mkdir -p $(FLOW_DIR)/logs
+	@if python3 flow/copy_patch.py tests/cases/copy_patch_missing.patch rtl > $(FLOW_DIR)/logs/copy_patch_case.log 2>&1; then \
+	  echo "copy_patch passed a patch of a missing source"; exit 1; fi
+	@grep 'FAIL .*wsched_no_such_unit.sv' $(FLOW_DIR)/logs/copy_patch_case.log
+	@echo "copy_patch fails on tests/cases/copy_patch_missing.patch, as it must"

@@ -31,7 +31,7 @@ LP_SHARED := -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 # The floorplan and route_start hooks source the grade's files, which count as their inputs.
 # flow/lp/gate_paths.tcl is a report script, read by no stage.
 LP_FLOORPLAN_HOOKS := $(LP_HOOKS)/floorplan.tcl flow/fast/floorplan.tcl flow/fast/pins.tcl
-LP_ROUTE_HOOKS     := $(LP_HOOKS)/route_start.tcl flow/fast/route_start.tcl $(LP_HOOKS)/global_route.tcl
+LP_ROUTE_HOOKS     := $(LP_HOOKS)/route_start.tcl flow/fast/route_start.tcl $(LP_HOOKS)/port_buffers.tcl $(LP_HOOKS)/global_route.tcl
 LP_CLOCK_SCRIPT    := $(LP_HOOKS)/clock_tree.tcl
 LP_OTHER_HOOKS     := $(filter-out $(LP_FLOORPLAN_HOOKS) $(LP_ROUTE_HOOKS) $(LP_CLOCK_SCRIPT) $(LP_HOOKS)/gate_paths.tcl,$(wildcard $(LP_HOOKS)/*.tcl))
 
@@ -50,7 +50,7 @@ lp-src: $(LP_SRC)/design.json
 $(LP_SYNTH_DIR)/files.f: $(LP_SRC)/design.json
 	@mkdir -p $(@D)
 	@python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
-$(eval $(call stamp_rule,$(LP_DIR)/synth.hash,$(LP_SYNTH_DIR)/files.f $(LP_DIR)/src.hash tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
+$(eval $(call stamp_list_rule,$(LP_DIR)/synth.hash,$(LP_SYNTH_DIR)/files.f,tools/synth.tcl $(SDC_FILES) $(SENSOR_VIEWS)))
 $(LP_SYNTH_DIR)/wsched.v: $(LP_DIR)/synth.hash
 	@rm -rf $(LP_SYNTH_DIR)/stages
 	@start=$$(date +%s); SYNTH_SDC= $(LP_SYNTH_RUN) $(LP_SYNTH_DIR) $(LP_SYNTH_DIR)/files.f > $(LP_SYNTH_DIR)/synth.log 2>&1 \

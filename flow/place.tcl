@@ -10,7 +10,10 @@ buffer_ports -inputs -outputs
 flow_hook place_start
 
 # Global placement, timing driven
-global_placement -timing_driven -density 0.60
+# A level may set its own target density in FLOW_PLACE_DENSITY.
+set density 0.60
+if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""} { set density $::env(FLOW_PLACE_DENSITY) }
+global_placement -timing_driven -density $density
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -11,12 +11,4 @@ puts [format "compact: %d spare clusters placed, every sample within %.2f um of 
   [llength $clusters] [um [tcl::mathfunc::max {*}$nearest]]]
 
 # Restore input port buffers as release 1.5's hook does
-# That part of its hook runs from its heading to the end; the spare placement above it does not.
-set hook_file flow/lp/route_start.tcl
-set heading "# Give back a buffer to every input port"
-set channel [open $hook_file]
-set hook_text [read $channel]
-close $channel
-set first [string first $heading $hook_text]
-if {$first < 0} { error "compact: $hook_file holds no '$heading'" }
-eval [string range $hook_text $first end]
+source flow/lp/port_buffers.tcl

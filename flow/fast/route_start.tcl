@@ -247,9 +247,13 @@ foreach {why target} [list \
 }
 
 # Then one at the sample farthest from any cluster, until every sample is within the limit
+# A level that keeps an earlier release's spare count sets spare_cluster_count, which then
+# replaces the coverage as the stop.
 while {1} {
   set worst [tcl::mathfunc::max {*}$nearest]
-  if {$worst <= $coverage_limit} break
+  if {[info exists spare_cluster_count]} {
+    if {[llength $clusters] >= $spare_cluster_count} break
+  } elseif {$worst <= $coverage_limit} break
   if {[llength $clusters] >= 200} { error "grade: 200 spare clusters without reaching the coverage" }
   set worst_index [lsearch -exact -real $nearest $worst]
   add_cluster [format "farthest %.2f um" [um $worst]] [lindex $samples $worst_index]
