@@ -318,7 +318,7 @@ DRC_LIST ?= $(if $(filter $(ECO_DIR) $(SPARES_DIR) $(ECO2_DIR),$(LAYOUT_DIR)),$(
 DRC_EXTRA ?= $(dir $(wildcard $(SIGNOFF_OUT)/report.json))
 drc-windows:
 	$(PYTHON_EXE) flow/drc_windows.py --def $(LAYOUT_DIR)/final.def $(if $(DRC_LIST),--windows $(DRC_LIST)) $(LAYOUT_DIR)/final.gds $(DRC_EXTRA) \
-	  $(patsubst %.done,%/,$(sort $(wildcard $(DRC_DIR)/s*.done)))
+	  $(patsubst %.done,%/,$(shell ls -d $(DRC_DIR)/s*.done 2>/dev/null | sort -V))
 
 # The window count must fail on a draw whose clips are missing
 drc-windows-case: $(LAYOUT_DIR)/final.gds
@@ -326,6 +326,28 @@ drc-windows-case: $(LAYOUT_DIR)/final.gds
 	  > $(LAYOUT_DIR)/logs/drc_windows_case.log 2>&1; then echo "drc-windows passed a draw without clips"; exit 1; fi
 	@grep 'FAIL .*holds 0 clips' $(LAYOUT_DIR)/logs/drc_windows_case.log
 	@echo "drc-windows fails on tests/cases/drc_draw_without_clips, as it must"
+
+# What each window left by the draws holds: macros, power straps, cells and signal wire
+DRC_LEFT     := $(LAYOUT_DIR)/reports/drc_windows_left.txt
+DRC_CONTENTS := $(LAYOUT_DIR)/reports/drc_window_contents.rst
+DRC_LEFS     := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef views/droop_temp_sensor.lef
+.PHONY: drc-window-contents drc-window-contents-case
+drc-window-contents:
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(PYTHON_EXE) flow/drc_windows.py --def $(LAYOUT_DIR)/final.def $(if $(DRC_LIST),--windows $(DRC_LIST)) --left $(DRC_LEFT) \
+	  $(LAYOUT_DIR)/final.gds $(DRC_EXTRA) $(patsubst %.done,%/,$(shell ls -d $(DRC_DIR)/s*.done 2>/dev/null | sort -V))
+	$(PYTHON_EXE) flow/drc_window_contents.py --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(DRC_LEFS)) \
+	  --out $(DRC_CONTENTS) $(DRC_LEFT)
+
+# The contents must fail on a window off the die
+drc-window-contents-case: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@if $(PYTHON_EXE) flow/drc_window_contents.py --def $< $(addprefix --lef ,$(DRC_LEFS)) \
+	  --out $(LAYOUT_DIR)/logs/drc_window_contents_case.rst tests/cases/drc_windows_off_die.txt \
+	  > $(LAYOUT_DIR)/logs/drc_window_contents_case.log 2>&1; then echo "drc-window-contents passed a window off the die"; exit 1; fi
+	@grep 'FAIL window (25,3) .*off the die' $(LAYOUT_DIR)/logs/drc_window_contents_case.log
+	@echo "drc-window-contents fails on tests/cases/drc_windows_off_die.txt, as it must"
 
 # The feed points in the sign-off configuration must be those of this layout's straps
 BUMPS_CONFIG ?= signoff/wsched_block.toml

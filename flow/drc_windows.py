@@ -68,7 +68,7 @@ def read_draw(folder):
     return report, check["status"], violations, counted, clips
 
 
-# Count the logic cells whose origin lies in each window, taps, fillers and decaps aside
+# Count the logic cells whose origin lies in each window, taps, fillers, decaps and macros aside
 def logic_cells(def_path, pitch_x, pitch_y):
     counts = {}
     units = None
@@ -79,8 +79,8 @@ def logic_cells(def_path, pitch_x, pitch_y):
                 if found:
                     units = int(found.group(1))
                 continue
-            found = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-            if found and not re.match(r"(TAPCELL|FILLER|DECAP)", found.group(2)):
+            found = re.match(r"\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if found and not re.match(r"(TAPCELL|FILLER|DECAP|fakeregfile|fakeram|droop_temp_sensor)", found.group(2)):
                 window = int(int(found.group(3)) / units // pitch_x), int(int(found.group(4)) / units // pitch_y)
                 counts[window] = counts.get(window, 0) + 1
     if units is None or not counts:
@@ -111,14 +111,17 @@ def main():
     arguments = sys.argv[1:]
     def_path = None
     list_path = None
-    while len(arguments) > 1 and arguments[0] in ("--def", "--windows"):
+    left_path = None
+    while len(arguments) > 1 and arguments[0] in ("--def", "--windows", "--left"):
         if arguments[0] == "--def":
             def_path = arguments[1]
+        elif arguments[0] == "--left":
+            left_path = arguments[1]
         else:
             list_path = arguments[1]
         arguments = arguments[2:]
     if len(arguments) < 2:
-        raise SystemExit("usage: drc_windows.py [--def DEF] [--windows LIST] GDS DRAW_FOLDER...")
+        raise SystemExit("usage: drc_windows.py [--def DEF] [--windows LIST] [--left FILE] GDS DRAW_FOLDER...")
     sys.argv = [sys.argv[0]] + arguments
     layout = db.Layout()
     layout.read(sys.argv[1])
@@ -150,6 +153,12 @@ def main():
     print(f"drc-windows: {len(covered)} of {window_count} windows checked, {len(missing)} left")
     if missing:
         print("drc-windows: left (column, row): " + " ".join(f"({c},{r})" for c, r in missing))
+
+    # Write the windows left, one "column row" a line
+    if left_path:
+        with open(left_path, "w") as out:
+            out.write("# windows that no draw reached, column row\n")
+            out.writelines(f"{c} {r}\n" for c, r in missing)
     if list_path:
         listed = read_list(list_path, columns, rows)
         left = sorted(listed - covered)
