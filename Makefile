@@ -27,6 +27,7 @@ include flow/compact_checks.mk
 include tools/compact_xcheck.mk
 include flow/compact_views.mk
 include flow/compact_ci.mk
+include tools/branch_power.mk
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-case check-ci-case flow-ci picture timing
 
@@ -367,6 +368,7 @@ signoff:
 	$(MAKE) --no-print-directory lp-pin-check lp-pin-check-case lp-views-compare lp-views-compare-case -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 	$(MAKE) --no-print-directory compact-pin-check compact-pin-check-case compact-views-compare compact-views-compare-case \
 	  compact-ports compact-ports-case $(COMPACT_SHARED)
+	$(MAKE) --no-print-directory -j4 branch-power branch-power-case BRANCH_CPUS=0-14 $(COMPACT_SHARED)
 
 # The lower-power and compact levels follow release 1.3's chain on its cores, since the grade keeps
 # its 7 threads

@@ -30,7 +30,9 @@ against release 1.3, and ``fast-grid-01.rst``, ``fast-spares-01.rst`` and
 lower-power level, ``lp-verify-01.rst`` records the level's port-trace
 comparison with release 1.3's RTL, its lane-PC check, directed runs, coverage
 and mutants, and ``lp-01.rst`` the level from synthesis to its whole sign-off
-run, with its comparison against release 1.3. The rows of the ECO, the spare
+run, with its comparison against release 1.3. ``branch-power-01.rst`` gives
+the power of releases 1.3, 1.5 and 1.6 by part on the branch test beside the
+workload. The rows of the ECO, the spare
 stage and the metal-only stage give the stage's own timing after
 routing, and its area is that of the placed cells and macros
 as sign-off counts them.
