@@ -466,3 +466,438 @@ which obstructs M1 to M5, and holds part of ``eco2_alarm``, the raw alarm on
 its way to the SENSOR sample and the EVENTS set, above M5, beside release
 1.1's chain link; no draw of any release has reached it. The router reported
 no violation in either window, but the deck has not checked them.
+
+Release 1.6: draws on the compact level
+---------------------------------------
+
+The compact level's grid differs from release 1.5's in every window, so every
+window of its die (20 x 14 windows of 9.76 x 9.30 um) counts as changed. The
+28 windows of columns 0 and 19 hold the 0.6 um M9 edge pairs under the edge
+bump pads. All draws read the routed layout of ``runs/compact-01.rst`` (GDS
+md5 ``f5e29c84``, DEF sha256 ``54541956f6dd``), which the release 1.6.1 run
+rebuilt byte for byte. Seeds 1 to 3 ran with the level (``runs/compact-01.rst``).
+Seeds 4 to 28 ran in rounds of five draws side by side at three threads
+each, on cores 0 to 14, each draw taking 758 to 958 s. Every draw passed
+with 0 markers. ``make drc-windows`` with the level's settings gave, in seed
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - new windows, in seed order
+     - covered
+   * - sign-off run, seeds 1 to 3
+     - 56, 41, 30, 25
+     - 152
+   * - seeds 4 to 8
+     - 15, 10, 10, 12, 8
+     - 207
+   * - seeds 9 to 13
+     - 4, 4, 2, 1, 3
+     - 221
+   * - seeds 14 to 18
+     - 2, 2, 2, 0, 0
+     - 227
+   * - seeds 19 to 23
+     - 0, 0, 0, 3, 4
+     - 234
+   * - seeds 24 to 28
+     - 0, 1, 0, 2, 0
+     - 237
+
+Seeds 17 to 21 added no window, five draws in a row, which is where the draws
+were to stop, since the edge windows were not all reached. The round of seeds
+19 to 23 was already running then and the next round had started, and seeds 22
+to 28 still added 10 windows. No draw was run after seed 28.
+
+::
+
+   drc-windows: s28 pass 0 markers, 56 windows, 0 new, 237 of 280 covered, def 54541956f6dd
+   drc-windows: 237 of 280 windows checked, 43 left
+
+Of the 28 edge-strap windows only (0,13) and (19,11) were drawn, so 26 stay
+undrawn. The draws reached columns 0 and 19 only in those two windows, and
+left most windows over the PC bank columns (columns 0, 3, 16 and 19) and over
+the barrier stack (column 13) undrawn. Of the 43 windows left, 37 hold no logic cell and 37 lie over a
+macro for more than half their area. The table lists what each holds. It is
+written by ``make drc-window-contents`` with the level's settings
+(``flow/drc_window_contents.py``) into
+``build/compact/reports/drc_window_contents.rst`` and copied here. Straps are
+the stripes of the power nets, without the M1 and M2 rails and the M3 fill
+shapes. Cells are counted by their origin, and macros are not counted as
+logic cells. Signal wire is the routed centre line of every signal and clock
+net clipped to the window, by layer group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - macros
+     - under macros
+     - power straps
+     - edge straps
+     - logic cells
+     - taps / fillers / decaps
+     - signal wire, um (M1-M3 / M4-M5 / M6-M7 / M8-M9)
+   * - (0,0)
+     - ``u_lanes.g_pc_bank[0].u_pc_ram.u_macro`` fakeregfile_64x64, 5%
+     - 5%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x2, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x1, M6 VSS x1, M5 VDD x2, M5 VSS x8
+     - west VDD, VSS
+     - 23
+     - 16 / 888 / 0
+     - 67 (42 / 25 / 0 / 0)
+   * - (0,1)
+     - ``u_lanes.g_pc_bank[0].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x3, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 9 (0 / 9 / 0 / 0)
+   * - (0,2)
+     - ``u_lanes.g_pc_bank[0].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 9 (0 / 9 / 0 / 0)
+   * - (0,3)
+     - | ``u_lanes.g_pc_bank[0].u_pc_ram.u_macro`` fakeregfile_64x64, 63%
+       | ``u_lanes.g_pc_bank[1].u_pc_ram.u_macro`` fakeregfile_64x64, 3%
+     - 66%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x1, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 9 (0 / 9 / 0 / 0)
+   * - (0,4)
+     - ``u_lanes.g_pc_bank[1].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 14 (0 / 7 / 6 / 0)
+   * - (0,5)
+     - ``u_lanes.g_pc_bank[1].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x3, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 209 (0 / 57 / 152 / 0)
+   * - (0,6)
+     - | ``u_lanes.g_pc_bank[1].u_pc_ram.u_macro`` fakeregfile_64x64, 64%
+       | ``u_lanes.g_pc_bank[2].u_pc_ram.u_macro`` fakeregfile_64x64, 2%
+     - 66%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 11 (0 / 1 / 10 / 0)
+   * - (0,7)
+     - ``u_lanes.g_pc_bank[2].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x1, M6 VDD x1, M6 VSS x1, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 11 (0 / 1 / 10 / 0)
+   * - (0,8)
+     - ``u_lanes.g_pc_bank[2].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 0 (0 / 0 / 0 / 0)
+   * - (0,9)
+     - | ``u_lanes.g_pc_bank[2].u_pc_ram.u_macro`` fakeregfile_64x64, 66%
+       | ``u_lanes.g_pc_bank[3].u_pc_ram.u_macro`` fakeregfile_64x64, 1%
+     - 66%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 0 (0 / 0 / 0 / 0)
+   * - (0,10)
+     - ``u_lanes.g_pc_bank[3].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 0 (0 / 0 / 0 / 0)
+   * - (0,11)
+     - ``u_lanes.g_pc_bank[3].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x1, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 0 (0 / 0 / 0 / 0)
+   * - (0,12)
+     - ``u_lanes.g_pc_bank[3].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - west VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 0 (0 / 0 / 0 / 0)
+   * - (3,2)
+     - ``u_lanes.g_pc_bank[4].u_pc_ram.u_macro`` fakeregfile_64x64, 86%
+     - 86%
+     - M9 VDD x2, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x8, M5 VSS x7
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 890 (44 / 111 / 736 / 0)
+   * - (3,6)
+     - | ``u_lanes.g_pc_bank[5].u_pc_ram.u_macro`` fakeregfile_64x64, 82%
+       | ``u_lanes.g_pc_bank[6].u_pc_ram.u_macro`` fakeregfile_64x64, 2%
+     - 85%
+     - M9 VDD x2, M9 VSS x1, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x8, M5 VSS x7
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 869 (18 / 125 / 726 / 0)
+   * - (3,9)
+     - | ``u_lanes.g_pc_bank[6].u_pc_ram.u_macro`` fakeregfile_64x64, 84%
+       | ``u_lanes.g_pc_bank[7].u_pc_ram.u_macro`` fakeregfile_64x64, 1%
+     - 85%
+     - M9 VDD x2, M9 VSS x1, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x8, M5 VSS x7
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 1,402 (99 / 258 / 1,045 / 0)
+   * - (3,12)
+     - ``u_lanes.g_pc_bank[7].u_pc_ram.u_macro`` fakeregfile_64x64, 86%
+     - 86%
+     - M9 VDD x2, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x8, M5 VSS x7
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 652 (7 / 133 / 512 / 0)
+   * - (5,13)
+     - ``u_intake.u_ctxa_ram.u_macro`` fakeregfile_64x64, 22%
+     - 22%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x3, M8 VSS x3, M7 VDD x2, M7 VSS x1, M6 VDD x1, M6 VSS x1, M5 VDD x5, M5 VSS x4
+     - none
+     - 76
+     - 26 / 288 / 0
+     - 246 (163 / 60 / 23 / 0)
+   * - (7,4)
+     - ``u_throttle.u_sensor`` droop_temp_sensor, 61%
+     - 61%
+     - M9 VDDS x1, M9 VSS x1, M8 VDDS x1, M8 VSS x2, M7 VDDS x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x1, M5 VSS x1
+     - none
+     - 16
+     - 35 / 106 / 0
+     - 1,131 (173 / 271 / 687 / 0)
+   * - (8,11)
+     - ``u_intake.u_ib_ram_lo.u_macro`` fakeregfile_64x64, 78%
+     - 78%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x1, M6 VSS x2, M5 VDD x7, M5 VSS x7
+     - none
+     - 0
+     - 35 / 0 / 0
+     - 1,302 (16 / 327 / 958 / 0)
+   * - (8,12)
+     - ``u_intake.u_ib_ram_lo.u_macro`` fakeregfile_64x64, 78%
+     - 78%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x7, M5 VSS x7
+     - none
+     - 0
+     - 34 / 0 / 0
+     - 854 (53 / 175 / 627 / 0)
+   * - (8,13)
+     - ``u_intake.u_ib_ram_lo.u_macro`` fakeregfile_64x64, 36%
+     - 36%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x3, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x1, M6 VSS x1, M5 VDD x7, M5 VSS x7
+     - none
+     - 0
+     - 26 / 0 / 0
+     - 248 (18 / 144 / 85 / 0)
+   * - (11,13)
+     - ``u_intake.u_ib_ram_hi.u_macro`` fakeregfile_64x64, 36%
+     - 36%
+     - M9 VDD x2, M9 VSS x1, M8 VDD x3, M8 VSS x3, M7 VDD x1, M7 VSS x2, M6 VDD x1, M6 VSS x1, M5 VDD x7, M5 VSS x8
+     - none
+     - 3
+     - 26 / 23 / 0
+     - 943 (29 / 436 / 478 / 0)
+   * - (13,1)
+     - ``u_barrier.g_bar_bank[0].u_bar_ram.u_macro`` fakeram_256x64, 100%
+     - 100%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x3, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x9, M5 VSS x9
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 999 (0 / 99 / 900 / 0)
+   * - (13,2)
+     - ``u_barrier.g_bar_bank[0].u_bar_ram.u_macro`` fakeram_256x64, 100%
+     - 100%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x9, M5 VSS x9
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 382 (0 / 9 / 373 / 0)
+   * - (13,3)
+     - ``u_barrier.g_bar_bank[0].u_bar_ram.u_macro`` fakeram_256x64, 100%
+     - 100%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x1, M5 VDD x9, M5 VSS x9
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 391 (0 / 10 / 381 / 0)
+   * - (13,4)
+     - ``u_barrier.g_bar_bank[0].u_bar_ram.u_macro`` fakeram_256x64, 100%
+     - 100%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x4, M8 VSS x3, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x9, M5 VSS x9
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 919 (0 / 25 / 894 / 0)
+   * - (13,6)
+     - ``u_barrier.g_bar_bank[1].u_bar_ram.u_macro`` fakeram_256x64, 100%
+     - 100%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x9, M5 VSS x9
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 1,003 (0 / 92 / 910 / 0)
+   * - (13,7)
+     - ``u_barrier.g_bar_bank[1].u_bar_ram.u_macro`` fakeram_256x64, 100%
+     - 100%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x3, M8 VSS x4, M7 VDD x2, M7 VSS x2, M6 VDD x1, M6 VSS x1, M5 VDD x9, M5 VSS x9
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 1,088 (0 / 133 / 955 / 0)
+   * - (16,5)
+     - ``u_lanes.g_pc_bank[13].u_pc_ram.u_macro`` fakeregfile_64x64, 86%
+     - 86%
+     - M9 VDD x2, M9 VSS x2, M8 VDD x3, M8 VSS x3, M7 VDD x1, M7 VSS x2, M6 VDD x2, M6 VSS x2, M5 VDD x8, M5 VSS x7
+     - none
+     - 0
+     - 0 / 0 / 0
+     - 1,196 (19 / 176 / 1,002 / 0)
+   * - (19,0)
+     - ``u_lanes.g_pc_bank[8].u_pc_ram.u_macro`` fakeregfile_64x64, 5%
+     - 5%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x2, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x1, M6 VSS x1, M5 VDD x1, M5 VSS x7
+     - east VDD, VSS
+     - 26
+     - 16 / 855 / 0
+     - 132 (48 / 85 / 0 / 0)
+   * - (19,1)
+     - ``u_lanes.g_pc_bank[8].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 81 (0 / 42 / 39 / 0)
+   * - (19,2)
+     - ``u_lanes.g_pc_bank[8].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 70 (0 / 37 / 33 / 0)
+   * - (19,3)
+     - | ``u_lanes.g_pc_bank[8].u_pc_ram.u_macro`` fakeregfile_64x64, 63%
+       | ``u_lanes.g_pc_bank[9].u_pc_ram.u_macro`` fakeregfile_64x64, 3%
+     - 66%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x1, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 24 (1 / 11 / 13 / 0)
+   * - (19,4)
+     - ``u_lanes.g_pc_bank[9].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 63 (0 / 20 / 42 / 0)
+   * - (19,5)
+     - ``u_lanes.g_pc_bank[9].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 104 (3 / 35 / 66 / 0)
+   * - (19,6)
+     - | ``u_lanes.g_pc_bank[9].u_pc_ram.u_macro`` fakeregfile_64x64, 64%
+       | ``u_lanes.g_pc_bank[10].u_pc_ram.u_macro`` fakeregfile_64x64, 2%
+     - 66%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x4, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 20 (0 / 7 / 13 / 0)
+   * - (19,7)
+     - ``u_lanes.g_pc_bank[10].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x4, M7 VDD x1, M7 VSS x1, M6 VDD x1, M6 VSS x1, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 54 (1 / 20 / 33 / 0)
+   * - (19,8)
+     - ``u_lanes.g_pc_bank[10].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x4, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 57 (1 / 17 / 39 / 0)
+   * - (19,9)
+     - | ``u_lanes.g_pc_bank[10].u_pc_ram.u_macro`` fakeregfile_64x64, 66%
+       | ``u_lanes.g_pc_bank[11].u_pc_ram.u_macro`` fakeregfile_64x64, 1%
+     - 66%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x4, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 73 (7 / 23 / 42 / 0)
+   * - (19,10)
+     - ``u_lanes.g_pc_bank[11].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 102 (2 / 39 / 61 / 0)
+   * - (19,12)
+     - ``u_lanes.g_pc_bank[11].u_pc_ram.u_macro`` fakeregfile_64x64, 67%
+     - 67%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x4, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x2, M6 VSS x2, M5 VDD x6, M5 VSS x6
+     - east VDD, VSS
+     - 0
+     - 0 / 0 / 0
+     - 85 (2 / 31 / 52 / 0)
+   * - (19,13)
+     - ``u_lanes.g_pc_bank[11].u_pc_ram.u_macro`` fakeregfile_64x64, <1%
+     - <1%
+     - M9 VDD x1, M9 VSS x1, M8 VDD x3, M8 VSS x3, M7 VDD x1, M7 VSS x1, M6 VDD x1, M6 VSS x1, M5 VDD x1, M5 VSS x1
+     - east VDD, VSS
+     - 23
+     - 18 / 985 / 0
+     - 102 (46 / 56 / 0 / 0)
+
+Of the 43 windows left, 26 hold an edge strap, 37 hold no logic cell and 37
+lie over a macro for more than half their area.
+
+The router reported no violation in any of these windows, and the deck has
+not checked them. Over the PC banks a window holds the grid, the bank's pins
+and the wire that crosses on M4 to M7, and at the edges the M9 pairs with
+their M8 vias. The grid there is drawn by the same rules as in the windows
+that were checked.
