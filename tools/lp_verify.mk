@@ -88,13 +88,16 @@ endef
 
 $(foreach set,short full directed,$(eval $(call lpv_set_rules,$(set))))
 
-# $(call lpv_compare,SET,OPTIONS): judge both RTLs' runs of a set and compare their traces
+# $(call lpv_compare,SET,OPTIONS,COMPARE_OPTIONS[,FOLDER,LABEL]): judge both RTLs' runs of a set and
+# compare their traces; FOLDER is $(LPV_DIR) unless given
 define lpv_compare
 	@status=0; \
-	  $(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/$(1).txt --folder $(LPV_DIR)/$(1)/release --label "$(1), release 1.3" || status=1; \
-	  $(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/$(1).txt --folder $(LPV_DIR)/$(1)/patched --label "$(1), patched" $(2) || status=1; \
-	  $(LPV_COMPARE) --runs $(LPV_DIR)/runs/$(1).txt --reference $(LPV_DIR)/$(1)/release \
-	    --patched $(LPV_DIR)/$(1)/patched --label "$(1) traces" $(3) || status=1; \
+	  $(LPV_RUNS) verdicts --runs $(or $(4),$(LPV_DIR))/runs/$(1).txt --folder $(or $(4),$(LPV_DIR))/$(1)/release \
+	    --label "$(1)$(if $(5), $(5)), release 1.3" || status=1; \
+	  $(LPV_RUNS) verdicts --runs $(or $(4),$(LPV_DIR))/runs/$(1).txt --folder $(or $(4),$(LPV_DIR))/$(1)/patched \
+	    --label "$(1)$(if $(5), $(5)), patched" $(2) || status=1; \
+	  $(LPV_COMPARE) --runs $(or $(4),$(LPV_DIR))/runs/$(1).txt --reference $(or $(4),$(LPV_DIR))/$(1)/release \
+	    --patched $(or $(4),$(LPV_DIR))/$(1)/patched --label "$(1)$(if $(5), $(5)) traces" $(3) || status=1; \
 	  exit $$status
 endef
 
@@ -194,3 +197,145 @@ lp-mutants: $(LPV_DIR)/short/release/done $(LPV_LP_SRC)/rtl/files.f
 lp-verify-ci: lp-trace-short lp-trace-case lp-lane-case lp-directed-case
 
 lp-verify: lp-trace lp-directed lp-coverage lp-mutants
+
+# ---- two-state runs: the same harness built in Verilator, as sign-off runs the release testbench ----
+#
+# make lp-verify-2state-ci   short runs of both RTLs, traces compared, and the bad cases
+# make lp-verify-2state      the full set on both RTLs and the directed runs' figures
+# make lp-trace-2state-short, lp-trace-2state, lp-trace-2state-case, lp-lane-2state-case,
+#      lp-directed-2state, lp-directed-2state-case
+#
+# Each RTL is one binary, built once and run for every seed. The run list and its verdicts are the
+# four-state ones; the simulator's seed goes in as +verilator+seed.
+
+VERILATOR     ?= verilator
+LPV2_DIR      := $(BUILD)/lp-verify-2state
+LPV2_CORES    ?= 13 14
+LPV2_THREADS  ?= 2
+LPV2_CPUS     ?= 13-14
+LPV2_LP_SRC   := $(LPV2_DIR)/lp/src
+
+# Patched copies of the two-state runs, made as the four-state ones are. tar keeps whole seconds of
+# the copied files' times, so a bad copy's files.f is touched, or it would look older than the
+# patched copy's and remake its binary at every call.
+$(LPV2_LP_SRC)/rtl/files.f: $(ECO2_SRC)/rtl/files.f $(LPV_HAS_PATCH)
+	@rm -rf $(LPV2_LP_SRC) && mkdir -p $(LPV2_LP_SRC)
+	@cd $(ECO2_SRC) && tar cf - rtl | tar xf - -C $(CURDIR)/$(LPV2_LP_SRC)
+	$(if $(LPV_HAS_PATCH),patch -p1 -s -d $(LPV2_LP_SRC) < $(LPV_PATCH),@echo "lp-verify-2state: no $(LPV_PATCH), release 1.3's RTL stands in")
+
+$(LPV2_DIR)/%/src/rtl/files.f: tests/cases/lp_%.patch $(LPV2_LP_SRC)/rtl/files.f
+	@rm -rf $(LPV2_DIR)/$*/src && mkdir -p $(LPV2_DIR)/$*/src
+	@cd $(LPV2_LP_SRC) && tar cf - rtl | tar xf - -C $(CURDIR)/$(LPV2_DIR)/$*/src
+	patch -p1 -s -d $(LPV2_DIR)/$*/src < $<
+	@touch $@
+
+$(LPV2_DIR)/runs/%.txt: $(ECO2_SRC)/rtl/files.f flow/lp_runs.py
+	@mkdir -p $(@D)
+	@$(LPV_RUNS) runs --design $(ECO2_SRC)/design.json --set $* --out $@
+
+# $(call lpv2_build,SOURCES,FOLDER,DEFINES): the harness on the RTL in SOURCES, as FOLDER/obj/V$(LPV_TOP)
+define lpv2_build
+	@rm -rf $(2) && mkdir -p $(2)
+	@{ printf '%s\n' $(LPV_BENCH) $(LPV_MODELS) $(LPV_HARNESS); sed 's#^#$(1)/#' $(1)/rtl/files.f; } > $(2)/files.f
+	@echo "lp-verify-2state: building $(2) on cores $(LPV2_CPUS)"
+	@start=$$(date +%s); \
+	  taskset -c $(LPV2_CPUS) $(VERILATOR) --binary --timing -j $(LPV2_THREADS) \
+	    --top-module $(LPV_TOP) $(3) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SIDEEFFECT -Wno-TIMESCALEMOD \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(2)/obj -f $(2)/files.f > $(2)/build.log 2>&1 \
+	    || { tail -40 $(2)/build.log; echo "lp-verify-2state: FAIL the build of $(2)"; exit 1; }; \
+	  echo "lp-verify-2state: $(2) built in $$(( $$(date +%s) - start )) s"
+endef
+
+LPV2_BINARY = $(LPV2_DIR)/build/$(1)/obj/V$(LPV_TOP)
+
+$(call LPV2_BINARY,release): $(LPV_INPUTS)
+	$(call lpv2_build,$(ECO2_SRC),$(LPV2_DIR)/build/release,)
+
+$(call LPV2_BINARY,patched): $(LPV_INPUTS) $(LPV2_LP_SRC)/rtl/files.f
+	$(call lpv2_build,$(LPV2_LP_SRC),$(LPV2_DIR)/build/patched,$(LPV_DEFINES))
+
+$(call LPV2_BINARY,wrong_pc): $(LPV_INPUTS) $(LPV2_DIR)/wrong_pc/src/rtl/files.f
+	$(call lpv2_build,$(LPV2_DIR)/wrong_pc/src,$(LPV2_DIR)/build/wrong_pc,+define+LP_UNIFORM)
+
+$(call LPV2_BINARY,never_uniform): $(LPV_INPUTS) $(LPV2_DIR)/never_uniform/src/rtl/files.f
+	$(call lpv2_build,$(LPV2_DIR)/never_uniform/src,$(LPV2_DIR)/build/never_uniform,+define+LP_UNIFORM)
+
+# $(call lpv2_run,BINARY,RUN_LIST,FOLDER,OPTIONS): every run of the list, one shard of the list a core,
+# each run with its log, exit status and port trace in FOLDER
+define lpv2_run
+	@rm -rf $(3) && mkdir -p $(3)
+	@start=$$(date +%s); shard=0; \
+	  for core in $(LPV2_CORES); do \
+	    awk -v shards=$(words $(LPV2_CORES)) -v shard=$$shard 'NR % shards == shard' $(2) > $(3)/shard$$shard.txt; \
+	    ( while read -r name seed plusargs; do \
+	        timeout $(LPV_TIMEOUT) taskset -c $$core $(1) +verilator+seed+$$seed $(4) $$plusargs \
+	          +lp_trace=$(3)/$$name.trace > $(3)/$$name.log 2> $(3)/$$name.stderr < /dev/null; \
+	        echo $$? > $(3)/$$name.rc; \
+	      done < $(3)/shard$$shard.txt ) & \
+	    shard=$$((shard + 1)); \
+	  done; wait; \
+	  echo "$(3): $$(wc -l < $(2)) runs in $$(( $$(date +%s) - start )) s on cores $(LPV2_CORES)"
+endef
+
+define lpv2_set_rules
+$(LPV2_DIR)/$(1)/release/done: $(LPV2_DIR)/runs/$(1).txt $(call LPV2_BINARY,release)
+	$$(call lpv2_run,$(call LPV2_BINARY,release),$$<,$$(@D),)
+	@touch $$@
+
+$(LPV2_DIR)/$(1)/patched/done: $(LPV2_DIR)/runs/$(1).txt $(call LPV2_BINARY,patched)
+	$$(call lpv2_run,$(call LPV2_BINARY,patched),$$<,$$(@D),)
+	@touch $$@
+endef
+
+$(foreach set,short full directed,$(eval $(call lpv2_set_rules,$(set))))
+
+.PHONY: lp-trace-2state-short lp-trace-2state lp-trace-2state-case lp-lane-2state-case lp-directed-2state \
+  lp-directed-2state-case lp-verify-2state-ci lp-verify-2state
+
+lp-trace-2state-short: $(LPV2_DIR)/short/release/done $(LPV2_DIR)/short/patched/done
+	$(call lpv_compare,short,,,$(LPV2_DIR),2-state)
+
+lp-trace-2state: $(LPV2_DIR)/full/release/done $(LPV2_DIR)/full/patched/done
+	$(call lpv_compare,full,,--drop-equal,$(LPV2_DIR),2-state)
+
+lp-directed-2state: $(LPV2_DIR)/directed/release/done $(LPV2_DIR)/directed/patched/done
+	$(call lpv_compare,directed,--show,,$(LPV2_DIR),2-state)
+
+# Bad copies, on the same sets as in the four-state runs
+$(LPV2_DIR)/case/wrong_pc/done: $(LPV2_DIR)/runs/short.txt $(call LPV2_BINARY,wrong_pc)
+	$(call lpv2_run,$(call LPV2_BINARY,wrong_pc),$<,$(@D),)
+	@touch $@
+
+$(LPV2_DIR)/case/never_uniform/done: $(LPV2_DIR)/runs/directed.txt $(call LPV2_BINARY,never_uniform)
+	$(call lpv2_run,$(call LPV2_BINARY,never_uniform),$<,$(@D),+lp_no_bit_rules)
+	@touch $@
+
+$(LPV2_DIR)/case/never_uniform_rules/done: $(LPV2_DIR)/runs/directed.txt $(call LPV2_BINARY,never_uniform)
+	$(call lpv2_run,$(call LPV2_BINARY,never_uniform),$<,$(@D),)
+	@touch $@
+
+lp-trace-2state-case: $(LPV2_DIR)/case/wrong_pc/done $(LPV2_DIR)/short/release/done
+	@if $(LPV_COMPARE) --runs $(LPV2_DIR)/runs/short.txt --reference $(LPV2_DIR)/short/release \
+	  --patched $(LPV2_DIR)/case/wrong_pc --label "2-state traces of $(LPV_WRONG_PC)"; then \
+	  echo "lp-trace-2state: the comparison passed $(LPV_WRONG_PC)"; exit 1; fi
+	@echo "lp-trace-2state: the comparison fails on $(LPV_WRONG_PC), as it must"
+
+lp-lane-2state-case: $(LPV2_DIR)/case/wrong_pc/done
+	@$(LPV_RUNS) first-fail --runs $(LPV2_DIR)/runs/short.txt --folder $(LPV2_DIR)/case/wrong_pc \
+	  --label "2-state lane-PC check on $(LPV_WRONG_PC)" --expect 'lane-pc: '
+	@echo "lp-lane-2state: the lane-PC check fails on $(LPV_WRONG_PC), as it must"
+
+lp-directed-2state-case: $(LPV2_DIR)/case/never_uniform/done $(LPV2_DIR)/case/never_uniform_rules/done \
+  $(LPV2_DIR)/directed/release/done
+	@$(LPV_COMPARE) --runs $(LPV2_DIR)/runs/directed.txt --reference $(LPV2_DIR)/directed/release \
+	  --patched $(LPV2_DIR)/case/never_uniform --label "2-state traces of $(LPV_NEVER)"
+	@$(LPV_RUNS) first-fail --runs $(LPV2_DIR)/runs/directed.txt --folder $(LPV2_DIR)/case/never_uniform \
+	  --label "2-state directed runs on $(LPV_NEVER)" --expect 'lp_straight: PC banks clocked in straight code' \
+	  --first-in lp_straight.1
+	@$(LPV_RUNS) first-fail --runs $(LPV2_DIR)/runs/directed.txt --folder $(LPV2_DIR)/case/never_uniform_rules \
+	  --label "2-state bit rules on $(LPV_NEVER)" --expect 'bit rule: launch pass'
+	@echo "lp-directed-2state: the straight run fails on $(LPV_NEVER) with every port equal, and so do the bit rules, as they must"
+
+lp-verify-2state-ci: lp-trace-2state-short lp-trace-2state-case lp-lane-2state-case lp-directed-2state-case
+
+lp-verify-2state: lp-trace-2state lp-directed-2state
