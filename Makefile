@@ -382,6 +382,7 @@ signoff-side-fast:
 	$(MAKE) --no-print-directory -j1 signoff-fast -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json \
 	  FLOW_CPUS=$(FAST_CPUS) FLOW_THREADS=$(FAST_THREADS)
 	$(MAKE) --no-print-directory -j1 lp-verify -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
+	$(MAKE) --no-print-directory -j1 lp-verify-2state -o $(ECO2_DIR)/src.hash -o $(ECO2_SRC)/design.json
 
 # The 850 MHz grade: the release 1.0 layout, release 1.1's ECO on it and release 1.2's spare stage
 # on that, each of which must repeat its GDS, then release 1.3's metal-only stage, which must

@@ -29,7 +29,7 @@ against release 1.3, and ``fast-grid-01.rst``, ``fast-spares-01.rst`` and
 ``lp-power-01.rst`` breaks release 1.3's power into parts and plans the
 lower-power level, ``lp-verify-01.rst`` records the level's port-trace
 comparison with release 1.3's RTL, its lane-PC check, directed runs, coverage
-and mutants, and ``lp-01.rst`` the level from synthesis to its whole sign-off
+and mutants, ``lp-verify-02.rst`` the same harness in the two-state simulator, and ``lp-01.rst`` the level from synthesis to its whole sign-off
 run, with its comparison against release 1.3. ``branch-power-01.rst`` gives
 the power of releases 1.3, 1.5 and 1.6 by part on the branch test beside the
 workload. The rows of the ECO, the spare

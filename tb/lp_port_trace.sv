@@ -33,6 +33,13 @@ module lp_port_trace;
                      lp_bench.bench.dut.ring_out_frame);
   endfunction
 
+  // Take the time through a variable: Verilator truncates $realtime to whole ns inside an
+  // expression, which would round every trace time down to the ns
+  function automatic longint time_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   // Write the ports when they differ from the last line
   function automatic void sample();
     string values;
@@ -43,7 +50,7 @@ module lp_port_trace;
       return;
     last_values = values;
     lines++;
-    $fdisplay(handle, "%0d %0d %0d %s", longint'($realtime * 1000.0), clk_edges, ring_edges, values);
+    $fdisplay(handle, "%0d %0d %0d %s", time_ps(), clk_edges, ring_edges, values);
   endfunction
 
   // Sample before each rising edge, as a neighbour does, and mid-cycle for asynchronous changes
@@ -67,7 +74,7 @@ module lp_port_trace;
   final begin
     if (handle != 0) begin
       sample();
-      $fdisplay(handle, "end %0d %0d %0d %0d", longint'($realtime * 1000.0), clk_edges, ring_edges, lines);
+      $fdisplay(handle, "end %0d %0d %0d %0d", time_ps(), clk_edges, ring_edges, lines);
       $fclose(handle);
     end
   end
