@@ -8,9 +8,10 @@ testbench run or layout run that covers it. Runs named ``+test=...`` are runs
 of ``wsched_tb``. A second review of the plan added the findings R12 to R16.
 The review of the spare cells of release 1.2 added S1 to S7, and that of
 release 1.3's metal-only change T1 to T4, that of the 950 MHz grade G1
-to G5, that of the lower-power level P1 to P5, and that of the compact level
-A1 to A4. Their tables stand ahead of the second review's, because the patch
-of release 1.1 adds that release's own review at the end of this file.
+to G5, that of the lower-power level P1 to P5, that of the compact level
+A1 to A4, and the hand-off review of release 1.6 H1 to H7. Their tables stand
+ahead of the second review's, because the patch of release 1.1 adds that
+release's own review at the end of this file.
 
 First review
 ------------
@@ -592,6 +593,172 @@ bench again. A row of the plan's table for a 190.35 um wide die was wrong,
 since the rule lays 18 sites there too and the bump script stops on a pad
 with no tied strap, and it was taken out. The drop figures in the plan are
 scalings of release 1.5's results, not analyses.
+
+Hand-off review
+---------------
+
+Release 1.6 was read as the chip team reads it at hand-off: the README, the
+plan, the compact level's record and release record, its placement picture
+and congestion map, ``flow/compact/`` and the lanes unit's RTL. No flow was
+run for the reading. The layout and its sign-off held. The findings below are
+in the documents, the flow's structure and the records' coverage, and release
+1.6.1 fixes them without changing any RTL, constraint, limit or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The README had grown to 46,370 characters, with four pictures, a
+       140-line release section and a 216-line status section, where a short
+       README that opens with the design, one picture and a table of targets
+       is asked for.
+     - low
+     - The README is rewritten to 171 lines with the compact
+       level's picture, a targets table with one column per level and a
+       release table. The release history and each release's departures
+       moved to ``doc/releases.rst``. Every open item stayed in the README's
+       list or went to the release notes with its reason.
+     - ``README.md`` and ``doc/releases.rst`` at the release commit
+   * - H2
+     - The plan said that the old PCs (1,024 bits) ride S3 to S6 because a PC
+       macro holding two lanes has no write mask. The lanes unit writes the
+       16 PC macros through ``sram_rf64x64_masked`` with a mask for each
+       lane, as it has since release 1.0, so no old PC rides the pipeline.
+     - medium
+     - The plan was read against ``rtl/`` and the patches in ``eco/`` section
+       by section, and 36 statements were corrected (pipeline, units,
+       memories, floorplan, clocking). The main ones are listed below the
+       table.
+     - ``doc/plan.rst`` against ``rtl/`` and ``eco/*.patch``
+   * - H3
+     - The compact level ran the shared floorplan and placement scripts from
+       an edited copy of their text, and its route hook ran release 1.5's
+       hook from a comment heading to its end. Release 1.5's hook did the
+       same to the grade's spare step. A changed comment or line break in a
+       shared script would change or stop another level's build.
+     - medium
+     - ``FLOW_CORE_ROWS`` and ``FLOW_PLACE_DENSITY`` carry the row count and
+       density, with release 1.0's 500 and 0.60 as defaults, and
+       ``spare_cluster_count`` stops the grade's spare step at release 1.2's
+       88 for release 1.5. The port buffer step is
+       ``flow/lp/port_buffers.tcl``, which both hooks source.
+     - ``make script-reads`` (0 of 62 scripts) and its bad cases, every
+       level rebuilt byte for byte (``runs/stage-inputs-01.rst``)
+   * - H4
+     - An edit under ``doc/`` changed the hash of release 1.1's and 1.3's
+       source copies, so make synthesized releases 1.5 and 1.6 again.
+     - low
+     - The copies hold the RTL, model, testbench and ``doc/interface.rst``
+       alone, and each synthesis stamp hashes the sources of its file list.
+     - ``runs/stage-inputs-01.rst``: document edits ran nothing, an RTL edit
+       of the lanes unit redid the lower-power synthesis alone
+   * - H5
+     - Sign-off's draw and three seeds covered 152 of the compact level's 280
+       windows, and 27 of the 28 windows that hold the new edge straps were
+       not drawn.
+     - medium
+     - Seeds 4 to 28 were drawn, five at a time, until five draws in a row added
+       no window. They cover 237 of 280 windows with 0 markers. 43 stay
+       undrawn, 26 of the edge-strap windows among them, and each is listed
+       with its macros, straps, cells and wire. No marker was found, so no
+       layout changed.
+     - ``runs/drc-draws.rst``, compact level section
+   * - H6
+     - The power of ``wsched_lp`` and ``wsched_compact`` was measured on the
+       workload only, in which the PC banks, context B and the barrier macros
+       see no clock edge. Code whose warps diverge clocks them.
+     - medium
+     - Sign-off's power check ran on the branch test for each level, with the
+       same analysis on each routed layout, and the breakdown by part stands
+       beside the workload's. Release 1.3 draws 165.214 mW, release 1.5
+       85.406 mW and release 1.6 85.232 mW, which is 0.232 mW over the level's
+       85 mW limit, judged on the workload (77.886 mW). That stays open.
+     - ``runs/branch-power-01.rst``
+   * - H7
+     - Nine items had been carried in the open list since earlier releases
+       without a statement of what would close them.
+     - low
+     - Each is closed by a run or kept with its reason in the table below.
+       The harness now runs in both simulators, and the other eight stay
+       open, since each needs the chip, the kit or a change of the released
+       layouts.
+     - the table below
+
+The plan's main corrections (H2) are these. No old PC rides the pipeline in
+any release, since the PC macros are written under a bit mask. Search level 4
+ends with one candidate for each bank and only level 5 compares across the
+banks. The scoreboard compares each arriving response once, in a shared set
+of comparators, and each warp keeps a dependence mask for each slot. The issue
+unit and the register map are units of their own. Context B holds the branch
+PC plus one. From release 1.5, 37 macro clock gates take the places of the
+macro clock buffers, and 164 register clock gates stand where release 1.0 has
+4. The PC banks stand at the west and east core edges, and the sensor's centre
+is (83.598, 41.776) um on the full outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - carried item
+     - state
+     - what would close it
+   * - bump sites to confirm
+     - 11 ``VDD``, 11 ``VSS`` and 2 ``VDDS`` sites on the full outline and 8,
+       8 and 2 on the compact one are the block's assumption
+       (``doc/integration.rst``, Supplies and bumps). ``make bumps-current``
+       holds each configuration to its layout's straps.
+     - kept: the chip's bump map, and sign-off's ``ir`` run again with its
+       feed points
+   * - clock trunk spacing rule
+     - The trunk rule doubles the spacing on M5 and M6 but not the width,
+       which the router cannot keep (``runs/clock-01.rst``). Every level meets
+       its insertion, skew and slew limits with it.
+     - kept: a router that keeps the width. The change would alter every
+       released layout, so it cannot come in a release that keeps each GDS.
+   * - equivalence with ``scan_en`` at 0
+     - Scan is inserted by the layout flow, so the RTL has no scan path, and
+       sign-off proves the netlists with ``scan_en`` and ``test_mode`` at 0.
+       The gate-level shift simulation of every chain, with its bad case,
+       covers the scan paths in each release run.
+     - kept: an equivalence run of the scanned netlist against a reference
+       with the same chains and ``scan_en`` free
+   * - ``wsched_pg.v`` without LVS
+     - The netlist with supply pins is written with every hand-off, but the
+       kit has no deck that compares such a netlist with a GDS. Sign-off's
+       ``lvs`` traces the GDS against the database.
+     - kept: the chip team's LVS of the block against ``wsched_pg.v``
+   * - reset recovery arcs
+     - The timing models turn the one-period bound on ``rst_n`` and
+       ``ring_rst_n`` into recovery arcs, so the shader core must constrain
+       both resets (``doc/integration.rst``, Resets).
+     - kept: the chip's constraints of both resets, an integration check
+   * - typical-only SRAM views
+     - The kit's SRAM views are typical only and are used at every corner
+       with a 10% derate, so SRAM timing, power and drop are estimates.
+     - kept: SRAM views at every corner, with each level signed off again
+   * - warp PC flops placed without a rule
+     - In ``wsched_lp`` the warp PC flops stand beside the S5 register that
+       reads them, where the placer put them (``runs/lp-01.rst``). Their
+       paths meet setup in each level's sign-off.
+     - kept: a placement region in the level's hook, which would change the
+       GDS of releases 1.5 and 1.6
+   * - no proof of the lower-power patch against release 1.3's RTL
+     - The two RTLs hold different state (a uniform warp's PC in flops), so
+       equivalence cannot pair them. Port traces equal over 1,570 runs and
+       the lane-PC check stand in (``runs/lp-verify-01.rst``).
+     - kept: a sequential proof at the ports with a map from the warp PC
+       flops to the PC bank words of a uniform warp
+   * - the harness on one simulator
+     - Closed. The harness was built in the two-state simulator and ran 1,570
+       runs of each RTL with equal traces and 0 lane-PC problems, the
+       directed runs and the bad cases (``runs/lp-verify-02.rst``).
+     - ``make lp-verify-2state``, in ``make signoff``
 
 Second review
 -------------

@@ -48,6 +48,10 @@ grid change and the spares, had already met every timing limit at sign-off
 (+53.2 ps at SS, +9.8 ps hold at FF); the two later changes moved setup by
 +2.8 ps and hold by +2.7 ps.
 
+``runs/placement-fast.png`` is this layout's placement density with its 88
+spare clusters, drawn by ``make build/fast/placement.png
+LAYOUT_DIR=build/fast`` from its final DEF.
+
 Hold was repaired by the flow's own repair after the tree and after global
 routing. Of its 2,494 hold buffers, 2,482 are RVT and 12 SLVT. Whether any of
 them lies on a near-critical setup path was not checked.

@@ -128,3 +128,7 @@ The two ring registers add sinks to leaves 6 and 8 of ``ring_clk`` and new
 paths on that clock, so the ring's minimum period in the models grows by up
 to 6.3 ps, to about 0.52 ns against the 5 ns period, and ``ring_out_data[1]``
 leaves 3.2 ps earlier at SS.
+
+``runs/placement.png`` is this layout's placement density with the 88 spare
+clusters and the 23 spares used in green, drawn by ``make readme-picture``
+from its final DEF.
