@@ -340,6 +340,14 @@ every level's GDS is release 1.6's.
 - The lane-PC harness is built and run in the two-state simulator as well
   (``runs/lp-verify-02.rst``).
 
+The release run of ``747b232`` (``make signoff`` with
+``SIGNOFF_FLAGS=--release`` from a clean clone) rebuilt every earlier release
+byte for byte, held the compact level to release 1.6's GDS
+(``f5e29c84c86c482d26290bb29cbbd874``) and gave SIGNOFF PASS for
+``wsched_compact``, ``wsched_lp`` and ``wsched_fast`` with 29 checks and for
+``wsched_eco2`` with 30, in 3 h 6 min. The two-state harness run came after
+the release commit.
+
 These items left the README's open list with it:
 
 - The compact level's stage scripts no longer edit release 1.0's scripts or
