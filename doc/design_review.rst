@@ -619,7 +619,7 @@ in the documents, the flow's structure and the records' coverage, and release
        README that opens with the design, one picture and a table of targets
        is asked for.
      - low
-     - The README is rewritten to 171 lines with the compact
+     - The README is rewritten to 173 lines with the compact
        level's picture, a targets table with one column per level and a
        release table. The release history and each release's departures
        moved to ``doc/releases.rst``. Every open item stayed in the README's

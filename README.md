@@ -78,6 +78,8 @@ release run. Each release run rebuilt the earlier releases' GDS byte for byte.
 ## Open items
 
 - `wsched_compact` DRC covered 237 of the die's 280 windows in sign-off's draw and 28 more, with 0 markers. The 43 undrawn windows include 26 of the 28 edge-strap windows, (0,0) to (0,12) and (19,0) to (19,10), (19,12) and (19,13). 37 of the 43 hold no logic cell and 37 lie over a macro for more than half their area (`runs/drc-draws.rst`).
+- `flow/handoff_check.tcl` still reads the pin lists of `flow/floorplan.tcl` as text to compare them with the LEF, though it runs none of it (`flow/README.rst`).
+- The branch test runs 12,133 to 12,231 cycles on the three netlists with the same ops, and the cause was not examined (`runs/branch-power-01.rst`).
 - `wsched_compact` is placed at 69.5% utilization against the 70% bound, and its spare reach is 14.30 um against 15 um (`runs/compact-01.rst`).
 - In `wsched_compact`, 64 port nets have a cell more than 40 um from the pin. The worst output transition at the largest load is 735.9 ps, falling, at `iss_op[120]` (`runs/compact-01.rst`).
 - Sign-off's mutant 28 survives the locked bench of `wsched_compact` and `wsched_lp`, 29 of 30 (96.7%, against a bar of 85%). The lane-PC harness kills it in 54 of its 82 short runs (`runs/compact-01.rst`, `runs/lp-01.rst`).
@@ -120,8 +122,8 @@ The test command, which CI runs through `.ci/run`, is:
 `.ci/run` sets a separate home directory and checks the kit and flow paths. It
 installs `make`, `rsync`, `python3`, `git` and `patch` where they are missing,
 stops if `signoff` or the two-state simulator is missing, and runs `make ci`, on
-shared cores when the machine has fewer than 15. CI took 702 s on `84e8b91`
-(`runs/release-1.6.rst`) and 885 s on `2a1fb74` (README at `4482918`), against a
+shared cores when the machine has fewer than 15. CI took 819 s on `2df8a5c`, the
+release 1.6.1 record's commit, in a fresh clone with an empty `HOME`, against a
 20 minute aim. `make ci` makes the patched sources of releases 1.3 and 1.5, then
 runs two halves side by side, each check with its bad case where it has one:
 
