@@ -487,8 +487,11 @@ module wsched_tb;
     sensor_bench_pkg::droop_code = value;
   endtask
 
+  // The specification's least core reset, which covers three ring_clk periods
+  localparam int CORE_RESET_CYCLES = 16;
+
   // Hold both resets low for the given lengths, then release them
-  task automatic reset_both(int core_cycles = 6);
+  task automatic reset_both(int core_cycles = CORE_RESET_CYCLES);
     rst_n = 0;
     ring_rst_n = 0;
     fork
@@ -1553,14 +1556,14 @@ module wsched_tb;
     cycles(3);
     force_valids = 0;
     $display("both resets together at their minimum lengths");
-    reset_both(4);
+    reset_both(CORE_RESET_CYCLES);
 
     // reset the core alone in mid-traffic, with launches waiting
     traffic(12, 50);
     cycles(250);
     $display("core reset alone in mid-traffic");
     fork
-      core_reset_at(0.3, 4, 0);
+      core_reset_at(0.3, CORE_RESET_CYCLES, 0);
       begin
         #(0.5 * period_ns);
         u_front_end.scramble();
@@ -1591,10 +1594,9 @@ module wsched_tb;
       check_register(8'h00);
     end
 
-    // Reset the core at each point of a write's crossing, one clk cycle later
-    // each time. A write answered with status 1 must not be written, and none
-    // may land after a reset that began while it crossed. The bench takes the
-    // crossing to have begun two ring_clk cycles after the last byte was sampled.
+    // Reset the core for the least length at each point of a write's crossing,
+    // one clk cycle later each time. No write may land after the reset, whether
+    // its last byte came before the reset or during it.
     for (int step = 0; step < 40; step++) begin
       int tag;
       int status;
@@ -1614,7 +1616,7 @@ module wsched_tb;
       #(0.3 * period_ns);
       reset_start = $realtime;
       rst_n = 0;
-      #(4 * period_ns);
+      #(CORE_RESET_CYCLES * period_ns);
       rst_n = 1;
       u_ring.wait_response(tag, reply, found);
       status = found ? reply[1][6:4] : -1;
@@ -1623,11 +1625,9 @@ module wsched_tb;
       landed = model.sensor_cfg_reg == value;
       $display("write with a core reset %0.1f ns into it: status %0d, %s", reset_start - frame_start, status,
                landed ? "written" : "not written");
-      if (status == 1 && landed)
-        fail("write answered status 1 was written");
-      else if (landed && reset_start - frame_start >= 9 * ring_period_ns)
-        fail($sformatf("write landed after a core reset that began %0.1f ns into it",
-                       reset_start - frame_start));
+      if (landed)
+        fail($sformatf("write answered status %0d landed after a core reset that began %0.1f ns into it",
+                       status, reset_start - frame_start));
       else if (status != 0 && status != 1 && status != 3)
         fail($sformatf("write cut by a core reset answered status %0d", status));
     end
@@ -1647,7 +1647,7 @@ module wsched_tb;
       repeat (20 + step) @(posedge clk);
       #(0.3 * period_ns);
       rst_n = 0;
-      #(4 * period_ns);
+      #(CORE_RESET_CYCLES * period_ns);
       rst_n = 1;
       u_ring.wait_response(tag, reply, found);
       if (!found)
@@ -1696,7 +1696,7 @@ module wsched_tb;
     for (int phase = 0; phase < 8; phase++) begin
       traffic(3, 30);
       cycles(60 + phase * 7);
-      core_reset_at((phase + 0.5) / 8.0, 4, 1);
+      core_reset_at((phase + 0.5) / 8.0, CORE_RESET_CYCLES, 1);
     end
     cycles(20);
     check_register(8'h01);
@@ -1712,7 +1712,7 @@ module wsched_tb;
 
     // reset both together once more, then access each side at once
     fork
-      core_reset_at(0.7, 4, 1);
+      core_reset_at(0.7, CORE_RESET_CYCLES, 1);
       ring_reset_at(0.2, 4, 1);
     join
     traffic(4, 30);

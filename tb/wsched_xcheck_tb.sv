@@ -6,7 +6,7 @@ module wsched_xcheck_tb;
 
   localparam real CLK_PERIOD = 1.176;
   localparam real RING_PERIOD = 5.0;
-  localparam int RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
   localparam int WINDOW = 300;
   localparam int IDLE_CYCLES = 300;
