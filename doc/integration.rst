@@ -417,7 +417,7 @@ low.
      - minimum length
      - effect
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 16 ``clk`` cycles
      - clears the warps, pipeline, scoreboard, credits (to 8 a pipe), fetch
        state, held launch, error bits and core registers. ``dec_ready``,
        ``launch_ready``, ``iss_valid`` and ``fetch_valid`` fall with the pin

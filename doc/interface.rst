@@ -279,9 +279,9 @@ lane waits, no barrier is set up, and fetch starts at PC 0. A launch offered
 while no slot is free simply waits, and nothing is recorded.
 
 A slot is free when every lane has exited, every scoreboard entry of the warp
-is released, no branch is pending, no fetch request is outstanding, and no op,
-pass or barrier operation of the warp is in progress. The slot is freed at the
-edge after that condition first holds.
+is released, no branch is pending, no fetch request is outstanding, no op,
+pass or barrier operation of the warp is in progress, and no launch is held
+for it. The slot is freed at the edge after that condition first holds.
 
 Fetch and the instruction buffer
 --------------------------------
@@ -315,9 +315,9 @@ stays the head.
 A *flush* happens at the commit of a launch pass, a resolution pass or a
 search pass. Full slots become empty, requested slots become stale, and the
 fetch PC becomes the PC that the pass found (0 for a launch). A request that
-was arbitrated in the flush cycle goes out, but its slot is marked stale. No
-flush happens after a plain op or a barrier setup, because the next op is at
-the old lowest PC plus one.
+was arbitrated in the cycle that ends at the commit edge goes out, but its
+slot is marked stale. No flush happens after a plain op or a barrier setup,
+because the next op is at the old lowest PC plus one.
 
 Scoreboard
 ----------
@@ -362,9 +362,11 @@ barrier setup, arrive or exit.
 - Otherwise the oldest eligible warp is picked and becomes the greedy warp.
   If no warp is eligible, no warp is greedy.
 
-The greedy warp changes only in cycles in which an op pick is allowed. Age is
-launch order. A picked warp is in flight from the pick until its commit, six
-edges later, so it can be picked again seven cycles after a pick.
+The greedy warp changes only in cycles in which an op pick is allowed, that
+is, cycles in which no pass takes S0 and neither the alarm nor the throttle
+holds picks. Age is launch order. A picked warp is in flight from the pick
+until its commit, six edges later, so it can be picked again seven cycles
+after a pick.
 
 Issue and commit
 ----------------
@@ -496,8 +498,8 @@ checked again. Passes go on during an alarm.
 
 While the throttle is enabled and the registered droop code is at or above
 the threshold, op picks are held to one in N cycles: after an op pick, the
-next op pick is allowed N cycles later. N and the threshold are register
-fields.
+next op pick is allowed N cycles later, with N as it was at that pick. N and
+the threshold are register fields.
 
 Register ring
 -------------
@@ -524,7 +526,8 @@ The node delays every frame by 16 ``ring_clk`` cycles from ``ring_in`` to
 ``ring_out``. A request with a hop count above 0 leaves with the count less
 one. A response passes unchanged. A request with hop count 0 is executed and
 leaves, in its own place, as a response: byte 1 has bit 7 set and the status,
-and bytes 3 to 6 carry the read data, or the write data for a write.
+bytes 3 to 6 carry the read data, or the write data for a write, and bytes 0
+and 2 leave as they arrived.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +544,9 @@ and bytes 3 to 6 carry the read data, or the write data for a write.
    * - 3
      - the core did not answer in time; the access may still complete
 
+While the core is in reset every access is answered with status 1, and while
+the core does not answer, with status 3, whatever its address.
+
 A byte sampled from ``ring_in`` at ``ring_clk`` edge c+1 is driven on
 ``ring_out`` in ring cycle c+16. Byte 1 of a response has bit 7 set, the status
 in bits 6:4, bits 3:1 as the request had them (0 by convention) and bit 0 the
@@ -550,12 +556,13 @@ answered with status 0 and changes nothing.
 
 The access crosses to the core clock with a four-phase request and
 acknowledge through two-flop synchronizers. The request fields stay fixed from
-the request until the acknowledge is back. One access crosses at a time and
-one more request can wait behind it. After status 3 the access still
-completes when the core answers. A third request that arrives while one
-access crosses and one waits (only possible while the core clock is stopped)
-is refused: the waiting request and every later one are answered with
-status 3 and never executed, until the crossing access completes.
+the request until the acknowledge is back. One access crosses at a time. One
+request can wait behind the crossing access, and a later request takes its
+place. The waiting request starts to cross when the crossing access
+completes. It is answered with status 3 and never executed if it is replaced,
+or if it has not started when its own response leaves the node, which only a
+stopped core clock can cause. After status 3 the crossing access still
+completes when the core answers.
 
 Registers
 ---------
@@ -631,17 +638,23 @@ synchronizer's output, so they fall with the reset pin itself.
      - minimum length
      - effect
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 16 ``clk`` cycles
      - clears every warp, the pipeline, the scoreboard, the credits (to 8),
        the fetch state, the held launch, the error bits and the core-domain
        registers. The ring runs on, and a ring access meanwhile completes
        with status 1. The handshake outputs stay low until the third edge
-       after ``rst_n`` rises.
+       after ``rst_n`` rises, and transfers on ``dec_``, ``credit_return``,
+       ``wb_`` and ``br_`` are taken from that edge on.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - clears the ring node and its delay line; ``ring_out_frame`` stays low.
        The core runs on. An access that was crossing may still complete in
        the core, and its response is lost.
+
+The least core reset, 16 ``clk`` cycles (18.8 ns at 1,176 ps and 16.8 ns at
+1,052 ps), lasts longer than three ``ring_clk`` periods (15 ns), so the ring
+has seen the reset, and any request that it raised before has reached the
+core, before the core leaves reset.
 
 After a ring reset the node takes frames whose first byte follows an idle
 cycle, from the third ``ring_clk`` edge after ``ring_rst_n`` rises; the rest of
@@ -650,7 +663,11 @@ a frame cut by the reset is dropped. ``ring_out_data`` clears at the first
 ring sees the core reset through a two-flop synchronizer, so a request whose
 last byte arrives up to two ``ring_clk`` edges after a core reset ends can
 still be answered with status 1. An access is never executed after a core
-reset that began while it was crossing.
+reset that began while it was crossing. A request whose last byte arrives in
+the first two ``ring_clk`` edges of a core reset, before the ring sees it, is
+answered with status 1 or 3 and never executed. An access that was crossing
+when a core reset began is answered with status 0 if it completed before the
+reset, and otherwise with status 1 or 3.
 
 No port accepts a transfer while the logic behind it is in reset. The front
 end, the operand collectors and the branch unit share ``rst_n``, so a core
