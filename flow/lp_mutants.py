@@ -203,6 +203,9 @@ def prepare(arguments):
 def report(arguments):
     runs = [line.split()[0] for line in Path(arguments.runs).read_text().splitlines() if line.strip()]
     folder = Path(arguments.folder)
+    # A run listed as a known miss fails on release 1.3's RTL too, so its failure as listed kills no
+    # mutant; any other failure of it, and any change of its trace, still does.
+    pending = lp_runs.read_pending(arguments.pending, arguments.pending_key) if arguments.pending else {}
     rows = []
     for mutant in parse_mutants():
         runs_folder = folder / mutant["name"] / "runs"
@@ -218,6 +221,9 @@ def report(arguments):
             continue
         for name in runs:
             problem = lp_runs.judge(runs_folder / f"{name}.log", runs_folder / f"{name}.rc")
+            if problem is not None and name in pending and \
+                    lp_runs.listed_problem(runs_folder / f"{name}.log", runs_folder / f"{name}.rc", pending[name]) is None:
+                problem = None
             if problem is not None:
                 failing.append((name, problem))
                 if "lane-pc: " in problem or "lp_straight: PC banks" in problem:
@@ -271,6 +277,8 @@ def main():
     reported.add_argument("--runs", required=True)
     reported.add_argument("--folder", required=True)
     reported.add_argument("--reference", required=True, help="release 1.3's traces of the same runs")
+    reported.add_argument("--pending", help="file of known misses, whose rows KEY:RUN must fail as quoted")
+    reported.add_argument("--pending-key", default="lp-verify", help="the rows' key (default lp-verify)")
     arguments = parser.parse_args()
     if arguments.command == "names":
         print(" ".join(mutant["name"] for mutant in parse_mutants()))

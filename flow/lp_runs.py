@@ -80,16 +80,69 @@ def judge(log_path, rc_path):
     return None
 
 
+# Known misses: rows of the pending file whose key is KEY:RUN, each with its reason. A missing or
+# unreadable file stops the verdict, as does a row without a reason.
+def read_pending(path, key):
+    rows = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split(None, 1)
+        if not words[0].startswith(key + ":"):
+            continue
+        if len(words) < 2 or not words[1].strip():
+            sys.exit(f"lp_runs: {path} line {number}: row {words[0]} has no reason")
+        rows[words[0][len(key) + 1:]] = words[1].strip()
+    return rows
+
+
+# A listed run stands as a known miss only when it fails as its row says: every FAIL line of its log
+# is quoted in the row, the simulator exited 0, the bench ended, and the lane-PC check ran with no
+# problem. Anything else is returned as the run's failure.
+def listed_problem(log_path, rc_path, reason):
+    if not log_path.exists():
+        return "no log"
+    lines = log_path.read_text(errors="replace").splitlines()
+    rc = rc_path.read_text().strip() if rc_path.exists() else "missing"
+    if rc != "0":
+        return f"simulator exit {rc}"
+    fails = [line for line in lines if line.startswith("FAIL")]
+    unlisted = [line for line in fails if line[len("FAIL"):].strip() not in reason]
+    if unlisted:
+        return f"{unlisted[0]} (not the failure that its pending row quotes)"
+    if "BENCH FAIL" not in lines:
+        return "no BENCH FAIL, though the run is listed as failing"
+    summary = [line for line in lines if line.startswith("lane-pc: ")]
+    if not summary:
+        return "no lane-pc summary: the check did not run"
+    problems = re.search(r", (\d+) problems", summary[-1])
+    if problems is None or problems.group(1) != "0":
+        return summary[-1]
+    return None
+
+
 def verdicts(arguments):
     folder = Path(arguments.folder)
     runs = [line.split()[0] for line in Path(arguments.runs).read_text().splitlines() if line.strip()]
+    pending = read_pending(arguments.pending, arguments.pending_key) if arguments.pending else {}
     failed = []
+    listed = []
     covered = {}
     commits = 0
     lanes = 0
     for name in runs:
         problem = judge(folder / f"{name}.log", folder / f"{name}.rc")
-        if problem is not None:
+        if name in pending:
+            if problem is None:
+                failed.append((name, f"passes, yet {arguments.pending} lists it as {arguments.pending_key}:{name}; "
+                                     "remove the row"))
+                continue
+            other = listed_problem(folder / f"{name}.log", folder / f"{name}.rc", pending[name])
+            if other is not None:
+                failed.append((name, other))
+                continue
+            listed.append((name, problem))
+        elif problem is not None:
             failed.append((name, problem))
             continue
         text = (folder / f"{name}.log").read_text(errors="replace")
@@ -102,8 +155,13 @@ def verdicts(arguments):
             for line in text.splitlines():
                 if line.startswith(("CASE ", "pc-bank clocks")):
                     print(f"  {name}: {line}")
-    print(f"{arguments.label}: {len(runs) - len(failed)} of {len(runs)} runs pass, {commits} commits judged, "
-          f"{lanes} lane PCs compared")
+    passed = len(runs) - len(failed) - len(listed)
+    print(f"{arguments.label}: {passed} of {len(runs)} runs pass"
+          + (f", {len(listed)} fail{'s' if len(listed) == 1 else ''} as {arguments.pending} lists "
+             f"({', '.join(name for name, _ in listed)})" if listed else "")
+          + f", {commits} commits judged, {lanes} lane PCs compared")
+    for name, problem in listed:
+        print(f"{arguments.label}: PENDING {name}: {problem}")
     if covered:
         print(f"{arguments.label}: uniform bit " + ", ".join(f"{key} {count}" for key, count in covered.items()))
     for name, problem in failed[:arguments.limit]:
@@ -171,6 +229,8 @@ def main():
     judged.add_argument("--limit", type=int, default=10)
     judged.add_argument("--show", action="store_true", help="print the directed cases and clock counts")
     judged.add_argument("--expect-fail", action="store_true", help="pass only when some run fails")
+    judged.add_argument("--pending", help="file of known misses, whose rows KEY:RUN must fail as quoted")
+    judged.add_argument("--pending-key", default="lp-verify", help="the rows' key (default lp-verify)")
     first = commands.add_parser("first-fail", help="the first failures of a bad copy's runs")
     first.add_argument("--runs", required=True)
     first.add_argument("--folder", required=True)
