@@ -27,6 +27,7 @@ LPV_LP_SRC   := $(LPV_DIR)/lp/src
 LPV_WRONG_PC := tests/cases/lp_wrong_pc.patch
 LPV_NEVER    := tests/cases/lp_never_uniform.patch
 LPV_RUNS      = python3 flow/lp_runs.py
+LPV_PENDING  := signoff/pending
 LPV_COMPARE   = python3 flow/lp_trace_compare.py
 
 .PHONY: lp-verify-src lp-trace-short lp-trace lp-trace-case lp-lane-case lp-directed lp-directed-case \
@@ -88,14 +89,15 @@ endef
 
 $(foreach set,short full directed,$(eval $(call lpv_set_rules,$(set))))
 
-# $(call lpv_compare,SET,OPTIONS,COMPARE_OPTIONS[,FOLDER,LABEL]): judge both RTLs' runs of a set and
-# compare their traces; FOLDER is $(LPV_DIR) unless given
+# $(call lpv_compare,SET,OPTIONS,COMPARE_OPTIONS[,FOLDER,LABEL,KEY]): judge both RTLs' runs of a set
+# and compare their traces; FOLDER is $(LPV_DIR) unless given. A run that $(LPV_PENDING) lists under
+# KEY:RUN (lp-verify unless given) must fail as its row quotes, and is counted apart.
 define lpv_compare
 	@status=0; \
 	  $(LPV_RUNS) verdicts --runs $(or $(4),$(LPV_DIR))/runs/$(1).txt --folder $(or $(4),$(LPV_DIR))/$(1)/release \
-	    --label "$(1)$(if $(5), $(5)), release 1.3" || status=1; \
+	    --label "$(1)$(if $(5), $(5)), release 1.3" --pending $(LPV_PENDING) --pending-key $(or $(6),lp-verify) || status=1; \
 	  $(LPV_RUNS) verdicts --runs $(or $(4),$(LPV_DIR))/runs/$(1).txt --folder $(or $(4),$(LPV_DIR))/$(1)/patched \
-	    --label "$(1)$(if $(5), $(5)), patched" $(2) || status=1; \
+	    --label "$(1)$(if $(5), $(5)), patched" --pending $(LPV_PENDING) --pending-key $(or $(6),lp-verify) $(2) || status=1; \
 	  $(LPV_COMPARE) --runs $(or $(4),$(LPV_DIR))/runs/$(1).txt --reference $(or $(4),$(LPV_DIR))/$(1)/release \
 	    --patched $(or $(4),$(LPV_DIR))/$(1)/patched --label "$(1)$(if $(5), $(5)) traces" $(3) || status=1; \
 	  exit $$status
@@ -166,7 +168,8 @@ $(LPV_DIR)/coverage/done: $(LPV_DIR)/runs/short.txt $(LPV_INPUTS) $(LPV_LP_SRC)/
 
 .PHONY: lp-coverage
 lp-coverage: $(LPV_DIR)/coverage/done
-	@$(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/coverage/patched --label "coverage runs"
+	@$(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/coverage/patched --label "coverage runs" \
+	  --pending $(LPV_PENDING)
 	@python3 flow/lp_coverage.py --reference $(LPV_DIR)/coverage/release/lp_launch.1.saif --runs $(LPV_DIR)/runs/short.txt \
 	  --folder $(LPV_DIR)/coverage/patched --out $(LPV_DIR)/coverage/bits.txt
 
@@ -192,9 +195,24 @@ lp-mutants: $(LPV_DIR)/short/release/done $(LPV_LP_SRC)/rtl/files.f
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory -k lp-mutant-runs LPV_MUTANT_NAMES="$$($(LPV_MUTANTS) names)" || true; \
 	  echo "lp-mutants: runs took $$(( $$(date +%s) - start )) s"
-	@$(LPV_MUTANTS) report --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/mutants --reference $(LPV_DIR)/short/release
+	@$(LPV_MUTANTS) report --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/mutants --reference $(LPV_DIR)/short/release \
+	  --pending $(LPV_PENDING)
 
-lp-verify-ci: lp-trace-short lp-trace-case lp-lane-case lp-directed-case
+# The verdicts must fail on a pending row that quotes another failure than its run's, and on a row
+# for a run that passes
+LPV_PENDING_CASES := tests/cases/lp_pending_wrong_quote.txt tests/cases/lp_pending_passing_run.txt
+.PHONY: lp-pending-case
+lp-pending-case: $(LPV_DIR)/short/patched/done
+	@for case in $(LPV_PENDING_CASES); do \
+	  if $(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/short/patched \
+	    --label "short, patched, $$case" --pending $$case > $(LPV_DIR)/pending_case.log 2>&1; then \
+	    cat $(LPV_DIR)/pending_case.log; echo "lp-verify: the verdicts passed $$case"; exit 1; fi; \
+	  grep -E 'FAIL meet\.[23]: .*(not the failure that its pending row quotes|remove the row)' $(LPV_DIR)/pending_case.log \
+	    || { cat $(LPV_DIR)/pending_case.log; echo "lp-verify: $$case failed, but not on its row"; exit 1; }; \
+	done
+	@echo "lp-verify: the verdicts fail on $(LPV_PENDING_CASES), as they must"
+
+lp-verify-ci: lp-trace-short lp-trace-case lp-lane-case lp-directed-case lp-pending-case
 
 lp-verify: lp-trace lp-directed lp-coverage lp-mutants
 
@@ -293,13 +311,13 @@ $(foreach set,short full directed,$(eval $(call lpv2_set_rules,$(set))))
   lp-directed-2state-case lp-verify-2state-ci lp-verify-2state
 
 lp-trace-2state-short: $(LPV2_DIR)/short/release/done $(LPV2_DIR)/short/patched/done
-	$(call lpv_compare,short,,,$(LPV2_DIR),2-state)
+	$(call lpv_compare,short,,,$(LPV2_DIR),2-state,lp-verify-2state)
 
 lp-trace-2state: $(LPV2_DIR)/full/release/done $(LPV2_DIR)/full/patched/done
-	$(call lpv_compare,full,,--drop-equal,$(LPV2_DIR),2-state)
+	$(call lpv_compare,full,,--drop-equal,$(LPV2_DIR),2-state,lp-verify-2state)
 
 lp-directed-2state: $(LPV2_DIR)/directed/release/done $(LPV2_DIR)/directed/patched/done
-	$(call lpv_compare,directed,--show,,$(LPV2_DIR),2-state)
+	$(call lpv_compare,directed,--show,,$(LPV2_DIR),2-state,lp-verify-2state)
 
 # Bad copies, on the same sets as in the four-state runs
 $(LPV2_DIR)/case/wrong_pc/done: $(LPV2_DIR)/runs/short.txt $(call LPV2_BINARY,wrong_pc)
