@@ -16,10 +16,11 @@ BRANCH_WORKLOAD_wsched_eco2    := build/signoff/eco2-power
 BRANCH_WORKLOAD_wsched_lp      := build/signoff/wsched_lp
 BRANCH_WORKLOAD_wsched_compact := build/signoff/wsched_compact
 
-# Sign-off's workload figures in mW, from the whole runs of releases 1.3, 1.5 and 1.6
-BRANCH_FIGURE_wsched_eco2    := 165.851
-BRANCH_FIGURE_wsched_lp      := 78.035
-BRANCH_FIGURE_wsched_compact := 77.886
+# Sign-off's workload figures in mW, from the whole runs of releases 1.3, 1.5 and 1.6 with the
+# testbench's least core reset of 16 cycles (runs/reset-bench-01.rst)
+BRANCH_FIGURE_wsched_eco2    := 165.854
+BRANCH_FIGURE_wsched_lp      := 78.040
+BRANCH_FIGURE_wsched_compact := 77.890
 
 .PHONY: branch-power branch-power-signoff branch-power-parts branch-power-case
 .PRECIOUS: $(BRANCH_DIR)/config/%_branch.toml $(BRANCH_DIR)/signoff/%_branch/report.json
