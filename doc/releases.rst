@@ -358,3 +358,26 @@ These items left the README's open list with it:
 - The lane-PC harness runs in both simulators (H7).
 - The branch test's power is measured (H6). It leaves a new open item, since
   the compact level's branch-test figure is over its power limit.
+
+After release 1.6.1
+-------------------
+
+These changes are on the main line and in no release yet. No RTL,
+constraint, limit or layout changed, and every level's GDS is as released
+(``runs/reset-bench-01.rst``).
+
+- The specification gives ``rst_n`` a minimum length of 16 ``clk`` cycles
+  (was 4), longer than three ``ring_clk`` periods, so that no ring write
+  crossing at a core reset lands after it. The integration guide's Resets
+  table says the same. The specification also states the request that waits
+  behind a crossing ring access, the throttle interval in force for each
+  gap, and seven cases it had left open (``doc/interface.rst``).
+- The locked testbench resets the core for 16 cycles wherever it tests the
+  least reset, and fails any ring write that lands after a core reset that
+  began while it crossed. The bench, coverage and mutant checks of every
+  level, the gate-level runs of the four levels signed off, and the
+  four-state reset checks passed with it.
+- The lane-PC harness's ``meet`` run with seed 2 fails in the four-state
+  simulator on both RTLs, as it reaches no request in the cycle of a flush.
+  It stays in the harness and is listed in ``signoff/pending``, which the
+  harness's verdicts read.
