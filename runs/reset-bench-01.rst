@@ -234,7 +234,11 @@ CI
 ``.ci/run`` passed in 990 s on ``967db78`` in a fresh clone with an empty
 ``HOME``, with both halves on cores 8 to 14 (``CI_850_CPUS``, ``FAST_CPUS``,
 ``LP_CPUS``, ``COMPACT_CPUS`` and ``XCHECK_CPUS`` set to 8-14, ``LPV_CORES``
-to 8-11) while the compact level's sign-off run held cores 0 to 7.
+to 8-11) while the compact level's sign-off run held cores 0 to 7. On
+``9156995``, this record's commit, ``.ci/run`` passed in 840 s on all 15
+cores in a fresh clone with an empty ``HOME``; its short lane-PC runs show
+``meet.2`` as PENDING on both RTLs, and ``make lp-pending-case`` failed the
+verdicts on both bad rows, as it must.
 
 Not run
 -------
