@@ -1937,6 +1937,18 @@ module wsched_tb;
     alarm_pulses_on = 0;
     set_alarm(0);
     wait_quiet();
+
+    // run the loops again while no fetch request has met a flush
+    for (int round = 0; round < 6 && model.count_flush_request == 0; round++) begin
+      for (int i = 0; i < 10; i++) begin
+        void'(build_loop(program_base(next), 2, 4, i));
+        launch(program_base(next++));
+        build_barrier_heavy(program_base(next), 2, i);
+        launch(program_base(next++));
+      end
+      wait_launches();
+      wait_quiet();
+    end
     inject_resolution_warp = 3;
     cycles(3);
     inject_response_warp = 9;
