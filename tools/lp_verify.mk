@@ -198,19 +198,24 @@ lp-mutants: $(LPV_DIR)/short/release/done $(LPV_LP_SRC)/rtl/files.f
 	@$(LPV_MUTANTS) report --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/mutants --reference $(LPV_DIR)/short/release \
 	  --pending $(LPV_PENDING)
 
-# The verdicts must fail on a pending row that quotes another failure than its run's, and on a row
-# for a run that passes
-LPV_PENDING_CASES := tests/cases/lp_pending_wrong_quote.txt tests/cases/lp_pending_passing_run.txt
+# The verdicts must fail on a pending row that quotes another failure than its run's, on the runs of
+# the bad copy with one wrong PC, which fail, and on a row for a run that passes, each with its own message
+LPV_PENDING_CASES := tests/cases/lp_pending_wrong_quote.txt:case/wrong_pc:not-the-failure-that-its-pending-row-quotes \
+                     tests/cases/lp_pending_passing_run.txt:short/patched:remove-the-row
 .PHONY: lp-pending-case
-lp-pending-case: $(LPV_DIR)/short/patched/done
-	@for case in $(LPV_PENDING_CASES); do \
-	  if $(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/short/patched \
-	    --label "short, patched, $$case" --pending $$case > $(LPV_DIR)/pending_case.log 2>&1; then \
+lp-pending-case: $(LPV_DIR)/short/patched/done $(LPV_DIR)/case/wrong_pc/done
+	@for entry in $(LPV_PENDING_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; folder=$${rest%%:*}; message=$$(echo $${rest#*:} | tr - ' '); \
+	  if $(LPV_RUNS) verdicts --runs $(LPV_DIR)/runs/short.txt --folder $(LPV_DIR)/$$folder \
+	    --label "short, $$folder, $$case" --pending $$case --limit 1000 > $(LPV_DIR)/pending_case.log 2>&1; then \
 	    cat $(LPV_DIR)/pending_case.log; echo "lp-verify: the verdicts passed $$case"; exit 1; fi; \
-	  grep -E 'FAIL meet\.[23]: .*(not the failure that its pending row quotes|remove the row)' $(LPV_DIR)/pending_case.log \
-	    || { cat $(LPV_DIR)/pending_case.log; echo "lp-verify: $$case failed, but not on its row"; exit 1; }; \
+	  rows=$$(grep -c '^lp-verify:' $$case); \
+	  hits=$$(grep -cE "FAIL [^ ]+: .*$$message" $(LPV_DIR)/pending_case.log); \
+	  grep -E "FAIL [^ ]+: .*$$message" $(LPV_DIR)/pending_case.log; \
+	  [ "$$rows" -gt 0 ] && [ "$$hits" = "$$rows" ] \
+	    || { cat $(LPV_DIR)/pending_case.log; echo "lp-verify: $$case failed, but not with '$$message' on each of its $$rows rows"; exit 1; }; \
 	done
-	@echo "lp-verify: the verdicts fail on $(LPV_PENDING_CASES), as they must"
+	@echo "lp-verify: the verdicts fail on each row of $(foreach entry,$(LPV_PENDING_CASES),$(firstword $(subst :, ,$(entry)))), as they must"
 
 lp-verify-ci: lp-trace-short lp-trace-case lp-lane-case lp-directed-case lp-pending-case
 
