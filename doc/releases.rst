@@ -364,7 +364,7 @@ After release 1.6.1
 
 These changes are on the main line and in no release yet. No RTL,
 constraint, limit or layout changed, and every level's GDS is as released
-(``runs/reset-bench-01.rst``).
+(``runs/reset-bench-01.rst``, ``runs/meet-bench-01.rst``).
 
 - The specification gives ``rst_n`` a minimum length of 16 ``clk`` cycles
   (was 4), longer than three ``ring_clk`` periods, so that no ring write
@@ -377,7 +377,8 @@ constraint, limit or layout changed, and every level's GDS is as released
   began while it crossed. The bench, coverage and mutant checks of every
   level, the gate-level runs of the four levels signed off, and the
   four-state reset checks passed with it.
-- The lane-PC harness's ``meet`` run with seed 2 fails in the four-state
-  simulator on both RTLs, as it reaches no request in the cycle of a flush.
-  It stays in the harness and is listed in ``signoff/pending``, which the
-  harness's verdicts read.
+- The locked testbench's ``meet`` run launches the second burst's loops and
+  barrier-heavy programs again, up to six rounds, while no fetch request has
+  met a flush. A run that met one in the first round runs as before. Every
+  run of the lane-PC harness passes with it, and ``signoff/pending`` has no
+  row.

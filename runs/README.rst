@@ -37,7 +37,10 @@ releases 1.3, 1.5 and 1.6 by part on the branch test beside the workload, and
 ``stage-inputs-01.rst`` the flow variables and stage inputs of release 1.6.1.
 ``reset-bench-01.rst`` gives every level's function checks, four-state reset
 checks, lane-PC harness and whole sign-off runs with the testbench's least
-core reset of 16 cycles.
+core reset of 16 cycles. ``meet-bench-01.rst`` gives the testbench, the
+lane-PC harness, the function checks of releases 1.0 to 1.2 and the whole
+sign-off runs with the bench whose ``meet`` run repeats its loops until a
+fetch request has met a flush.
 The rows of the ECO, the spare stage and the metal-only stage give the stage's
 own timing after routing, and its area is that of the placed cells and macros
 as sign-off counts them.

@@ -44,7 +44,7 @@ specification's macro power.
 | cells | 96,000 at most (48,000 planned) | 59,562 after synthesis, 71,190 placed, 23 of the 1,144 spares used (lp-01, eco2-01) | 59,615 after synthesis (fast-01), 71,945 placed, 1,144 of them spares (fast-spares-01) | 56,640, 69,266 placed, 1,144 of them spares (lp-01) | 56,640, 69,669 placed, 949 of them spares (compact-01) |
 | die area | 29,114 to 29,116 um2 (`wsched_compact` 25,650 um2 at most, with 3:2 and 70% placed in its own check) | 208.98 x 139.32 um, 29,115 um2, frozen (signoff-05) | release 1.3's core and die (release-1.4) | release 1.3's core, die and pins (lp-01) | 195.21 x 130.14 um, 25,404.6 um2, 69.5% placed (compact-01) |
 | power at TT, workload | reported (`wsched_lp` 110 mW, `wsched_compact` 85 mW at most) | 165.85 mW (signoff-05) | 185.34 mW (fast-01) | 78.035 mW (lp-01) | 77.886 mW (compact-01) |
-| power at TT, branch test | reported | 165.216 mW (reset-bench-01) | not measured | 85.411 mW (reset-bench-01) | 85.237 mW, over the 85 mW that sign-off judges on the workload (reset-bench-01) |
+| power at TT, branch test | reported | 165.216 mW (meet-bench-01) | not measured | 85.411 mW (meet-bench-01) | 85.237 mW, over the 85 mW that sign-off judges on the workload (meet-bench-01) |
 | throughput, workload | 27.2 G lane-ops/s (`wsched_fast` 30.4) | 27.211 (signoff-05) | 30.418 (release-1.4) | 27.211 (lp-01) | 27.211 (compact-01) |
 | select to issue, alarm to issue stop | 8 and 4 cycles at most | 6 and 2, with `THROTTLE` bit 17 clear (fast-bench-01) | 6 and 2 (fast-bench-01) | 6 and 2 (lp-01) | 6 and 2 (compact-01) |
 | clock insertion and skew, SS / TT / FF | 350 and 80 ps at most | 251.0 / 189.7 / 159.9 ps, skew 49.2 / 36.7 / 33.3 ps, 10,671 sinks (release-1.3) | 250.7 / 188.6 / 154.6 ps, skew 45.5 / 35.1 / 30.6 ps, 10,671 sinks (fast-01) | 267.5 / 203.8 / 172.5 ps, skew 55.1 / 44.6 / 41.6 ps, 11,800 sinks (lp-01) | 307.3 / 233.1 / 192.9 ps, skew 68.3 / 55.9 / 50.8 ps, 11,800 sinks (compact-01) |
@@ -56,8 +56,8 @@ specification's macro power.
 | frozen base | `wsched_eco2`: 5 cells added and 5 removed (renames), 0 moved, 0 resized, 56 nets rerouted | the same, with every layer below M1 equal to release 1.2's (signoff-05, eco2-01) | - (a new layout) | - (a new layout) | - (a new layout) |
 | timing exceptions | each with its reason | 21 (signoff-05) | 21 (fast-01) | 21 (lp-01) | 21 (compact-01) |
 | hand-off models | within 5 ps of the flat block | +0.99 / -0.43 / +0.38 ps, +2.53 ps with a port driver (release-1.3) | +0.83 / -0.40 / +0.39, +2.50 ps (release-1.4) | +0.95 / +0.47 / +0.43, +2.95 ps (lp-01) | +0.76 / +0.43 / +0.40, +2.43 ps (compact-01) |
-| testbench, coverage | 12 runs and 40 s at most, 90% of lines and branches | 12 runs, 100% and 99.7% (reset-bench-01) | 12 runs at `+period_ns=1.052`, 100% and 99.7% (reset-bench-01) | 12 runs, 100% and 99.7% (reset-bench-01) | 12 runs, 100% and 99.7% (reset-bench-01) |
-| mutants | 85% of 30 and 70% of 20 in control, all of a change request | 30 of 30, 20 of 20, 11 of 11 of change request 2 (reset-bench-01) | 30 of 30, 20 of 20 (reset-bench-01) | 29 of 30, 20 of 20 (reset-bench-01) | 29 of 30, 20 of 20 (reset-bench-01) |
+| testbench, coverage | 12 runs and 40 s at most, 90% of lines and branches | 12 runs, 100% and 99.7% (meet-bench-01) | 12 runs at `+period_ns=1.052`, 100% and 99.7% (meet-bench-01) | 12 runs, 100% and 99.7% (meet-bench-01) | 12 runs, 100% and 99.7% (meet-bench-01) |
+| mutants | 85% of 30 and 70% of 20 in control, all of a change request | 30 of 30, 20 of 20, 11 of 11 of change request 2 (meet-bench-01) | 30 of 30, 20 of 20 (meet-bench-01) | 29 of 30, 20 of 20 (meet-bench-01) | 29 of 30, 20 of 20 (meet-bench-01) |
 
 ## Releases
 
@@ -76,21 +76,21 @@ specification's macro power.
 release run. Each release run rebuilt the earlier releases' GDS byte for byte.
 Since release 1.6.1 the specification gives `rst_n` a minimum length of 16
 `clk` cycles (was 4) and states nine more cases that it had left open or
-misstated, and the locked testbench resets the core for 16 cycles. No RTL,
-constraint or layout changed, every GDS is as released, and each level's
-whole sign-off run passed again with the new bench
-(`runs/reset-bench-01.rst`). These changes are in no release yet.
+misstated. The locked testbench resets the core for 16 cycles, and its
+`meet` run launches its loops again, up to six rounds, until a fetch request
+has met a flush. No RTL, constraint or layout changed, every GDS is as
+released, and each level's whole sign-off run passed again with the new bench
+(`runs/meet-bench-01.rst`). These changes are in no release yet.
 
 ## Open items
 
-- The lane-PC harness's `meet` run with seed 2 fails in the four-state simulator, on release 1.3's RTL and the patched RTL alike, since the bench's core resets last 16 cycles: it reaches no request in the cycle of a flush (3 to 18 at the other 50 seeds, 10 at seed 2 in the two-state simulator). It stays in the harness and stands in `signoff/pending` (`runs/reset-bench-01.rst`).
 - `wsched_compact` DRC covered 237 of the die's 280 windows in sign-off's draw and 28 more, with 0 markers. The 43 undrawn windows include 26 of the 28 edge-strap windows, (0,0) to (0,12) and (19,0) to (19,10), (19,12) and (19,13). 37 of the 43 hold no logic cell and 37 lie over a macro for more than half their area (`runs/drc-draws.rst`).
 - `flow/handoff_check.tcl` still reads the pin lists of `flow/floorplan.tcl` as text to compare them with the LEF, though it runs none of it (`flow/README.rst`).
 - The branch test runs 12,133 to 12,231 cycles on the three netlists with the same ops, and the cause was not examined (`runs/branch-power-01.rst`).
 - `wsched_compact` is placed at 69.5% utilization against the 70% bound, and its spare reach is 14.30 um against 15 um (`runs/compact-01.rst`).
 - In `wsched_compact`, 64 port nets have a cell more than 40 um from the pin. The worst output transition at the largest load is 735.9 ps, falling, at `iss_op[120]` (`runs/compact-01.rst`).
 - Sign-off's mutant 28 survives the locked bench of `wsched_compact` and `wsched_lp`, 29 of 30 (96.7%, against a bar of 85%). The lane-PC harness kills it in 54 of its 82 short runs (`runs/compact-01.rst`, `runs/lp-01.rst`).
-- On the branch test `wsched_compact` draws 85.237 mW at TT, 0.237 mW over its 85 mW power limit, which sign-off judges on the workload alone (77.890 mW). The PC banks, context B and the barrier macros take 7.86 mW of it (`runs/reset-bench-01.rst`; 85.232 mW in `runs/branch-power-01.rst`, before the bench's least core reset became 16 cycles).
+- On the branch test `wsched_compact` draws 85.237 mW at TT, 0.237 mW over its 85 mW power limit, which sign-off judges on the workload alone (77.890 mW). The PC banks, context B and the barrier macros take 7.86 mW of it (`runs/meet-bench-01.rst`; 85.232 mW in `runs/branch-power-01.rst`, before the bench's least core reset became 16 cycles).
 - The worst VDD drop of `wsched_lp` is 1.98%, 0.02 points under the 2% limit, at a clock leaf buffer between the instruction buffers at the north edge (`runs/lp-01.rst`).
 - `eco/lp.patch` has no proof against release 1.3's RTL, whose state differs. Equal port traces over 1,570 runs and the lane-PC check stand in for it (`runs/lp-verify-01.rst`).
 - The harness's assertion on partial arrives into a uniform warp has not fired on any bad input, but its exit half has (`runs/lp-verify-01.rst`).
@@ -114,8 +114,7 @@ whole sign-off run passed again with the new bench
 - The SRAM macros have a typical view only, which is used at every corner with a 10% derate. SRAM timing, power and drop are therefore estimates (`doc/integration.rst`, Estimates).
 
 Items closed or settled since the last README are listed, with the reason, in
-`doc/releases.rst`. `signoff/pending` holds one row, `lp-verify:meet.2`, the
-harness's run above; no sign-off check has a row.
+`doc/releases.rst`. `signoff/pending` has no row.
 
 ## Build, test and sign-off
 
@@ -178,9 +177,10 @@ constraints reach the tools only through that folder.
 Each figure above comes from the record named beside it. The release run of
 release 1.6.1 (commit `747b232`, `runs/release-1.6.1.rst`) rebuilt every level
 from a clean checkout and signed the four levels off again. After it,
-`make signoff` ran on `2af1ea2` with the testbench's least core reset of 16
-cycles from an empty build folder (`runs/reset-bench-01.rst`). It rebuilt
-every GDS as released and gave SIGNOFF PASS for the four levels. The
+`make signoff` ran on the tree of `3338129`, with the testbench's least core
+reset of 16 cycles and its repeated `meet` loops, in a build folder that held
+the results of `runs/reset-bench-01.rst` (`runs/meet-bench-01.rst`). It
+rebuilt every GDS as released and gave SIGNOFF PASS for the four levels. The
 testbench, coverage, mutant and branch-test figures above come from it; its
 workload power lay within 0.005 mW of the figures above (`wsched_compact`
-77.890 mW). The open items are those of `130f50c` and the records before it.
+77.890 mW). The open items are those of `3338129` and the records before it.
