@@ -194,7 +194,9 @@ CI
 ``LP_CPUS``, ``COMPACT_CPUS`` and ``XCHECK_CPUS`` set to 8-14, ``LPV_CORES``
 to 8-11) while the compact level's whole sign-off run held cores 0 to 7. Its
 short lane-PC runs passed 82 of 82 on each RTL, and ``make lp-pending-case``
-failed the verdicts on each of the four bad rows, as it must.
+failed the verdicts on each of the four bad rows, as it must. On ``155fa0d``,
+this record's commit, ``.ci/run`` passed in 896 s on all 15 cores in a fresh
+clone with an empty ``HOME``.
 
 Not run
 -------

@@ -129,8 +129,8 @@ The test command, which CI runs through `.ci/run`, is:
 `.ci/run` sets a separate home directory and checks the kit and flow paths. It
 installs `make`, `rsync`, `python3`, `git` and `patch` where they are missing,
 stops if `signoff` or the two-state simulator is missing, and runs `make ci`, on
-shared cores when the machine has fewer than 15. CI took 840 s on `9156995`,
-the `reset-bench-01` record's commit, in a fresh clone with an empty `HOME`,
+shared cores when the machine has fewer than 15. CI took 896 s on `155fa0d`,
+the `meet-bench-01` record's commit, in a fresh clone with an empty `HOME`,
 against a 20 minute aim. `make ci` makes the patched sources of releases 1.3 and 1.5, then
 runs two halves side by side, each check with its bad case where it has one:
 
