@@ -2,6 +2,9 @@
 
 .DEFAULT_GOAL := flow-ci
 
+# A bad case's output: the lines that its check caught, shown without the word FAIL
+CAUGHT := sh flow/caught.sh
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
@@ -53,7 +56,7 @@ check-floorplan-case: $(FLOW_DIR)/place.odb
 	@if $(FLOW_ENV) CHECK_STAGE=place CHECK_CASE=tests/cases/floorplan_bad_sensor.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
 	  > $(FLOW_DIR)/logs/check_floorplan_case.log 2>&1; then echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q 'FAIL  sensor centre at' $(FLOW_DIR)/logs/check_floorplan_case.log
-	@grep 'FAIL' $(FLOW_DIR)/logs/check_floorplan_case.log
+	@$(CAUGHT) 'FAIL' $(FLOW_DIR)/logs/check_floorplan_case.log
 	@echo "check-floorplan fails on tests/cases/floorplan_bad_sensor.tcl, as it must"
 
 # The flow checks must fail on broken constraints, a loose macro and an open supply pin
@@ -62,11 +65,21 @@ check-ci-case: $(FLOW_DIR)/place.odb
 	  > $(FLOW_DIR)/logs/ci_case.log 2>&1; then echo "the flow checks passed a broken design"; exit 1; fi
 	@for expected in "port 'no_such_port' not found" "unconstrained endpoint iss_valid" "not fixed" "overlap" "is unconnected"; do \
 	  grep -q "FAIL: .*$$expected" $(FLOW_DIR)/logs/ci_case.log || { echo "the flow checks missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(FLOW_DIR)/logs/ci_case.log
+	@$(CAUGHT) 'FAIL' $(FLOW_DIR)/logs/ci_case.log
 	@echo "the flow checks fail on tests/cases/ci_bad_design.tcl, as they must"
 
+# The display of a bad case's output must fail on a log without the line that it looks for
+.PHONY: caught-case
+caught-case:
+	@mkdir -p $(BUILD)
+	@if $(CAUGHT) 'FAIL' tests/cases/caught_without_fail.log > $(BUILD)/caught_case.log 2>&1; then \
+	  echo "caught: passed a log without FAIL"; exit 1; fi
+	@grep -q "^caught: FAIL no line of tests/cases/caught_without_fail.log matches 'FAIL'" $(BUILD)/caught_case.log || \
+	  { cat $(BUILD)/caught_case.log; echo "caught: failed, but not on the missing line"; exit 1; }
+	@echo "caught fails on tests/cases/caught_without_fail.log, as it must"
+
 # CI: synthesis through placement, with the checks that stop a landing
-flow-ci: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok check-floorplan check-floorplan-case check-ci-case timing
+flow-ci: caught-case $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok check-floorplan check-floorplan-case check-ci-case timing
 
 # Early sign-off of the placed DEF, which is release 1.0's
 early: $(FLOW_DIR)/place.odb
@@ -156,7 +169,7 @@ clock-case: $(LAYOUT_DIR)/final.odb
 	@if $(LAYOUT_ENV) CLOCK_CORNER=slow CHECK_STAGE=final CHECK_CASE=tests/cases/clock_bad_macro.tcl $(LAYOUT_RUN) flow/report_clock.tcl \
 	  > $(LAYOUT_DIR)/logs/clock_case.log 2>&1; then echo "clock: passed a macro clocked from the port"; exit 1; fi
 	@grep -q 'FAIL skew' $(LAYOUT_DIR)/logs/clock_case.log
-	@grep 'FAIL' $(LAYOUT_DIR)/logs/clock_case.log
+	@$(CAUGHT) 'FAIL' $(LAYOUT_DIR)/logs/clock_case.log
 	@echo "clock: the check fails on tests/cases/clock_bad_macro.tcl, as it must"
 
 # Outline, utilization, SLVT share, macros and chains of the routed block
@@ -170,7 +183,7 @@ check-final-case: $(LAYOUT_DIR)/final.odb
 	  > $(LAYOUT_DIR)/logs/check_final_case.log 2>&1; then echo "check-final passed a bad block"; exit 1; fi
 	@for expected in "is 3:2" "placed utilization" "SLVT on"; do \
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_case.log
+	@$(CAUGHT) 'FAIL' $(LAYOUT_DIR)/logs/check_final_case.log
 	@echo "check-final fails on tests/cases/final_bad_mix.tcl, as it must"
 
 # The same check must fail on a flop off its chain, an enable on a tie cell and a spare-named flop
@@ -182,7 +195,7 @@ check-final-scan-case: $(LAYOUT_DIR)/final.odb
 	@for expected in "scan flops (.* found, 2 missing: .*spare_999_sdfh_1" "every scan enable on scan_en (2 off it: .*spare_999_sdfh_1" \
 	  "1 spare-named flop kept in with an input not tied: spare_999_sdfh_1 (D)"; do \
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_scan_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_scan_case.log
+	@$(CAUGHT) 'FAIL' $(LAYOUT_DIR)/logs/check_final_scan_case.log
 	@echo "check-final fails on tests/cases/final_bad_scan.tcl, as it must"
 
 # On the layout of a metal-only change, the same check must fail on a used spare flop off its chain
@@ -193,7 +206,7 @@ check-final-used-case: $(LAYOUT_DIR)/final.odb
 	  > $(LAYOUT_DIR)/logs/check_final_used_case.log 2>&1; then echo "check-final passed bad used spares"; exit 1; fi
 	@for expected in "the chains hold all .* missing: .*u_regs.stop_disable" "1 spare-named flop kept in with an input not tied: spare_5_sdfh_1 (D)"; do \
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/logs/check_final_used_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(LAYOUT_DIR)/logs/check_final_used_case.log
+	@$(CAUGHT) 'FAIL' $(LAYOUT_DIR)/logs/check_final_used_case.log
 	@echo "check-final fails on tests/cases/final_bad_used_spare.tcl, as it must"
 
 # The same check must pass with one tied spare flop more, which it leaves out with the rest
@@ -252,7 +265,7 @@ handoff-check-case: handoff
 	@for expected in "dec_valid (east M4, not north M5)" "M5: .*GDS labels each on its LEF pin (dec_valid at" \
 	  "slow .*launch_valid setup (flat only)" "slow .*iss_valid late (+2[0-9]" "no_such_cell/D"; do \
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/handoff_case/case.log || { echo "handoff-check missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(LAYOUT_DIR)/handoff_case/case.log
+	@$(CAUGHT) 'FAIL' $(LAYOUT_DIR)/handoff_case/case.log
 	@echo "handoff-check fails on tests/cases/handoff_bad_views.py, as it must"
 
 # Drop at the sensor's supply pins, from the whole sign-off run, and its bad case
@@ -265,7 +278,7 @@ sensor-ir-case:
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@if $(PYTHON_EXE) flow/sensor_ir.py $(SIGNOFF_OUT) tests/cases/sensor_ir_drop.csv \
 	  > $(LAYOUT_DIR)/logs/sensor_ir_case.log 2>&1; then echo "sensor-ir passed a sagging VDDS pin"; exit 1; fi
-	@grep 'FAIL .*/VDDS' $(LAYOUT_DIR)/logs/sensor_ir_case.log
+	@$(CAUGHT) 'FAIL .*/VDDS' $(LAYOUT_DIR)/logs/sensor_ir_case.log
 	@echo "sensor-ir fails on tests/cases/sensor_ir_drop.csv, as it must"
 
 # Clock insertion at each macro and corner, as a table for the run record
@@ -285,7 +298,7 @@ drop-summary-case:
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@if python3 flow/drop_summary.py tests/cases/drop_without_ir signoff/wsched_block.toml $(SIGNOFF_CONFIG:.toml=.limits.toml) \
 	  > $(LAYOUT_DIR)/logs/drop_summary_case.log 2>&1; then echo "drop-summary passed a run without drop files"; exit 1; fi
-	@grep 'FAIL no .*VDD.voltage.csv' $(LAYOUT_DIR)/logs/drop_summary_case.log
+	@$(CAUGHT) 'FAIL no .*VDD.voltage.csv' $(LAYOUT_DIR)/logs/drop_summary_case.log
 	@echo "drop-summary fails on tests/cases/drop_without_ir, as it must"
 
 # The whole sign-off run of the routed block
@@ -325,7 +338,7 @@ drc-windows:
 drc-windows-case: $(LAYOUT_DIR)/final.gds
 	@if $(PYTHON_EXE) flow/drc_windows.py $(LAYOUT_DIR)/final.gds tests/cases/drc_draw_without_clips \
 	  > $(LAYOUT_DIR)/logs/drc_windows_case.log 2>&1; then echo "drc-windows passed a draw without clips"; exit 1; fi
-	@grep 'FAIL .*holds 0 clips' $(LAYOUT_DIR)/logs/drc_windows_case.log
+	@$(CAUGHT) 'FAIL .*holds 0 clips' $(LAYOUT_DIR)/logs/drc_windows_case.log
 	@echo "drc-windows fails on tests/cases/drc_draw_without_clips, as it must"
 
 # What each window left by the draws holds: macros, power straps, cells and signal wire
@@ -347,7 +360,7 @@ drc-window-contents-case: $(LAYOUT_DIR)/final.def
 	@if $(PYTHON_EXE) flow/drc_window_contents.py --def $< $(addprefix --lef ,$(DRC_LEFS)) \
 	  --out $(LAYOUT_DIR)/logs/drc_window_contents_case.rst tests/cases/drc_windows_off_die.txt \
 	  > $(LAYOUT_DIR)/logs/drc_window_contents_case.log 2>&1; then echo "drc-window-contents passed a window off the die"; exit 1; fi
-	@grep 'FAIL window (25,3) .*off the die' $(LAYOUT_DIR)/logs/drc_window_contents_case.log
+	@$(CAUGHT) 'FAIL window (25,3) .*off the die' $(LAYOUT_DIR)/logs/drc_window_contents_case.log
 	@echo "drc-window-contents fails on tests/cases/drc_windows_off_die.txt, as it must"
 
 # The feed points in the sign-off configuration must be those of this layout's straps

@@ -21,5 +21,5 @@ base-layers-case: $(BASE_LAYERS_REF)
 	  echo "base-layers passed a GDS with a gate moved"; exit 1; fi
 	@grep -q '^base-layers: FAIL 1 base layer problem: Gate drawing 7/0 differs ' $(BASE_LAYERS_CASE_DIR)/base_layers.log || \
 	  { tail -5 $(BASE_LAYERS_CASE_DIR)/base_layers.log; echo "base-layers failed for another reason"; exit 1; }
-	@grep 'FAIL' $(BASE_LAYERS_CASE_DIR)/base_layers.log
+	@$(CAUGHT) 'FAIL' $(BASE_LAYERS_CASE_DIR)/base_layers.log
 	@echo "base-layers fails on tests/cases/base_layers_moved_shape.py, as it must"

@@ -20,7 +20,7 @@ compact-check-floorplan-case: $(COMPACT_DIR)/place.odb
 	@if $(COMPACT_CHECK_ENV) CHECK_STAGE=place CHECK_CASE=tests/cases/floorplan_bad_sensor.tcl $(COMPACT_LAYOUT_RUN) flow/check_floorplan.tcl \
 	  > $(COMPACT_DIR)/logs/check_floorplan_case.log 2>&1; then echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q 'FAIL  sensor centre at' $(COMPACT_DIR)/logs/check_floorplan_case.log
-	@grep 'FAIL' $(COMPACT_DIR)/logs/check_floorplan_case.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_DIR)/logs/check_floorplan_case.log
 	@echo "check-floorplan fails on tests/cases/floorplan_bad_sensor.tcl in the level's form, as it must"
 
 # Outline, area, utilization, SLVT share, macros and chains of the routed level
@@ -35,7 +35,7 @@ compact-check-final-case: $(COMPACT_DIR)/final.odb
 	  > $(COMPACT_DIR)/logs/check_final_compact_case.log 2>&1; then echo "check-final passed a level over its area and utilization bounds"; exit 1; fi
 	@for expected in "die area" "placed utilization"; do \
 	  grep -q "FAIL  $$expected" $(COMPACT_DIR)/logs/check_final_compact_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(COMPACT_DIR)/logs/check_final_compact_case.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_DIR)/logs/check_final_compact_case.log
 	@echo "check-final fails on tests/cases/final_bad_compact.tcl in the level's form, as it must"
 
 compact-check-final-scan-case:
@@ -148,7 +148,7 @@ compact-spares-table-check-case: $(COMPACT_DIR)/final.odb
 	  > $(COMPACT_SPARES_CASE)/table_check.log 2>&1; then echo "compact-spares-table-check passed a table with a moved cell"; exit 1; fi
 	@grep -q 'FAIL .*differs from the stage' $(COMPACT_SPARES_CASE)/table_check.log || \
 	  { tail -3 $(COMPACT_SPARES_CASE)/table_check.log; echo "compact-spares-table-check failed for another reason"; exit 1; }
-	@grep 'FAIL' $(COMPACT_SPARES_CASE)/table_check.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_SPARES_CASE)/table_check.log
 	@echo "compact-spares-table-check fails on a table with one cell moved by a site, as it must"
 
 # Every row site of the level must lie within 15 um of a spare cluster, with as many clusters in
@@ -178,7 +178,7 @@ compact-spares-distance-case: $(COMPACT_DIR)/final.odb
 	  echo "compact-spares-distance passed a DEF without cluster $(COMPACT_SPARE_CASE_CLUSTER)"; exit 1; fi
 	@grep -q '^spares: FAIL largest site-to-cluster distance' $(COMPACT_SPARES_CASE)/distance.log || \
 	  { tail -5 $(COMPACT_SPARES_CASE)/distance.log; echo "compact-spares-distance failed for another reason"; exit 1; }
-	@grep 'FAIL' $(COMPACT_SPARES_CASE)/distance.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_SPARES_CASE)/distance.log
 	@echo "compact-spares-distance fails on a DEF without cluster $(COMPACT_SPARE_CASE_CLUSTER), as it must"
 
 # The final-floorplan check of the level, which must leave every spare flop out of the scan rules
@@ -226,5 +226,5 @@ compact-gds-check-case: $(COMPACT_DIR)/final.gds
 	@cp $< $(COMPACT_DIR)/case16/final.gds && printf '\001' | dd of=$(COMPACT_DIR)/case16/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory compact-gds-check COMPACT_DIR=$(COMPACT_DIR)/case16 -o $(COMPACT_DIR)/case16/final.gds $(COMPACT_SHARED) \
 	  > $(COMPACT_DIR)/case16/compact_gds.log 2>&1; then echo "compact-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(COMPACT_DIR)/case16/compact_gds.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_DIR)/case16/compact_gds.log
 	@echo "compact-gds-check fails on a GDS with one byte changed, as it must"

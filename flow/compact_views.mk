@@ -30,7 +30,7 @@ compact-pin-check-case:
 	@grep -q 'FAIL .* on release 1.5.s layers' $(COMPACT_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *iss_op\[3\]: M4, not M5$$' $(COMPACT_DIR)/logs/pin_check_case.log || \
 	  { cat $(COMPACT_DIR)/logs/pin_check_case.log; echo "the pin check missed iss_op[3] on M4"; exit 1; }
-	@grep -A1 'FAIL' $(COMPACT_DIR)/logs/pin_check_case.log
+	@$(CAUGHT) -A1 'FAIL' $(COMPACT_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_compact_pins.py, as it must"
 
 # The level's timing views must keep release 1.5's pins and arcs; its LEF is held by compact-pin-check
@@ -48,7 +48,7 @@ compact-views-compare-case:
 	  echo "compact-views-compare passed damaged views"; exit 1; fi
 	@grep -q "FAIL .*wsched_slow.lib differs from .* in its pins or arcs: 2 missing" $(COMPACT_DIR)/views_case/compare.log || \
 	  { tail -5 $(COMPACT_DIR)/views_case/compare.log; echo "compact-views-compare missed the dropped arcs"; exit 1; }
-	@grep 'FAIL' $(COMPACT_DIR)/views_case/compare.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_DIR)/views_case/compare.log
 	@echo "compact-views-compare fails on tests/cases/handoff_bad_views.py, as it must"
 
 # Worst output transition at the largest load of the slow views, the level's beside release 1.5's,
@@ -67,9 +67,9 @@ compact-ports-case:
 	@head -c 2000 $(COMPACT_DIR)/final.def > $(COMPACT_DIR)/ports_case/cut.def
 	@if python3 flow/port_distance.py $(COMPACT_DIR)/ports_case/cut.def > $(COMPACT_DIR)/ports_case/distance.log 2>&1; then \
 	  echo "port_distance.py passed a DEF cut short"; exit 1; fi
-	@grep 'FAIL' $(COMPACT_DIR)/ports_case/distance.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_DIR)/ports_case/distance.log
 	@head -c 2000 $(COMPACT_DIR)/handoff/wsched_slow.lib > $(COMPACT_DIR)/ports_case/cut.lib
 	@if python3 flow/output_transitions.py $(COMPACT_DIR)/ports_case/cut.lib > $(COMPACT_DIR)/ports_case/transitions.log 2>&1; then \
 	  echo "output_transitions.py passed a view cut short"; exit 1; fi
-	@grep 'FAIL' $(COMPACT_DIR)/ports_case/transitions.log
+	@$(CAUGHT) 'FAIL' $(COMPACT_DIR)/ports_case/transitions.log
 	@echo "both port scripts fail on files cut short, as they must"

@@ -73,7 +73,7 @@ base-gds-check-case: $(FLOW_DIR)/final.gds
 	@cp $< $(ECO_DIR)/case/final.gds && printf '\001' | dd of=$(ECO_DIR)/case/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory base-gds-check FLOW_DIR=$(ECO_DIR)/case -o $(ECO_DIR)/case/final.gds > $(ECO_DIR)/case/base_gds.log 2>&1; then \
 	  echo "base-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(ECO_DIR)/case/base_gds.log
+	@$(CAUGHT) 'FAIL' $(ECO_DIR)/case/base_gds.log
 	@echo "base-gds-check fails on a GDS with one byte changed, as it must"
 
 # The nets that the edits tap must carry their signals in the base netlist
@@ -90,7 +90,7 @@ eco-taps-case: $(ECO_DIR)/taps/base.v
 	  echo "eco-taps passed a wrong tap table"; exit 1; fi
 	@for expected in "net11454 carries droop_code >= threshold inverted" "_000418_ carries reg_write_data\[0\] inverted"; do \
 	  grep -q "FAIL $$expected" $(ECO_DIR)/taps/case.log || { echo "eco-taps missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(ECO_DIR)/taps/case.log
+	@$(CAUGHT) 'FAIL' $(ECO_DIR)/taps/case.log
 	@echo "eco-taps fails on tests/cases/eco_taps_wrong.txt, as it must"
 
 # Mutants of the new decode, edge detect and set-over-clear rule must each fail the bench

@@ -79,7 +79,7 @@ spares-gds-check-case: $(SPARES_DIR)/final.gds
 	@cp $< $(ECO2_DIR)/case/final.gds && printf '\001' | dd of=$(ECO2_DIR)/case/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory spares-gds-check SPARES_DIR=$(ECO2_DIR)/case -o $(ECO2_DIR)/case/final.gds > $(ECO2_DIR)/case/spares_gds.log 2>&1; then \
 	  echo "spares-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(ECO2_DIR)/case/spares_gds.log
+	@$(CAUGHT) 'FAIL' $(ECO2_DIR)/case/spares_gds.log
 	@echo "spares-gds-check fails on a GDS with one byte changed, as it must"
 
 # Paths through the nets that the change taps, from release 1.2's sign-off extraction, before the edit
@@ -111,7 +111,7 @@ eco2-taps-case: $(ECO2_DIR)/taps/base.v
 	  echo "eco2-taps passed a wrong tap table"; exit 1; fi
 	@for expected in "net3722 carries enable of u_ring.u_cdc.reg_write_data\[16\] with u_ring.request_data\[16\] inverted" "_032653_ carries THROTTLE write"; do \
 	  grep -q "FAIL $$expected" $(ECO2_DIR)/taps/case.log || { echo "eco2-taps missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(ECO2_DIR)/taps/case.log
+	@$(CAUGHT) 'FAIL' $(ECO2_DIR)/taps/case.log
 	@echo "eco2-taps fails on tests/cases/eco2_taps_wrong.txt, as it must"
 
 # Mutants of the alarm-stop disable must each fail the bench
@@ -152,5 +152,5 @@ eco2-gds-check-case: $(ECO2_DIR)/final.gds
 	@cp $< $(ECO2_DIR)/case13/final.gds && printf '\001' | dd of=$(ECO2_DIR)/case13/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory eco2-gds-check ECO2_DIR=$(ECO2_DIR)/case13 -o $(ECO2_DIR)/case13/final.gds > $(ECO2_DIR)/case13/eco2_gds.log 2>&1; then \
 	  echo "eco2-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(ECO2_DIR)/case13/eco2_gds.log
+	@$(CAUGHT) 'FAIL' $(ECO2_DIR)/case13/eco2_gds.log
 	@echo "eco2-gds-check fails on a GDS with one byte changed, as it must"

@@ -21,7 +21,7 @@ fast-check-final-case: $(FAST_DIR)/final.odb
 	  > $(FAST_DIR)/logs/check_final_outline_case.log 2>&1; then echo "check-final passed a grade off release 1.3's sizes"; exit 1; fi
 	@for expected in "core 202.500 x 134.730 um is release 1.3's" "die 208.983 x 139.322 um is release 1.3's"; do \
 	  grep -q "FAIL  $$expected" $(FAST_DIR)/logs/check_final_outline_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(FAST_DIR)/logs/check_final_outline_case.log
+	@$(CAUGHT) 'FAIL' $(FAST_DIR)/logs/check_final_outline_case.log
 	@echo "check-final fails on tests/cases/final_bad_outline.tcl in the grade's form, as it must"
 
 fast-check-final-scan-case:
@@ -55,7 +55,7 @@ fast-check-floorplan-case: $(FAST_DIR)/place.odb
 	@if $(FAST_CHECK_ENV) CHECK_STAGE=place CHECK_CASE=tests/cases/floorplan_bad_sensor.tcl $(LAYOUT_RUN) flow/check_floorplan.tcl \
 	  > $(FAST_DIR)/logs/check_floorplan_case.log 2>&1; then echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q 'FAIL  sensor centre at' $(FAST_DIR)/logs/check_floorplan_case.log
-	@grep 'FAIL' $(FAST_DIR)/logs/check_floorplan_case.log
+	@$(CAUGHT) 'FAIL' $(FAST_DIR)/logs/check_floorplan_case.log
 	@echo "check-floorplan fails on tests/cases/floorplan_bad_sensor.tcl in the grade's form, as it must"
 
 # Size and pins of the grade's LEF against release 1.3's
@@ -76,7 +76,7 @@ fast-pin-check-case:
 	@grep -q 'FAIL .* in their places' $(FAST_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *dec_valid: moved by (+0.144, +0.000) um' $(FAST_DIR)/logs/pin_check_case.log || \
 	  { cat $(FAST_DIR)/logs/pin_check_case.log; echo "the pin check missed the moved dec_valid"; exit 1; }
-	@grep -A1 'FAIL' $(FAST_DIR)/logs/pin_check_case.log
+	@$(CAUGHT) -A1 'FAIL' $(FAST_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_moved_pin.py, as it must"
 
 # The grade's GDS must be release 1.4's
@@ -93,5 +93,5 @@ fast-gds-check-case: $(FAST_DIR)/final.gds
 	@cp $< $(FAST_DIR)/case14/final.gds && printf '\001' | dd of=$(FAST_DIR)/case14/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory fast-gds-check FAST_DIR=$(FAST_DIR)/case14 -o $(FAST_DIR)/case14/final.gds > $(FAST_DIR)/case14/fast_gds.log 2>&1; then \
 	  echo "fast-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(FAST_DIR)/case14/fast_gds.log
+	@$(CAUGHT) 'FAIL' $(FAST_DIR)/case14/fast_gds.log
 	@echo "fast-gds-check fails on a GDS with one byte changed, as it must"

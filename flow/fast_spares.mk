@@ -25,7 +25,7 @@ fast-spares-table-check-case: $(FAST_DIR)/final.odb
 	  > $(FAST_SPARES_CASE)/table_check.log 2>&1; then echo "fast-spares-table-check passed a table with a moved cell"; exit 1; fi
 	@grep -q 'FAIL .*differs from the stage' $(FAST_SPARES_CASE)/table_check.log || \
 	  { tail -3 $(FAST_SPARES_CASE)/table_check.log; echo "fast-spares-table-check failed for another reason"; exit 1; }
-	@grep 'FAIL' $(FAST_SPARES_CASE)/table_check.log
+	@$(CAUGHT) 'FAIL' $(FAST_SPARES_CASE)/table_check.log
 	@echo "fast-spares-table-check fails on a table with one cell moved by a site, as it must"
 
 # Every row site of the grade must lie within 15 um of a spare cluster
@@ -45,7 +45,7 @@ fast-spares-distance-case: $(FAST_DIR)/final.odb
 	  echo "fast-spares-distance passed a DEF without cluster $(FAST_SPARE_CASE_CLUSTER)"; exit 1; fi
 	@grep -q '^spares: FAIL largest site-to-cluster distance' $(FAST_SPARES_CASE)/distance.log || \
 	  { tail -5 $(FAST_SPARES_CASE)/distance.log; echo "fast-spares-distance failed for another reason"; exit 1; }
-	@grep 'FAIL' $(FAST_SPARES_CASE)/distance.log
+	@$(CAUGHT) 'FAIL' $(FAST_SPARES_CASE)/distance.log
 	@echo "fast-spares-distance fails on a DEF without cluster $(FAST_SPARE_CASE_CLUSTER), as it must"
 
 # The final-floorplan check of the grade, which must leave every spare flop out of the scan rules

@@ -251,7 +251,7 @@ script-reads-case:
 	  > $(FLOW_DIR)/logs/script_reads_case.log 2>&1; then echo "script-reads passed an edited stage script"; exit 1; fi
 	@for expected in "evaluates text as a script" "renames the running script" "edits a Tcl script on its way to a tool"; do \
 	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/logs/script_reads_case.log || { echo "script-reads missed: $$expected"; exit 1; }; done
-	@grep FAIL $(FLOW_DIR)/logs/script_reads_case.log
+	@$(CAUGHT) 'FAIL' $(FLOW_DIR)/logs/script_reads_case.log
 	@echo "script-reads fails on tests/cases/script_reads_bad.tcl and .mk, as it must"
 
 # A patch section for a source that the copy lacks must stop the copy
@@ -259,5 +259,5 @@ copy-patch-case:
 	@mkdir -p $(FLOW_DIR)/logs
 	@if python3 flow/copy_patch.py tests/cases/copy_patch_missing.patch rtl > $(FLOW_DIR)/logs/copy_patch_case.log 2>&1; then \
 	  echo "copy_patch passed a patch of a missing source"; exit 1; fi
-	@grep 'FAIL .*wsched_no_such_unit.sv' $(FLOW_DIR)/logs/copy_patch_case.log
+	@$(CAUGHT) 'FAIL .*wsched_no_such_unit.sv' $(FLOW_DIR)/logs/copy_patch_case.log
 	@echo "copy_patch fails on tests/cases/copy_patch_missing.patch, as it must"

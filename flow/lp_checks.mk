@@ -19,7 +19,7 @@ lp-check-floorplan-case: $(LP_DIR)/place.odb
 	@if $(LP_CHECK_ENV) CHECK_STAGE=place CHECK_CASE=tests/cases/floorplan_bad_sensor.tcl $(LP_LAYOUT_RUN) flow/check_floorplan.tcl \
 	  > $(LP_DIR)/logs/check_floorplan_case.log 2>&1; then echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q 'FAIL  sensor centre at' $(LP_DIR)/logs/check_floorplan_case.log
-	@grep 'FAIL' $(LP_DIR)/logs/check_floorplan_case.log
+	@$(CAUGHT) 'FAIL' $(LP_DIR)/logs/check_floorplan_case.log
 	@echo "check-floorplan fails on tests/cases/floorplan_bad_sensor.tcl in the level's form, as it must"
 
 # Outline, utilization, SLVT share, macros and chains of the routed level
@@ -34,7 +34,7 @@ lp-check-final-case: $(LP_DIR)/final.odb
 	  > $(LP_DIR)/logs/check_final_outline_case.log 2>&1; then echo "check-final passed a level off release 1.3's sizes"; exit 1; fi
 	@for expected in "core 202.500 x 134.730 um is release 1.3's" "die 208.983 x 139.322 um is release 1.3's"; do \
 	  grep -q "FAIL  $$expected" $(LP_DIR)/logs/check_final_outline_case.log || { echo "check-final missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(LP_DIR)/logs/check_final_outline_case.log
+	@$(CAUGHT) 'FAIL' $(LP_DIR)/logs/check_final_outline_case.log
 	@echo "check-final fails on tests/cases/final_bad_outline.tcl in the level's form, as it must"
 
 lp-check-final-scan-case:
@@ -105,7 +105,7 @@ lp-spares-table-check-case: $(LP_DIR)/final.odb
 	  > $(LP_SPARES_CASE)/table_check.log 2>&1; then echo "lp-spares-table-check passed a table with a moved cell"; exit 1; fi
 	@grep -q 'FAIL .*differs from the stage' $(LP_SPARES_CASE)/table_check.log || \
 	  { tail -3 $(LP_SPARES_CASE)/table_check.log; echo "lp-spares-table-check failed for another reason"; exit 1; }
-	@grep 'FAIL' $(LP_SPARES_CASE)/table_check.log
+	@$(CAUGHT) 'FAIL' $(LP_SPARES_CASE)/table_check.log
 	@echo "lp-spares-table-check fails on a table with one cell moved by a site, as it must"
 
 # Every row site of the level must lie within 15 um of a spare cluster, with 88 clusters as in release 1.2
@@ -128,7 +128,7 @@ lp-spares-distance-case: $(LP_DIR)/final.odb
 	  echo "lp-spares-distance passed a DEF without cluster $(LP_SPARE_CASE_CLUSTER)"; exit 1; fi
 	@grep -q '^spares: FAIL largest site-to-cluster distance' $(LP_SPARES_CASE)/distance.log || \
 	  { tail -5 $(LP_SPARES_CASE)/distance.log; echo "lp-spares-distance failed for another reason"; exit 1; }
-	@grep 'FAIL' $(LP_SPARES_CASE)/distance.log
+	@$(CAUGHT) 'FAIL' $(LP_SPARES_CASE)/distance.log
 	@echo "lp-spares-distance fails on a DEF without cluster $(LP_SPARE_CASE_CLUSTER), as it must"
 
 # The final-floorplan check of the level, which must leave every spare flop out of the scan rules
@@ -150,5 +150,5 @@ lp-gds-check-case: $(LP_DIR)/final.gds
 	@cp $< $(LP_DIR)/case15/final.gds && printf '\001' | dd of=$(LP_DIR)/case15/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory lp-gds-check LP_DIR=$(LP_DIR)/case15 -o $(LP_DIR)/case15/final.gds $(LP_SHARED) > $(LP_DIR)/case15/lp_gds.log 2>&1; then \
 	  echo "lp-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(LP_DIR)/case15/lp_gds.log
+	@$(CAUGHT) 'FAIL' $(LP_DIR)/case15/lp_gds.log
 	@echo "lp-gds-check fails on a GDS with one byte changed, as it must"

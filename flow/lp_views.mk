@@ -25,7 +25,7 @@ lp-pin-check-case:
 	@grep -q 'FAIL .* in their places' $(LP_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *dec_valid: moved by (+0.144, +0.000) um' $(LP_DIR)/logs/pin_check_case.log || \
 	  { cat $(LP_DIR)/logs/pin_check_case.log; echo "the pin check missed the moved dec_valid"; exit 1; }
-	@grep -A1 'FAIL' $(LP_DIR)/logs/pin_check_case.log
+	@$(CAUGHT) -A1 'FAIL' $(LP_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_moved_pin.py, as it must"
 
 # The level's timing views must keep release 1.3's pins and arcs; its LEF is held by lp-pin-check
@@ -43,5 +43,5 @@ lp-views-compare-case:
 	  echo "lp-views-compare passed damaged views"; exit 1; fi
 	@grep -q "FAIL .*wsched_slow.lib differs from .* in its pins or arcs: 2 missing" $(LP_DIR)/views_case/compare.log || \
 	  { tail -5 $(LP_DIR)/views_case/compare.log; echo "lp-views-compare missed the dropped arcs"; exit 1; }
-	@grep 'FAIL' $(LP_DIR)/views_case/compare.log
+	@$(CAUGHT) 'FAIL' $(LP_DIR)/views_case/compare.log
 	@echo "lp-views-compare fails on tests/cases/handoff_bad_views.py, as it must"

@@ -48,7 +48,7 @@ eco-gds-check-case: $(ECO_DIR)/final.gds
 	@cp $< $(SPARES_DIR)/case/final.gds && printf '\001' | dd of=$(SPARES_DIR)/case/final.gds bs=1 seek=4096 conv=notrunc status=none
 	@if $(MAKE) --no-print-directory eco-gds-check ECO_DIR=$(SPARES_DIR)/case -o $(SPARES_DIR)/case/final.gds > $(SPARES_DIR)/case/eco_gds.log 2>&1; then \
 	  echo "eco-gds-check passed a changed GDS"; exit 1; fi
-	@grep 'FAIL' $(SPARES_DIR)/case/eco_gds.log
+	@$(CAUGHT) 'FAIL' $(SPARES_DIR)/case/eco_gds.log
 	@echo "eco-gds-check fails on a GDS with one byte changed, as it must"
 
 # Every row site of the spare layout must lie within 15 um of a spare cluster
@@ -69,7 +69,7 @@ spares-distance-case: $(SPARES_DIR)/final.odb
 	  echo "spares-distance passed a DEF without cluster $(SPARE_CASE_CLUSTER)"; exit 1; fi
 	@grep -q '^spares: FAIL largest site-to-cluster distance' $(SPARES_DIR)/case/distance.log || \
 	  { tail -5 $(SPARES_DIR)/case/distance.log; echo "spares-distance failed for another reason"; exit 1; }
-	@grep 'FAIL' $(SPARES_DIR)/case/distance.log
+	@$(CAUGHT) 'FAIL' $(SPARES_DIR)/case/distance.log
 	@echo "spares-distance fails on a DEF without cluster $(SPARE_CASE_CLUSTER), as it must"
 
 # The LEF must be the previous release's byte for byte, and the timing views must keep its arcs.
@@ -100,5 +100,5 @@ views-compare-case: views-compare
 	  echo "views-compare passed damaged views"; exit 1; fi
 	@for expected in "wsched.lef differs from" "wsched_slow.lib differs from .* in its pins or arcs: 2 missing"; do \
 	  grep -q "FAIL .*$$expected" $(LAYOUT_DIR)/views_case/compare.log || { echo "views-compare missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(LAYOUT_DIR)/views_case/compare.log
+	@$(CAUGHT) 'FAIL' $(LAYOUT_DIR)/views_case/compare.log
 	@echo "views-compare fails on tests/cases/handoff_bad_views.py, as it must"
