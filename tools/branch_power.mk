@@ -95,11 +95,11 @@ branch-power-case:
 	  cat $(BRANCH_DIR)/case/cut_line.log; echo "branch power: passed $(BRANCH_CASE)"; exit 1; fi
 	@grep -q "FAIL $(BRANCH_CASE)/parts.txt line 24: cannot read" $(BRANCH_DIR)/case/cut_line.log || \
 	  { cat $(BRANCH_DIR)/case/cut_line.log; echo "branch power: failed, but not on the cut line"; exit 1; }
-	@grep FAIL $(BRANCH_DIR)/case/cut_line.log
+	@$(CAUGHT) 'FAIL' $(BRANCH_DIR)/case/cut_line.log
 	@if python3 flow/branch_power.py --run wsched_lp,workload,$(BRANCH_DIR)/case/no_run,$(BRANCH_CASE),78.035 \
 	  --out $(BRANCH_DIR)/case/table.txt > $(BRANCH_DIR)/case/no_run.log 2>&1; then \
 	  cat $(BRANCH_DIR)/case/no_run.log; echo "branch power: passed a missing run folder"; exit 1; fi
 	@grep -q "FAIL $(BRANCH_DIR)/case/no_run/report.json is missing" $(BRANCH_DIR)/case/no_run.log || \
 	  { cat $(BRANCH_DIR)/case/no_run.log; echo "branch power: failed, but not on the missing report"; exit 1; }
-	@grep FAIL $(BRANCH_DIR)/case/no_run.log
+	@$(CAUGHT) 'FAIL' $(BRANCH_DIR)/case/no_run.log
 	@echo "branch power: fails on $(BRANCH_CASE) and on a missing run folder, as it must"

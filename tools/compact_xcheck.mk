@@ -26,7 +26,7 @@ compact-xcheck-case: compact-xcheck
 	@grep -qx '$(COMPACT_XCHECK_DIR)/netlist_case/wsched.v' $(COMPACT_XCHECK_DIR)/netlist_case/files.f || \
 	  { echo "xcheck: no netlist to replace in $(COMPACT_XCHECK_DIR)/netlist/files.f"; exit 1; }
 	@echo "xcheck: the level's netlist with $(FAST_XCHECK_OPEN_CASE), log in $(COMPACT_XCHECK_DIR)/netlist_case/xcheck.log"
-	@$(call xcheck_sim,$(COMPACT_XCHECK_DIR)/netlist_case,-DNETLIST -nospecify)
+	@$(call xcheck_sim,$(COMPACT_XCHECK_DIR)/netlist_case,-DNETLIST -nospecify,case)
 	@if $(call xcheck_passed,$(COMPACT_XCHECK_DIR)/netlist_case); then echo "xcheck: passed $(FAST_XCHECK_OPEN_CASE)"; exit 1; fi
 	@[ "$$(cat $(COMPACT_XCHECK_DIR)/netlist_case/status)" != 0 ] || { echo "xcheck: the bad netlist failed checks but exited 0"; exit 1; }
 	@grep -q '^FAIL  power-on reset: unknown .* fetch_valid' $(COMPACT_XCHECK_DIR)/netlist_case/xcheck.log || \

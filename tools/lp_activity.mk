@@ -120,7 +120,7 @@ lp-activity-case:
 	  cat $(LP_DIR)/case/activity.txt; echo "activity: passed a log with a missing pin row"; exit 1; fi
 	@grep -q "has 44 pin rows, 45 expected" $(LP_DIR)/case/activity.txt || \
 	  { cat $(LP_DIR)/case/activity.txt; echo "activity: failed, but not on the missing row"; exit 1; }
-	@grep FAIL $(LP_DIR)/case/activity.txt
+	@$(CAUGHT) 'FAIL' $(LP_DIR)/case/activity.txt
 	@echo "activity: fails on $(LP_ACTIVITY_CASE), as it must"
 
 # ---- power by part, with sign-off's own activity and extraction ----
@@ -148,7 +148,7 @@ lp-power-parts-case:
 	    echo "power: passed on $$case"; exit 1; fi; \
 	  grep -q "^power: FAIL $$(cat $$case/expected)" $$out/power_parts.log || \
 	    { tail -5 $$out/power_parts.log; echo "power: failed on $$case, but not as expected"; exit 1; }; \
-	  grep '^power: FAIL' $$out/power_parts.log; \
+	  $(CAUGHT) '^power: FAIL' $$out/power_parts.log; \
 	done
 	@echo "power: fails on $(LP_POWER_CASES), as it must"
 
@@ -171,7 +171,7 @@ lp-bank-slack-case:
 	  > $(LP_DIR)/case/banks_slow.log 2>&1; then echo "slack: passed $(LP_SLACK_CASE)"; exit 1; fi
 	@grep -q '^slack: FAIL bank u_intake.no_such_bank has no register' $(LP_DIR)/case/banks_slow.log || \
 	  { tail -5 $(LP_DIR)/case/banks_slow.log; echo "slack: failed, but not on the missing bank"; exit 1; }
-	@grep '^slack: FAIL' $(LP_DIR)/case/banks_slow.log
+	@$(CAUGHT) '^slack: FAIL' $(LP_DIR)/case/banks_slow.log
 	@echo "slack: fails on $(LP_SLACK_CASE), as it must"
 
 # Register clock-pin power by unit, from the breakdown's clock_pins.tsv, and its bad input

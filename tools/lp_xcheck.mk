@@ -32,7 +32,7 @@ lp-xcheck-case: lp-xcheck
 	  $$($(LP_XCHECK_RTL) | tr ' ' '\n' | sed 's|^$(LP_SRC)/|$(LP_XCHECK_DIR)/case/|') \
 	  tb/wsched_xcheck_tb.sv > $(LP_XCHECK_DIR)/case/files.f
 	@echo "xcheck: the level's RTL with $(XCHECK_CASE), log in $(LP_XCHECK_DIR)/case/xcheck.log"
-	@$(call xcheck_sim,$(LP_XCHECK_DIR)/case,)
+	@$(call xcheck_sim,$(LP_XCHECK_DIR)/case,,case)
 	@if $(call xcheck_passed,$(LP_XCHECK_DIR)/case); then echo "xcheck: passed $(XCHECK_CASE)"; exit 1; fi
 	@[ "$$(cat $(LP_XCHECK_DIR)/case/status)" != 0 ] || { echo "xcheck: the bad RTL failed checks but exited 0"; exit 1; }
 	@grep -q '^FAIL  power-on reset: unknown .* fetch_valid' $(LP_XCHECK_DIR)/case/xcheck.log || \
@@ -48,7 +48,7 @@ lp-xcheck-case: lp-xcheck
 	@grep -qx '$(LP_XCHECK_DIR)/netlist_case/wsched.v' $(LP_XCHECK_DIR)/netlist_case/files.f || \
 	  { echo "xcheck: no netlist to replace in $(LP_XCHECK_DIR)/netlist/files.f"; exit 1; }
 	@echo "xcheck: the level's netlist with $(FAST_XCHECK_OPEN_CASE), log in $(LP_XCHECK_DIR)/netlist_case/xcheck.log"
-	@$(call xcheck_sim,$(LP_XCHECK_DIR)/netlist_case,-DNETLIST -nospecify)
+	@$(call xcheck_sim,$(LP_XCHECK_DIR)/netlist_case,-DNETLIST -nospecify,case)
 	@if $(call xcheck_passed,$(LP_XCHECK_DIR)/netlist_case); then echo "xcheck: passed $(FAST_XCHECK_OPEN_CASE)"; exit 1; fi
 	@[ "$$(cat $(LP_XCHECK_DIR)/netlist_case/status)" != 0 ] || { echo "xcheck: the bad netlist failed checks but exited 0"; exit 1; }
 	@grep -q '^FAIL  power-on reset: unknown .* fetch_valid' $(LP_XCHECK_DIR)/netlist_case/xcheck.log || \

@@ -15,7 +15,8 @@ $(SCAN_CELLS)/models.f: $(CELL_MODELS)
 	  for flavour in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(SCAN_CELLS)/$${name}_$$flavour.v; done; done
 	@ls $(SCAN_CELLS)/*.v > $@
 
-# Chains, netlist, bench and run in one folder: $(1) the folder, $(2) a case that damages the netlist
+# Chains, netlist, bench and run in one folder: $(1) the folder, $(2) a case that damages the netlist,
+# whose run shows only what the bench caught
 define scan_run
 $(SCAN_DIR)/$(1)/result: $(LAYOUT_DIR)/final.odb flow/scan_netlist.tcl flow/scan_bench.py $(SCAN_CELLS)/models.f $(2)
 	@rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
@@ -26,7 +27,7 @@ $(SCAN_DIR)/$(1)/result: $(LAYOUT_DIR)/final.odb flow/scan_netlist.tcl flow/scan
 	@cat $(SCAN_CELLS)/models.f > $(SCAN_DIR)/$(1)/files.f
 	@printf '%s\n' $(SCAN_VIEWS) $(SCAN_DIR)/$(1)/netlist.v $(SCAN_DIR)/$(1)/scan_shift_tb.sv >> $(SCAN_DIR)/$(1)/files.f
 	$(SCAN_SIM) -f $(SCAN_DIR)/$(1)/files.f --cache $(SCAN_DIR)/cache > $(SCAN_DIR)/$(1)/sim.log 2>&1; echo $$$$? > $$@
-	@grep '^scan: \|SCAN\|Error\|error' $(SCAN_DIR)/$(1)/sim.log | head -14
+	@$(if $(2),$(CAUGHT) '^scan: chain\|SCAN FAIL' $(SCAN_DIR)/$(1)/sim.log | head -14,grep '^scan: \|SCAN\|Error\|error' $(SCAN_DIR)/$(1)/sim.log | head -14)
 endef
 $(eval $(call scan_run,chains))
 $(eval $(call scan_run,swapped,tests/cases/scan_swapped_cells.tcl))

@@ -207,7 +207,7 @@ fast-bench-case:
 	  echo "fast-bench listed a run without the grade's period"; exit 1; fi
 	@grep -q "FAIL runs without +period_ns=1.052: \['+test=alarm'\]" $(FAST_TB_DIR)/case/runs.log || \
 	  { cat $(FAST_TB_DIR)/case/runs.log; echo "fast-bench failed on $(FAST_TB_SLOW_CASE), but not on its alarm run"; exit 1; }
-	@grep FAIL $(FAST_TB_DIR)/case/runs.log
+	@$(CAUGHT) 'FAIL' $(FAST_TB_DIR)/case/runs.log
 
 	@if { $(call fast_bench_figures,$(FAST_TB_BARE_CASE),case); } > $(FAST_TB_DIR)/case/figures.log 2>&1; then \
 	  cat $(FAST_TB_DIR)/case/figures.log; echo "fast-bench passed logs without figures"; exit 1; fi

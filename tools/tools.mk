@@ -59,5 +59,5 @@ flow-commands-case:
 	  "detailed_route -no_such_option is not in OpenROAD's help" "cannot parse: missing close-quote" \
 	  "bad.mk:4: names the tool treetool" "bad.py:5: names the tool treetool" "bad.py: runs a program"; do \
 	  grep -q "FAIL .*$$expected" $(FLOW_DIR)/logs/flow_commands_case.log || { echo "flow-commands missed: $$expected"; exit 1; }; done
-	@grep 'FAIL' $(FLOW_DIR)/logs/flow_commands_case.log
+	@$(CAUGHT) 'FAIL' $(FLOW_DIR)/logs/flow_commands_case.log
 	@echo "flow-commands fails on $(FLOW_COMMANDS_CASES), as it must"

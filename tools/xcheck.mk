@@ -17,12 +17,13 @@ XCHECK_CELLS   = $(sort $(wildcard $(XCHECK_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(
 XCHECK_RUN = taskset -c $(XCHECK_CPUS) $(XCHECK_SIMULATOR) sim --top $(XCHECK_TOP) --seed 1 \
   --threads 1 --build-threads $(XCHECK_THREADS)
 
-# Run the bench on DIR/files.f with more OPTIONS
+# Run the bench on DIR/files.f with more OPTIONS, and show its log, or with CASE set only the
+# checks that the bad case fails
 # A log without its summary line counts as a failure.
-# $(call xcheck_sim,DIR,OPTIONS)
+# $(call xcheck_sim,DIR,OPTIONS[,CASE])
 xcheck_sim = $(XCHECK_RUN) $(2) -f $(1)/files.f > $(1)/xcheck.log 2> $(1)/stderr.log; \
   echo $$? > $(1)/status; \
-  cat $(1)/xcheck.log; \
+  $(if $(3),$(CAUGHT) '^FAIL' $(1)/xcheck.log,cat $(1)/xcheck.log); \
   if ! tail -1 $(1)/xcheck.log | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$'; then \
     echo "xcheck: the run in $(1) ended without its summary line"; tail -20 $(1)/stderr.log; fi
 
@@ -70,7 +71,7 @@ xcheck-case: xcheck
 	@printf '%s\n' $(XCHECK_MODELS) tb/icg_cell_model.sv $(addprefix $(XCHECK_DIR)/case/,$(XCHECK_RTL)) \
 	  tb/wsched_xcheck_tb.sv > $(XCHECK_DIR)/case/files.f
 	@echo "xcheck: RTL with $(XCHECK_CASE), log in $(XCHECK_DIR)/case/xcheck.log"
-	@$(call xcheck_sim,$(XCHECK_DIR)/case,)
+	@$(call xcheck_sim,$(XCHECK_DIR)/case,,case)
 	@if $(call xcheck_passed,$(XCHECK_DIR)/case); then echo "xcheck: passed $(XCHECK_CASE)"; exit 1; fi
 	@[ "$$(cat $(XCHECK_DIR)/case/status)" != 0 ] || { echo "xcheck: the bad case failed checks but exited 0"; exit 1; }
 	@grep -q '^FAIL  power-on reset: unknown .* fetch_valid' $(XCHECK_DIR)/case/xcheck.log || \
@@ -106,7 +107,7 @@ fast-xcheck-case: fast-xcheck
 	  $$($(FAST_XCHECK_RTL) | tr ' ' '\n' | sed 's|^$(FAST_SRC)/|$(FAST_XCHECK_DIR)/case/|') \
 	  tb/wsched_xcheck_tb.sv > $(FAST_XCHECK_DIR)/case/files.f
 	@echo "xcheck: the grade's RTL with $(XCHECK_CASE), log in $(FAST_XCHECK_DIR)/case/xcheck.log"
-	@$(call xcheck_sim,$(FAST_XCHECK_DIR)/case,)
+	@$(call xcheck_sim,$(FAST_XCHECK_DIR)/case,,case)
 	@if $(call xcheck_passed,$(FAST_XCHECK_DIR)/case); then echo "xcheck: passed $(XCHECK_CASE)"; exit 1; fi
 	@[ "$$(cat $(FAST_XCHECK_DIR)/case/status)" != 0 ] || { echo "xcheck: the bad RTL failed checks but exited 0"; exit 1; }
 	@grep -q '^FAIL  power-on reset: unknown .* fetch_valid' $(FAST_XCHECK_DIR)/case/xcheck.log || \
@@ -122,7 +123,7 @@ fast-xcheck-case: fast-xcheck
 	@grep -qx '$(FAST_XCHECK_DIR)/netlist_case/wsched.v' $(FAST_XCHECK_DIR)/netlist_case/files.f || \
 	  { echo "xcheck: no netlist to replace in $(FAST_XCHECK_DIR)/netlist/files.f"; exit 1; }
 	@echo "xcheck: the grade's netlist with $(FAST_XCHECK_OPEN_CASE), log in $(FAST_XCHECK_DIR)/netlist_case/xcheck.log"
-	@$(call xcheck_sim,$(FAST_XCHECK_DIR)/netlist_case,-DNETLIST -nospecify)
+	@$(call xcheck_sim,$(FAST_XCHECK_DIR)/netlist_case,-DNETLIST -nospecify,case)
 	@if $(call xcheck_passed,$(FAST_XCHECK_DIR)/netlist_case); then echo "xcheck: passed $(FAST_XCHECK_OPEN_CASE)"; exit 1; fi
 	@[ "$$(cat $(FAST_XCHECK_DIR)/netlist_case/status)" != 0 ] || { echo "xcheck: the bad netlist failed checks but exited 0"; exit 1; }
 	@grep -q '^FAIL  power-on reset: unknown .* fetch_valid' $(FAST_XCHECK_DIR)/netlist_case/xcheck.log || \
