@@ -191,8 +191,11 @@ def main():
     repository = Path(arguments.repository).resolve()
     sources = Path(arguments.sources).resolve() if arguments.sources else repository
     build_dir = Path(arguments.build).resolve()
+    # The mutated copies stay out of the sources: inside the repository, the build folder must lie
+    # within the repository's own build folder, which git ignores
+    in_build = repository / "build" in build_dir.parents
     for folder in {repository, sources}:
-        if build_dir == folder or folder in build_dir.parents:
+        if build_dir == folder or folder in build_dir.parents and not (folder == repository and in_build):
             sys.exit(f"the build folder {build_dir} is inside {folder}")
     if arguments.list:
         mutants = parse_mutants(Path(arguments.list).read_text(), arguments.list)
