@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := flow-ci
 
 # A bad case's output: the lines that its check caught, shown without the word FAIL
-CAUGHT := sh flow/caught.sh
+CAUGHT := python3 flow/caught.py
 
 include tools/tools.mk
 include flow/flow.mk
@@ -360,7 +360,7 @@ drc-window-contents-case: $(LAYOUT_DIR)/final.def
 	@if $(PYTHON_EXE) flow/drc_window_contents.py --def $< $(addprefix --lef ,$(DRC_LEFS)) \
 	  --out $(LAYOUT_DIR)/logs/drc_window_contents_case.rst tests/cases/drc_windows_off_die.txt \
 	  > $(LAYOUT_DIR)/logs/drc_window_contents_case.log 2>&1; then echo "drc-window-contents passed a window off the die"; exit 1; fi
-	@$(CAUGHT) 'FAIL window (25,3) .*off the die' $(LAYOUT_DIR)/logs/drc_window_contents_case.log
+	@$(CAUGHT) 'FAIL window \(25,3\) .*off the die' $(LAYOUT_DIR)/logs/drc_window_contents_case.log
 	@echo "drc-window-contents fails on tests/cases/drc_windows_off_die.txt, as it must"
 
 # The feed points in the sign-off configuration must be those of this layout's straps

@@ -30,7 +30,7 @@ compact-pin-check-case:
 	@grep -q 'FAIL .* on release 1.5.s layers' $(COMPACT_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *iss_op\[3\]: M4, not M5$$' $(COMPACT_DIR)/logs/pin_check_case.log || \
 	  { cat $(COMPACT_DIR)/logs/pin_check_case.log; echo "the pin check missed iss_op[3] on M4"; exit 1; }
-	@$(CAUGHT) -A1 'FAIL' $(COMPACT_DIR)/logs/pin_check_case.log
+	@$(CAUGHT) --after 1 'FAIL' $(COMPACT_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_compact_pins.py, as it must"
 
 # The level's timing views must keep release 1.5's pins and arcs; its LEF is held by compact-pin-check

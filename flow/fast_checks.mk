@@ -76,7 +76,7 @@ fast-pin-check-case:
 	@grep -q 'FAIL .* in their places' $(FAST_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *dec_valid: moved by (+0.144, +0.000) um' $(FAST_DIR)/logs/pin_check_case.log || \
 	  { cat $(FAST_DIR)/logs/pin_check_case.log; echo "the pin check missed the moved dec_valid"; exit 1; }
-	@$(CAUGHT) -A1 'FAIL' $(FAST_DIR)/logs/pin_check_case.log
+	@$(CAUGHT) --after 1 'FAIL' $(FAST_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_moved_pin.py, as it must"
 
 # The grade's GDS must be release 1.4's

@@ -25,7 +25,7 @@ lp-pin-check-case:
 	@grep -q 'FAIL .* in their places' $(LP_DIR)/logs/pin_check_case.log && \
 	  grep -q '^ *dec_valid: moved by (+0.144, +0.000) um' $(LP_DIR)/logs/pin_check_case.log || \
 	  { cat $(LP_DIR)/logs/pin_check_case.log; echo "the pin check missed the moved dec_valid"; exit 1; }
-	@$(CAUGHT) -A1 'FAIL' $(LP_DIR)/logs/pin_check_case.log
+	@$(CAUGHT) --after 1 'FAIL' $(LP_DIR)/logs/pin_check_case.log
 	@echo "the pin check fails on tests/cases/lef_moved_pin.py, as it must"
 
 # The level's timing views must keep release 1.3's pins and arcs; its LEF is held by lp-pin-check
