@@ -211,7 +211,7 @@ lp-pending-case: $(LPV_DIR)/short/patched/done $(LPV_DIR)/case/wrong_pc/done
 	    cat $(LPV_DIR)/pending_case.log; echo "lp-verify: the verdicts passed $$case"; exit 1; fi; \
 	  rows=$$(grep -c '^lp-verify:' $$case); \
 	  hits=$$(grep -cE "FAIL [^ ]+: .*$$message" $(LPV_DIR)/pending_case.log); \
-	  $(CAUGHT) -E "FAIL [^ ]+: .*$$message" $(LPV_DIR)/pending_case.log; \
+	  $(CAUGHT) "FAIL [^ ]+: .*$$message" $(LPV_DIR)/pending_case.log; \
 	  [ "$$rows" -gt 0 ] && [ "$$hits" = "$$rows" ] \
 	    || { cat $(LPV_DIR)/pending_case.log; echo "lp-verify: $$case failed, but not with '$$message' on each of its $$rows rows"; exit 1; }; \
 	done

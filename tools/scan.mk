@@ -27,7 +27,7 @@ $(SCAN_DIR)/$(1)/result: $(LAYOUT_DIR)/final.odb flow/scan_netlist.tcl flow/scan
 	@cat $(SCAN_CELLS)/models.f > $(SCAN_DIR)/$(1)/files.f
 	@printf '%s\n' $(SCAN_VIEWS) $(SCAN_DIR)/$(1)/netlist.v $(SCAN_DIR)/$(1)/scan_shift_tb.sv >> $(SCAN_DIR)/$(1)/files.f
 	$(SCAN_SIM) -f $(SCAN_DIR)/$(1)/files.f --cache $(SCAN_DIR)/cache > $(SCAN_DIR)/$(1)/sim.log 2>&1; echo $$$$? > $$@
-	@$(if $(2),$(CAUGHT) '^scan: chain\|SCAN FAIL' $(SCAN_DIR)/$(1)/sim.log | head -14,grep '^scan: \|SCAN\|Error\|error' $(SCAN_DIR)/$(1)/sim.log | head -14)
+	@$(if $(2),$(CAUGHT) '^scan: chain|SCAN FAIL' $(SCAN_DIR)/$(1)/sim.log | head -14,grep '^scan: \|SCAN\|Error\|error' $(SCAN_DIR)/$(1)/sim.log | head -14)
 endef
 $(eval $(call scan_run,chains))
 $(eval $(call scan_run,swapped,tests/cases/scan_swapped_cells.tcl))
