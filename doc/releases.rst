@@ -364,7 +364,8 @@ After release 1.6.1
 
 These changes are on the main line and in no release yet. No RTL,
 constraint, limit or layout changed, and every level's GDS is as released
-(``runs/reset-bench-01.rst``, ``runs/meet-bench-01.rst``).
+(``runs/reset-bench-01.rst``, ``runs/meet-bench-01.rst``,
+``runs/clean-checkout-01.rst``).
 
 - The specification gives ``rst_n`` a minimum length of 16 ``clk`` cycles
   (was 4), longer than three ``ring_clk`` periods, so that no ring write
@@ -382,3 +383,12 @@ constraint, limit or layout changed, and every level's GDS is as released
   met a flush. A run that met one in the first round runs as before. Every
   run of the lane-PC harness passes with it, and ``signoff/pending`` has no
   row.
+- ``make signoff`` runs in a clean checkout without a ``build`` link, where
+  ``build/`` is a folder of the checkout: the ECO mutant check takes a build
+  folder inside the repository's own ``build`` folder
+  (``runs/clean-checkout-01.rst``).
+- A bad case shows what its check caught as ``caught:`` lines, without the
+  words FAIL and ERROR, so that these words in the output of a passing
+  ``make signoff`` stand only in echoed commands and in the evidence of
+  killed mutants. The lane-PC harness's bad cases in ``make ci`` still print
+  their runs' FAIL lines.

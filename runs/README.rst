@@ -40,7 +40,8 @@ checks, lane-PC harness and whole sign-off runs with the testbench's least
 core reset of 16 cycles. ``meet-bench-01.rst`` gives the testbench, the
 lane-PC harness, the function checks of releases 1.0 to 1.2 and the whole
 sign-off runs with the bench whose ``meet`` run repeats its loops until a
-fetch request has met a flush.
+fetch request has met a flush. ``clean-checkout-01.rst`` gives the runs of
+``make signoff`` in clean checkouts with and without a ``build`` link.
 The rows of the ECO, the spare stage and the metal-only stage give the stage's
 own timing after routing, and its area is that of the placed cells and macros
 as sign-off counts them.

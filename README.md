@@ -80,10 +80,15 @@ misstated. The locked testbench resets the core for 16 cycles, and its
 `meet` run launches its loops again, up to six rounds, until a fetch request
 has met a flush. No RTL, constraint or layout changed, every GDS is as
 released, and each level's whole sign-off run passed again with the new bench
-(`runs/meet-bench-01.rst`). These changes are in no release yet.
+(`runs/meet-bench-01.rst`). `make signoff` also runs in a clean checkout
+without a `build` link, where `build/` is a folder of the checkout, and a bad
+case's output shows what its check caught as `caught:` lines
+(`runs/clean-checkout-01.rst`). These changes are in no release yet.
 
 ## Open items
 
+- `make signoff` in a clean checkout without a `build` link has not been seen to its end. The run of `405b6e0` passed every step that it reached in its first 3 h 10 min: the GDS of releases 1.0 to 1.5 as released, SIGNOFF PASS for `wsched_fast` and `wsched_eco2`, both simulators' lane-PC harness and the checks of `wsched_lp` up to its whole sign-off run, which was running when this README was written. The compact level, the pin and view comparisons and the branch-test power were not reached (`runs/clean-checkout-01.rst`).
+- In `make ci`, the lane-PC harness's bad cases on `tests/cases/lp_wrong_pc.patch` and `tests/cases/lp_never_uniform.patch` still print the FAIL lines of their runs, 17 in CI's run of `405b6e0`, each after a label that names the patch, and not as `caught:` lines (`runs/clean-checkout-01.rst`).
 - `wsched_compact` DRC covered 237 of the die's 280 windows in sign-off's draw and 28 more, with 0 markers. The 43 undrawn windows include 26 of the 28 edge-strap windows, (0,0) to (0,12) and (19,0) to (19,10), (19,12) and (19,13). 37 of the 43 hold no logic cell and 37 lie over a macro for more than half their area (`runs/drc-draws.rst`).
 - `flow/handoff_check.tcl` still reads the pin lists of `flow/floorplan.tcl` as text to compare them with the LEF, though it runs none of it (`flow/README.rst`).
 - The branch test runs 12,133 to 12,231 cycles on the three netlists with the same ops, and the cause was not examined (`runs/branch-power-01.rst`).
@@ -120,7 +125,8 @@ Items closed or settled since the last README are listed, with the reason, in
 
 You need the project's sign-off tool, the `signoff` command, installed on the
 machine, together with the synthesis, layout, simulation and equivalence tools
-that `tools/README.rst` names with their versions. Results go under `build/`.
+that `tools/README.rst` names with their versions. Results go under `build/`,
+which may be a folder of the checkout or a link to an empty folder elsewhere.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -129,9 +135,10 @@ The test command, which CI runs through `.ci/run`, is:
 `.ci/run` sets a separate home directory and checks the kit and flow paths. It
 installs `make`, `rsync`, `python3`, `git` and `patch` where they are missing,
 stops if `signoff` or the two-state simulator is missing, and runs `make ci`, on
-shared cores when the machine has fewer than 15. CI took 896 s on `155fa0d`,
-the `meet-bench-01` record's commit, in a fresh clone with an empty `HOME`,
-against a 20 minute aim. `make ci` makes the patched sources of releases 1.3 and 1.5, then
+shared cores when the machine has fewer than 15. CI passed in 1,639 s on `405b6e0`, in a fresh clone
+without a `build` link and with an empty `HOME`, on cores 8 to 12 beside a
+`make signoff` run; that is over the 20 minute aim, which it met with 896 s on
+`155fa0d` on all 15 cores. `make ci` makes the patched sources of releases 1.3 and 1.5, then
 runs two halves side by side, each check with its bad case where it has one:
 
 | cores | checks |
@@ -149,6 +156,14 @@ compares each level's LEF pins and Liberty arcs with its source release's, and
 measures the branch test's power by part (`make branch-power`). A release run adds
 `SIGNOFF_FLAGS=--release`. You rebuild an earlier release with `make signoff` in
 a checkout of its commit.
+
+Every check that has a bad case runs it beside the real one. A bad case
+shows what its check caught as lines that start with `caught:`, and ends with a
+line saying that the check fails on it, as it must. The mutant checks list
+each killed mutant with the bench failure that killed it. In the output of
+`make signoff`, any other FAIL or ERROR outside an echoed command line is a
+failing check, and make ends with `***` and a non-zero exit. `make ci` keeps
+one exception, listed under Open items.
 
 | target | what it does |
 |---|---|
@@ -183,4 +198,9 @@ the results of `runs/reset-bench-01.rst` (`runs/meet-bench-01.rst`). It
 rebuilt every GDS as released and gave SIGNOFF PASS for the four levels. The
 testbench, coverage, mutant and branch-test figures above come from it; its
 workload power lay within 0.005 mW of the figures above (`wsched_compact`
-77.890 mW). The open items are those of `3338129` and the records before it.
+77.890 mW). The runs of `a4c8f28` and `405b6e0` in clean checkouts
+(`runs/clean-checkout-01.rst`) rebuilt the GDS of releases 1.0 to 1.5 as
+released; in the second, the whole sign-off runs of `wsched_eco2` and
+`wsched_fast` gave the workload power above (165.854 and 185.343 mW). Neither
+run reached its end. The open items
+are those of `405b6e0` and the records before it.
