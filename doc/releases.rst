@@ -383,10 +383,10 @@ constraint, limit or layout changed, and every level's GDS is as released
   met a flush. A run that met one in the first round runs as before. Every
   run of the lane-PC harness passes with it, and ``signoff/pending`` has no
   row.
-- ``make signoff`` runs in a clean checkout without a ``build`` link, where
-  ``build/`` is a folder of the checkout: the ECO mutant check takes a build
-  folder inside the repository's own ``build`` folder
-  (``runs/clean-checkout-01.rst``).
+- In a clean checkout without a ``build`` link, where ``build/`` is a folder
+  of the checkout, ``make signoff`` no longer stops at the ECO mutant check,
+  which takes a build folder inside the repository's own ``build`` folder.
+  That run has not been seen to its end (``runs/clean-checkout-01.rst``).
 - A bad case shows what its check caught as ``caught:`` lines, without the
   words FAIL and ERROR, so that these words in the output of a passing
   ``make signoff`` stand only in echoed commands and in the evidence of

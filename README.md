@@ -80,14 +80,14 @@ misstated. The locked testbench resets the core for 16 cycles, and its
 `meet` run launches its loops again, up to six rounds, until a fetch request
 has met a flush. No RTL, constraint or layout changed, every GDS is as
 released, and each level's whole sign-off run passed again with the new bench
-(`runs/meet-bench-01.rst`). `make signoff` also runs in a clean checkout
-without a `build` link, where `build/` is a folder of the checkout, and a bad
-case's output shows what its check caught as `caught:` lines
-(`runs/clean-checkout-01.rst`). These changes are in no release yet.
+(`runs/meet-bench-01.rst`). In a clean checkout without a `build` link,
+where `build/` is a folder of the checkout, `make signoff` no longer stops at
+the ECO mutant check, and a bad case's output shows what its check caught as
+`caught:` lines (`runs/clean-checkout-01.rst`). These changes are in no release yet.
 
 ## Open items
 
-- `make signoff` in a clean checkout without a `build` link has not been seen to its end. The run of `405b6e0` passed every step that it reached in its first 3 h 10 min: the GDS of releases 1.0 to 1.5 as released, SIGNOFF PASS for `wsched_fast` and `wsched_eco2`, both simulators' lane-PC harness and the checks of `wsched_lp` up to its whole sign-off run, which was running when this README was written. The compact level, the pin and view comparisons and the branch-test power were not reached (`runs/clean-checkout-01.rst`).
+- `make signoff` in a clean checkout without a `build` link has not been seen to its end. The run of `405b6e0` passed every step that it reached in its first 2 h 58 min: the GDS of releases 1.0 to 1.5 as released, SIGNOFF PASS for `wsched_fast` and `wsched_eco2`, both simulators' lane-PC harness and the checks of `wsched_lp` up to its whole sign-off run, which was running when this README was written. The compact level, the pin and view comparisons and the branch-test power were not reached (`runs/clean-checkout-01.rst`).
 - In `make ci`, the lane-PC harness's bad cases on `tests/cases/lp_wrong_pc.patch` and `tests/cases/lp_never_uniform.patch` still print the FAIL lines of their runs, 17 in CI's run of `405b6e0`, each after a label that names the patch, and not as `caught:` lines (`runs/clean-checkout-01.rst`).
 - `wsched_compact` DRC covered 237 of the die's 280 windows in sign-off's draw and 28 more, with 0 markers. The 43 undrawn windows include 26 of the 28 edge-strap windows, (0,0) to (0,12) and (19,0) to (19,10), (19,12) and (19,13). 37 of the 43 hold no logic cell and 37 lie over a macro for more than half their area (`runs/drc-draws.rst`).
 - `flow/handoff_check.tcl` still reads the pin lists of `flow/floorplan.tcl` as text to compare them with the LEF, though it runs none of it (`flow/README.rst`).
